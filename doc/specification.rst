@@ -1,0 +1,333 @@
+Rajkot-RXM specification
+========================
+
+Rajkot-RXM is the receive matcher of a 200 Gb/s fabric NIC. It takes frames
+from the MAC on a 256-bit stream, matches each message header against the
+posted receives in MPI order, and writes the payload cut-through into the host
+buffer over a 256-bit AXI4 write port. Messages that match nothing are kept in
+an unexpected list and an overflow buffer until a later append claims them.
+The block is one flat level in ASAP7 at 937.5 MHz, with about 52,000 cells and
+12 SRAMs. Revision A0 is implemented and signed off first; revision B0 is a
+hold and transition ECO on the routed A0 database.
+
+What is seen at the ports is specified in :doc:`interface`. This chapter
+describes how the block is built: the units, the match pipeline, the memories,
+clocking, reset, test, floorplan and power, and derives the main sizes and
+margins.
+
+Sizes and rates
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock
+     - 937.5 MHz
+     - 200 Gb/s over 256 bits is 781.25 MHz; 20% is added for the extra beat
+       that byte alignment creates at the end of a message
+   * - SDC period
+     - 1066.6 ps
+     - 1 / 937.5 MHz, rounded down
+   * - header rate
+     - 1 per 2 cycles
+     - a frame is at least two beats
+   * - payload rate
+     - 1 beat per cycle
+     - one MAC beat per cycle, no backpressure
+   * - first write latency
+     - 9 cycles planned, 12 allowed
+     - see the match pipeline
+   * - table
+     - 256 sets of 4 ways
+     - one 256-word SRAM per way; hash of 8 bits
+   * - wildcard list
+     - ``WILDCARD_DEPTH`` entries
+     - 8 planned, 4 to 12 accepted; capacity only
+   * - posting sequence
+     - 45 bits
+     - at one append every two cycles, a live span of ``2^44`` takes 10.4 hours
+       of appends to reach
+   * - unexpected list
+     - 256 headers
+     - two 256x64 SRAMs
+   * - overflow buffer
+     - 512 beats, 16 KB
+     - two 256x256 SRAMs, banks interleaved by beat address
+   * - tracker slots
+     - 16
+     - a slot lives from the lookup to the last write response
+   * - event FIFO
+     - 16 events
+     -
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - ``rxm_ingress``
+     - MAC port registers, framing, header parse, length and ``mac_tkeep``
+       checks, CRC-32 (``rxm_crc32``), frame drop while the core is not ready
+   * - ``rxm_crc32``
+     - CRC-32 over up to 32 payload bytes a cycle, pipelined
+   * - ``rxm_delay``
+     - payload delay line that holds beats until the lookup result is known
+   * - ``rxm_match``
+     - hash, tag and descriptor SRAMs, valid bits, way compares, age select,
+       pending marks, commit and append bypass registers, SRAM write queue
+   * - ``rxm_wildcard``
+     - ``WILDCARD_DEPTH`` receives in flops, masked compares, age matrix
+   * - ``rxm_command``
+     - command decode, posting sequence, span rule, append placement and search,
+       unlink, replies
+   * - ``rxm_tracker``
+     - in-flight slots, commit and abort, write-back, completions, notices
+   * - ``rxm_unexpected``
+     - unexpected list, overflow buffer, append search, drain
+   * - ``rxm_payload``
+     - write FIFO reservation, aligner, write FIFO, AW and B accounting, drains
+   * - ``rxm_event``
+     - event FIFO
+   * - ``rxm_regs``
+     - registers, counters, core ready
+   * - ``rxm_reg_bridge``
+     - four-phase request and acknowledge between ``clk_reg`` and ``clk_core``
+   * - wrappers
+     - ``rxm_sram_256x128``, ``rxm_sram_256x64``, ``rxm_sram_256x256``,
+       ``rxm_clock_gate``, ``rxm_sync``, ``rxm_reset_sync``
+
+Match pipeline
+--------------
+
+Cycles count from the header beat at the MAC port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - port
+     - header beat captured in the port registers
+   * - 1
+     - P1
+     - fields extracted, set hash, wildcard compares start
+   * - 2
+     - M0
+     - set address to the four tag and four descriptor SRAMs
+   * - 3
+     - M1
+     - SRAM read, way compares beside each SRAM, age compares, pending compare
+   * - 4
+     - M2
+     - winner selected and marked pending, descriptor taken with the commit
+       bypass, or an unexpected entry allocated
+   * - 5
+     - 
+     - host address, shift amount
+   * - 6 to 8
+     - 
+     - aligner, write FIFO, AW, W output register
+
+The match loop runs from the M1 compares through the select to the pending
+mark, and a header two cycles later sees the mark. The loop is fixed at two
+cycles. Each message's commit or abort is decided at most three cycles after
+its last beat, so it is known before the next header reaches M2, which is at
+least five cycles after that beat.
+
+The valid bits of the 1,024 table entries are flops beside the select logic. An
+append reserves its way when it is placed, and the valid bit is set only when
+the tag write has landed. A way hit is taken only if the valid bit was set both
+in the SRAM read cycle and in M2, so a header that read a tag just before it
+was overwritten can never pair the old tag with the new entry's valid bit.
+
+The tag and descriptor SRAMs are single port. Lookups take at most every other
+cycle, and the SRAM writes (append tag and descriptor, managed-offset
+write-back) use the free cycles through a short write queue. A commit releases
+the pending mark at once. Until the descriptor write-back has landed and every
+lookup that read the old descriptor has passed M2, the new address and length
+stay in the commit bypass register, and a lookup that hits that entry takes
+them in M2 in place of the SRAM word.
+
+An append searches the unexpected list before it becomes visible. Headers that
+arrive during the search go to the list, where the search finds them. When the
+search ends, the headers then in M1 and M2 are compared with the append
+directly, and one that matches is claimed. The append then sits in the append
+bypass register, compared in M1 like a wildcard entry, until its tag write
+lands.
+
+Write path
+----------
+
+Every payload beat of a message reserves room in the write FIFO as it enters
+the delay line, one more for the beat that alignment can add. The reservation
+is returned when the message turns out to be unexpected or aborted, or when the
+beat leaves the FIFO. A beat that finds no room aborts its message at once, so
+the outcome is known by the commit decision and a message never commits with
+beats lost.
+
+AW bursts cover only beats already in the write FIFO, at most four and never
+across 4 KB. Because AXI4 cannot end a burst early, nothing is owed to the host
+when a frame ends short or a message aborts: the beats under an AW are sent, the
+rest are discarded. A drain of a claimed unexpected message shares the aligner
+and the write FIFO. Cut-through traffic has priority at every burst boundary,
+and a drain burst starts only when the FIFO has room for it and for the
+cut-through backlog.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 15 43
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_match/u_tag0`` to ``u_tag3``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - use once, any source, source (16), match bits (64), sequence (45)
+   * - ``u_match/u_desc0`` to ``u_desc3``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - buffer address (40), remaining length (24)
+   * - ``u_unexpected/u_uhdr_lo``, ``u_uhdr_hi``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - unexpected list, 256 entries of 128 bits
+   * - ``u_unexpected/u_ovf0``, ``u_ovf1``
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - overflow buffer, 512 beats
+
+SRAM contents have no reset. The valid bits, the unexpected list's head, tail
+and flags, and the overflow pointers are flops, so a core reset needs no sweep.
+The kit's SRAM model drives unknown read data when ``ce_in`` is low, so read
+data is captured only in the cycle after a read. In test mode every SRAM enable
+is held low.
+
+Clocking
+--------
+
+``clk_core`` drives about 13,000 flops and the 12 SRAMs. ``clk_reg`` clocks only
+the register side of the bridge and its synchronisers. The clocks are
+asynchronous, and every path between them is bounded by ``set_max_delay``.
+
+Register banks with a common enable (delay line stages, write FIFO entries,
+wildcard entries, tracker slots, event FIFO entries) sit behind
+``rxm_clock_gate``, whose test enable is ``test_mode``. A bank that needs a
+reset opens its gate during reset.
+
+The tree is built with the M5 wire RC and BUFx12-class buffers. The SRAM clock
+pins are taken off the register tree after it is built and driven at least
+60 ps ahead of the register leaves at the FF corner, about 100 ps at SS. The
+advance helps the SRAM read setup and covers the SRAMs' 50 ps input hold with
+B0's 10 ps hold uncertainty. The planned skew is 30 ps and the insertion delay
+about 300 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - interface
+     - outside
+     - inside the block, after 32 ps of setup uncertainty
+   * - MAC stream input
+     - 427 ps
+     - 607 ps to the port registers
+   * - host write, each way
+     - 693 ps
+     - 341 ps; ``host_wready`` and ``host_awready`` go straight into flops,
+       outputs come straight from flops
+   * - command and event, each way
+     - 533 ps
+     - 501 ps
+   * - register port, each way
+     - 2 ns
+     - 1.97 ns of the 4 ns ``clk_reg`` period
+
+Reset
+-----
+
+Logic resets are synchronous, because the ASAP7 scan flop has no asynchronous
+reset. Each raw reset passes through its own two-flop reset synchroniser.
+
+``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles: two for the
+synchroniser to see it, at least one edge of internal reset for every core flop,
+and margin for a raw edge close to a clock edge. The core is ready from the 8th
+edge after the raw reset rises (two synchroniser edges and an initialisation
+count), and until then no frame or command is taken.
+
+``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles, for the same
+reasons. After it, the register side waits until the synchronised acknowledge
+from the core is low before it takes a request.
+
+A core reset alone clears the core half of the bridge. A register request that
+is still raised is then carried out again and acknowledged, so the register
+side finishes its handshake. A register reset alone drops the request, the core
+half lowers its acknowledge, and traffic is not disturbed.
+
+Test
+----
+
+Scan is full. Every flop becomes an SDFH scan flop. There are 8 chains, stitched
+by placement: chains 0 to 6 on ``clk_core`` and chain 7 on ``clk_reg``. No chain
+ends on a synchroniser's first stage. Scan ports are on the south edge. The
+scan flop has only an inverted output, so the chains invert. Clock gates take
+``test_mode`` on their test enable, and SRAM enables are held low in test mode.
+Shift runs at 100 MHz on both clocks.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times as wide as it is tall, sized from the first
+synthesis at 52% utilisation with the macros counted. About 8,200 um2 of cells
+and 15,417 um2 of SRAM give roughly 270 x 170 um.
+
+::
+
+ north  command and event pins over x 140-260
+ +-------------------------------------------------------------------+
+ |      [T0|ch|T1]  [T2|ch|T3]     [U0|ch|U1]   command   event      |
+ | MAC  tags, 84 um tall            42 um        tracker             | host
+ | in   ---- match select, wildcard list, pending marks ----  W FIFO  | out
+ | regs ==== payload band: delay line, CRC, overflow writes ==> align | AW/W/B
+ |      [D0|ch|D1]  [D2|ch|D3]     [O0  |ch|  O1]                     |
+ |      descriptors, 42 um          overflow, 84 um                   |
+ +-------------------------------------------------------------------+
+ south  register port, clocks, resets, scan
+
+Every SRAM stands in R0 or MY with its pin edge facing a channel of about 15 um
+that it shares with its partner, so each way's compare logic and the SRAM input
+drivers sit in that channel. The channels are held to 50% cell density, which
+leaves rows for hold buffers in A0 and B0. Tag and descriptor SRAMs of one way
+share an x column, tags on the north edge and descriptors on the south edge, so
+84 um macros never face each other across the core. The MAC registers and
+parser sit on the west edge, the host write logic on the east edge, and the
+payload band runs west to east between the macro rows.
+
+Signals route on M1 to M7. M8 and M9 belong to the top.
+
+Power
+-----
+
+The grid has M1 and M2 rails and M5, M6 and M7 straps, with macro grids from
+the SRAMs' M4 pins to M5 and M6. The block's supply pins are its M7 straps. The
+static IR drop is held to 3% per rail, with 4 mW for each 256x256 SRAM and 2 mW
+for each other SRAM, fed at the crossings with the top's M8 straps (see the
+integration notes).
