@@ -295,9 +295,11 @@ A message is aborted when any of these holds:
      - no tracker slot, the unexpected list or the overflow buffer is full, or
        a payload beat found no room in the write FIFO (see Ordering)
 
-A frame that runs past its expected last beat is ended there with a length
-abort, and its further beats up to ``mac_tlast`` are discarded. When several
-causes hold, the lowest reason code is reported. An aborted message posts no
+A frame that runs past its expected last beat is ended there. Its CRC is
+checked at that beat, its ``mac_tuser`` is never seen, and its further beats up
+to ``mac_tlast`` are discarded. A frame that ends short has no CRC position, so
+it is aborted for MAC error when ``mac_tuser`` is set and for length otherwise.
+When several causes hold, the lowest reason code is reported. An aborted message posts no
 completion, writes nothing back and leaves the receive it matched as it was,
 and an abort notice is posted. A notice that finds the event FIFO full is
 dropped and counted in ``CNT_NOTICE_DROPPED``.

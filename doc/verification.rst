@@ -1,0 +1,316 @@
+Verification
+============
+
+The block is verified by one self-checking top-level testbench, ``rxm_tb``,
+written from :doc:`interface` and not from the RTL. A reference model, the
+package ``rxm_model_pkg``, predicts from the order of commands and frames at
+the ports every event and every byte that the host port must write. The
+testbench drives the ports, feeds each transfer to the model as it happens,
+and checks every output transaction against the model. A run passes when its
+last line is ``BENCH PASS``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``model/rxm_model_pkg.sv``
+     - receives, messages and their frames with CRC-32, table and wildcard
+       capacity and placement, posting order, matching and oldest-wins,
+       managed offsets and truncation, the unexpected list and overflow
+       buffer, the append search and its claims, unlinks, aborts and their
+       reasons, expected events and host writes, counters
+   * - ``tb/rxm_tb.sv``
+     - the bench package (random source, command and register records, the
+       host write port with its protocol checks), the top module with clocks,
+       resets, the MAC, command, event and register drivers, and the tests
+   * - ``tb/sram/*.sv``
+     - simulation models of the three SRAM macros
+
+Each clock edge of ``clk_core`` is handled in one process in a fixed order:
+command transfers, then the lookups and message ends that are due, then the
+MAC beat, the event and the host port. The model takes a lookup two cycles
+after the header beat and the end of a message one cycle after its last beat.
+All inputs change just after a clock edge. The register requester runs on
+``clk_reg``.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - interface
+     - checked
+   * - host write port
+     - every strobed byte belongs to a message or drain that the model has
+       placed at that address, with that payload byte; AWADDR 32-byte aligned
+       with bits 63 to 40 zero; AWLEN at most 3; no burst across 4 KB; WLAST on
+       the last beat of each burst only; AW and W held stable while waiting; W
+       beats never wait 64 cycles for their AW; ``host_bready`` high whenever
+       the core is ready; no write and no AW into a buffer after its UNLINKED
+       reply
+   * - event port
+     - ``evt_data`` held stable while waiting; replies in command order with
+       tag, status and handle; completions with status, handle, length,
+       source, match bits and the overflow flag, each only after all of its
+       bytes were written and all of its write responses returned; HOST_ERROR
+       exactly when a burst holding its bytes had a response other than OKAY;
+       abort notices with an allowed reason; unexpected notices before the
+       completion of the same message; reserved bits zero
+   * - command port
+     - ``cmd_ready`` low in reset and initialisation; every accepted command
+       answered once
+   * - register port
+     - ``reg_ack`` for one cycle only, never without a request, within 12
+       ``clk_reg`` cycles (longer only across a core reset); read values of
+       ``ID``, ``CONTROL``, ``HASH_SEED``, ``STATUS``, ``SEQ_*`` and every
+       counter after quiet points
+   * - reset
+     - ``host_awvalid``, ``host_wvalid``, ``host_bready``, ``evt_valid`` and
+       ``cmd_ready`` low from the fourth edge after ``rst_core_n`` falls until
+       the eighth edge after it rises; no output is judged before the reset
+       has acted
+
+At each quiet point (all ports idle for 48 cycles) the model also requires
+that every command was answered, every committed message completed, and every
+notice that was not seen can be accounted for by ``CNT_NOTICE_DROPPED``.
+
+Orders that the specification leaves free
+-----------------------------------------
+
+The model accepts every outcome that the specification allows and learns the
+one taken from the events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - freedom
+     - accepted
+   * - a header arrives before an append's reply
+     - the message is delivered to the same receive with the same bytes,
+       either as a table match (receive handle, overflow flag 0) or as a claim
+       (handle ``10`` and tag, overflow flag 1, with its unexpected notice);
+       a use-once receive may then be answered POSTED or CLAIMED
+   * - a way or wildcard entry freed by a commit while an append is placed
+     - the append may take the freed place, another free one, or spill; a
+       refusal is accepted only if the set (or the ignore bits) and the
+       wildcard list were full at some point of the append
+   * - way and wildcard index of a placement
+     - any free way of the hashed set, any free wildcard index
+   * - interleaving of events of different kinds
+     - any, except replies in command order and an unexpected notice before
+       the completion or abort notice of its message
+   * - order of completions
+     - any
+   * - a frame with the right number of beats whose last ``mac_tkeep`` is
+       short
+     - reason 2 or 3, since the CRC bytes are masked
+   * - a resource abort while the host or the event port stalls
+     - commit or abort with reason 4, learned from the completion or the
+       notice; a resource abort with every port ready is an error, except a
+       full unexpected list or overflow buffer, which the model predicts
+   * - a notice while the event port stalls
+     - the notice may be missing; the number missing must equal
+       ``CNT_NOTICE_DROPPED``, and no notice may be missing in a stretch
+       without event port stalls
+   * - a CLAIMED append
+     - it may or may not take a posting sequence number
+
+To keep every outcome decidable, the random runs follow these stimulus rules.
+A message is not sent while it could match a receive whose earlier message has
+an open outcome, a receive under an unlink that is not yet answered, or an
+append that could still be refused. An unlink is issued only when every
+earlier command has been answered and the MAC has been idle for 8 cycles. An
+append that could be refused is not issued. No unmatched message is sent while
+the event port stalls, and the unexpected list is kept below 150 entries and
+300 beats between sweeps, which claim every entry with one receive matching
+all messages.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - contents
+   * - ``+test=workload``
+     - eight isolated messages at different buffer alignments; 1,000
+       back-to-back two-beat messages, each with its own use-once append
+       issued 24 commands ahead, host and event ports always ready; one
+       message of 1,200 payload beats at the full MAC rate. Prints the three
+       figures below. It is also the activity run for power.
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - nine phases of random traffic: appends (exact, wildcard, any source,
+       use-once, managed offset, zero length), unlinks of live, consumed and
+       invalid handles, unknown opcodes, matched and unexpected messages of 0
+       to 5,000 bytes with every frame fault, claims and sweeps, truncation.
+       Phases are calm, host stress (WREADY and AWREADY duty, long WREADY
+       stalls that overflow the write FIFO, delayed and non-OKAY responses) or
+       event stress (EVT_READY duty and long stalls). Register reads run
+       alongside; counters are checked every third phase.
+   * - ``+test=resets``
+     - first frame and first command at the 8th ``clk_core`` edge after
+       ``rst_core_n`` rises, a frame at the 7th edge dropped whole, register
+       request at the 4th ``clk_reg`` edge after ``rst_reg_n`` rises; each
+       reset alone and both together at minimum length (8 and 4 cycles);
+       core reset during a host burst with a register read across it; register
+       reset during traffic; each reset in each of 14 ``clk_reg`` cycles of a
+       register write; both resets at minimum length from a busy state
+   * - ``+test=findings``
+     - directed cases for DR-1 to DR-6
+   * - ``+test=review``
+     - directed cases for SR-1 to SR-6
+   * - ``+test=limits``
+     - directed cases for RI-2 to RI-4
+   * - ``+test=errors``
+     - every abort cause on matched and unexpected frames, a header-only frame,
+       truncation, zero-length receives and messages, bursts across 4 KB,
+       addresses near 2^40, unknown opcodes, unlinks of invalid handles,
+       random non-OKAY responses, ``CONTROL.rx_enable`` off, the unexpected
+       list filled to 256 headers and the overflow buffer to 512 beats
+   * - ``+test=registers``
+     - reset values, unmapped and read-only addresses, W1C status bits,
+       sequence load and read-back, seed refused while not empty, register
+       reset alone during traffic
+
+.. list-table:: Figures of the workload run
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - measured as
+   * - ``header_rate_per_kcycle``
+     - 1000 x (completions - 1) / (cycles from the first to the last
+       completion) over the 1,000 two-beat messages
+   * - ``beat_rate_per_kcycle``
+     - W handshakes in the 1,000 cycles that start 50 cycles after the long
+       message's first W beat
+   * - ``first_write_latency_cycles``
+     - the largest count, over the isolated messages and the long message,
+       from the header beat to the message's first accepted W beat
+
+Coverage of the review findings
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - finding
+     - run
+     - case
+   * - DR-1
+     - ``findings``, ``review``
+     - 80 back-to-back messages of two and three beats to one managed-offset
+       receive, the last ones truncated (Interface, Ordering: two messages,
+       one receive)
+   * - DR-2
+     - ``findings``, ``review``
+     - an append issued at each of 16 offsets against five back-to-back
+       headers with its bits; the first header must reach it (Interface,
+       Append)
+   * - DR-3
+     - ``findings``
+     - a 127-beat frame that ends after 12 beats with ``mac_tuser`` set, which
+       must abort with reason 1, followed at once by another
+       message; a 400-cycle WREADY stall inside a 600-beat message, which must
+       abort with reason 4; a 94-beat drain started under a 1,200-beat matched
+       message, which must commit (Interface, Bursts)
+   * - DR-4
+     - ``findings``
+     - during a 600-beat message to E, an unlink of E and two appends to E's
+       set, which holds two more receives; E use-once and managed-offset
+       (Interface, Unlink)
+   * - DR-5
+     - ``findings``
+     - sequence loaded to 2^45 - 3, six use-once receives (table and wildcard)
+       posted across the wrap and matched in order; two managed-offset
+       receives across the wrap
+   * - DR-6
+     - ``findings``
+     - SLVERR on the burst holding the last byte of a message and of a drain
+   * - DR-7
+     - ``workload``
+     - header rate measured with one append per message
+   * - DR-8
+     - none
+     - a clock-tree and timing matter, covered by the flow, not by the bench
+   * - RI-1
+     - ``resets``
+     - core reset while bursts are in flight under WREADY stalls, the host
+       side reset with it
+   * - RI-2
+     - ``limits``
+     - 14 exact receives differing only in source: 4 in the set, 8 spilled,
+       2 refused, then a refused wildcard receive; every posted one matched
+   * - RI-3
+     - ``limits``
+     - 40 notices with the event port stalled for 2,000 cycles, appends
+       waiting for room; at least 20 dropped and the counter exact
+   * - RI-4
+     - ``limits``, ``registers``
+     - seed and sequence load written during traffic to a live receive
+       (refused, status bits, W1C), then accepted when empty and seen in the
+       set of the next placement
+   * - SR-1
+     - ``review``, ``random``
+     - WREADY held low over the last 2 to 300 beats of a misaligned matched
+       message; each run either completes with every byte written or aborts
+       with reason 4, and the longest stall must abort
+   * - SR-2
+     - ``review``, ``findings``
+     - as DR-2
+   * - SR-3
+     - ``review``
+     - CRC abort of a 2,000-byte message to E with its write responses held
+       600 cycles; the UNLINKED reply must follow the last response
+   * - SR-4
+     - ``review``
+     - an append issued while a 400-beat unexpected message arrives: claimed on
+       commit; on abort the append stays in place, a younger receive with the
+       same bits is posted, and the retransmission must reach the first
+   * - SR-5
+     - ``review``
+     - a full set; E1 unlinked, E2 placed in the freed way, a header with
+       E1's bits sent at each of 18 offsets from -4 to 13 cycles around E2's
+       transfer; the header must go unexpected
+   * - SR-6
+     - ``review``
+     - as DR-1
+
+Not covered
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - reason
+   * - REFUSED_SPAN
+     - a live span of 2^44 needs that many appends; the counter can be loaded
+       only while the table is empty
+   * - exact cycle of a commit, an unlink's removal or an append's visibility
+     - the specification leaves them free within the windows above
+   * - write FIFO depth
+     - not given by the specification; SR-1 sweeps the stall length, and only
+       a stall over the last 100 beats is required to abort
+   * - ring order of the unexpected list and overflow buffer
+     - space freed by a claim in the middle of the ring is not relied on; the
+       capacity cases start from an empty list
+   * - tracker slot exhaustion
+     - reached only under stalls, where a resource abort is accepted but not
+       forced
+   * - test mode and scan
+     - the scan shift simulation covers them
+   * - counterexamples of the protocol models
+     - none are listed yet; each will get a directed case in ``review``

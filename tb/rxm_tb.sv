@@ -1,0 +1,2334 @@
+`timescale 1ns/1ps
+
+package rxm_tb_pkg;
+  import rxm_model_pkg::*;
+
+  class rxm_random;
+    bit [63:0] state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0) begin
+        state = 64'h1;
+      end
+      repeat (4) begin
+        void'(next());
+      end
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      if (limit == 0) begin
+        return 0;
+      end
+      return int'(next() % limit);
+    endfunction
+
+    function int unsigned between(int unsigned low, int unsigned high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  class rxm_tb_command;
+    bit [127:0] first;
+    bit [127:0] second;
+    bit two_words;
+    bit accepted;
+    longint accept_cycle = -1;
+    rxm_receive receive;
+  endclass
+
+  class rxm_tb_register;
+    bit write;
+    bit [9:0] address;
+    bit [31:0] wdata;
+    bit [31:0] rdata;
+    bit done;
+    bit interrupted;
+    int wait_cycles;
+  endclass
+
+  class rxm_host_burst;
+    int id;
+    bit [63:0] address;
+    int beats;
+    int received;
+    bit [1:0] response;
+    longint due;
+  endclass
+
+  // AXI4 write slave with stalls and response injection
+  class rxm_host;
+    rxm_model model;
+    rxm_random random;
+
+    int wready_percent = 100;
+    int awready_percent = 100;
+    int b_delay_min = 0;
+    int b_delay_max = 0;
+    int error_percent = 0;
+    longint wready_low_from = -1;
+    longint wready_low_until = -1;
+    longint awready_low_until = -1;
+    longint bvalid_low_until = -1;
+    longint unsigned error_addresses[$];
+
+    rxm_host_burst open_bursts[$];
+    rxm_host_burst responses[$];
+    bit [255:0] early_data[$];
+    bit [31:0] early_strobe[$];
+    bit early_last[$];
+    longint early_cycle[$];
+    int next_id;
+
+    bit awready;
+    bit wready;
+    bit bvalid;
+    bit [1:0] bresp;
+
+    bit aw_held;
+    bit [63:0] held_awaddr;
+    bit [7:0] held_awlen;
+    bit w_held;
+    bit [255:0] held_wdata;
+    bit [31:0] held_wstrb;
+    bit held_wlast;
+    int aw_wait;
+
+    bit trace;
+    longint w_beats;
+    longint aw_count;
+    longint errors_injected;
+    int errors;
+
+    function new(rxm_model model_handle, rxm_random random_source);
+      model = model_handle;
+      random = random_source;
+    endfunction
+
+    function void fail(longint cycle, string text);
+      errors++;
+      if (errors <= 20) begin
+        $display("[%0d] ERROR host port: %s", cycle, text);
+      end
+    endfunction
+
+    // the host side is reset with the core
+    function void reset();
+      open_bursts.delete();
+      responses.delete();
+      early_data.delete();
+      early_strobe.delete();
+      early_last.delete();
+      early_cycle.delete();
+      error_addresses.delete();
+      awready = 1'b0;
+      wready = 1'b0;
+      bvalid = 1'b0;
+      bresp = 2'b00;
+      aw_held = 1'b0;
+      w_held = 1'b0;
+      aw_wait = 0;
+    endfunction
+
+    function bit idle();
+      return open_bursts.size() == 0 && responses.size() == 0 && early_data.size() == 0;
+    endfunction
+
+    function void calm();
+      wready_percent = 100;
+      awready_percent = 100;
+      b_delay_min = 0;
+      b_delay_max = 2;
+      error_percent = 0;
+      wready_low_from = -1;
+      wready_low_until = -1;
+      awready_low_until = -1;
+      bvalid_low_until = -1;
+      error_addresses.delete();
+    endfunction
+
+    function void take_beat(longint cycle, rxm_host_burst burst, bit [255:0] data, bit [31:0] strobe,
+                            bit last, longint w_cycle);
+      if (last != (burst.received == burst.beats - 1)) begin
+        fail(cycle, $sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %h", last, burst.received,
+                              burst.beats, burst.address));
+      end
+      model.host_write(burst.id, burst.received, data, strobe, w_cycle, cycle);
+      burst.received++;
+      if (burst.received == burst.beats) begin
+        void'(open_bursts.pop_front());
+        burst.response = 2'b00;
+        foreach (error_addresses[i]) begin
+          if (error_addresses[i] >= burst.address && error_addresses[i] < burst.address + burst.beats * 32) begin
+            burst.response = 2'b10;
+          end
+        end
+        if (error_percent > 0 && random.chance(error_percent)) begin
+          burst.response = random.chance(50) ? 2'b10 : 2'b11;
+        end
+        if (burst.response != 2'b00) begin
+          errors_injected++;
+        end
+        burst.due = cycle + random.between(b_delay_min, b_delay_max);
+        responses.push_back(burst);
+      end
+    endfunction
+
+    function void step(longint cycle, bit checking, bit awvalid, bit [63:0] awaddr, bit [7:0] awlen,
+                       bit wvalid, bit [255:0] wdata, bit [31:0] wstrb, bit wlast, bit bready);
+      if (!checking) begin
+        reset();
+        return;
+      end
+
+      // payloads stay stable until taken
+      if (aw_held && (!awvalid || awaddr != held_awaddr || awlen != held_awlen)) begin
+        fail(cycle, "AW changed or dropped while waiting for AWREADY");
+      end
+      if (w_held && (!wvalid || wdata != held_wdata || wstrb != held_wstrb || wlast != held_wlast)) begin
+        fail(cycle, "W changed or dropped while waiting for WREADY");
+      end
+      if (!bready) begin
+        fail(cycle, "BREADY low while the core is ready");
+      end
+
+      if (awvalid && awready) begin
+        rxm_host_burst burst;
+        if (awaddr[4:0] != 0) begin
+          fail(cycle, $sformatf("AWADDR %h is not 32-byte aligned", awaddr));
+        end
+        if (awaddr[63:40] != 0) begin
+          fail(cycle, $sformatf("AWADDR %h has bits above 39 set", awaddr));
+        end
+        if (awlen > 3) begin
+          fail(cycle, $sformatf("AWLEN %0d above 3", awlen));
+        end
+        if (int'(awaddr[11:0]) + (int'(awlen) + 1) * 32 > 4096) begin
+          fail(cycle, $sformatf("burst at %h of %0d beats crosses 4 KB", awaddr, awlen + 1));
+        end
+        burst = new;
+        burst.id = next_id++;
+        burst.address = awaddr;
+        burst.beats = int'(awlen) + 1;
+        aw_count++;
+        if (trace) begin
+          $display("[%0d] AW %0d address %h beats %0d", cycle, burst.id, awaddr, burst.beats);
+        end
+        model.host_address(burst.id, awaddr, burst.beats, cycle);
+        open_bursts.push_back(burst);
+        while (early_data.size() > 0 && open_bursts.size() > 0) begin
+          take_beat(cycle, open_bursts[0], early_data.pop_front(), early_strobe.pop_front(),
+                    early_last.pop_front(), early_cycle.pop_front());
+        end
+      end
+
+      if (wvalid && wready) begin
+        w_beats++;
+        if (trace) begin
+          $display("[%0d] W strobe %h last %0d data %h", cycle, wstrb, wlast, wdata);
+        end
+        if (open_bursts.size() > 0 && early_data.size() == 0) begin
+          take_beat(cycle, open_bursts[0], wdata, wstrb, wlast, cycle);
+        end else begin
+          early_data.push_back(wdata);
+          early_strobe.push_back(wstrb);
+          early_last.push_back(wlast);
+          early_cycle.push_back(cycle);
+        end
+      end
+
+      if (bvalid && bready) begin
+        rxm_host_burst burst;
+        burst = responses.pop_front();
+        if (trace) begin
+          $display("[%0d] B %0d response %0d", cycle, burst.id, burst.response);
+        end
+        model.host_response(burst.id, burst.response, cycle);
+      end
+
+      // an AW must not wait for the W channel
+      if ((early_data.size() > 0 || (wvalid && open_bursts.size() == 0)) && !awvalid) begin
+        aw_wait++;
+        if (aw_wait == 64) begin
+          fail(cycle, "W beats waited 64 cycles without an AW");
+        end
+      end else begin
+        aw_wait = 0;
+      end
+
+      aw_held = awvalid && !awready;
+      held_awaddr = awaddr;
+      held_awlen = awlen;
+      w_held = wvalid && !wready;
+      held_wdata = wdata;
+      held_wstrb = wstrb;
+      held_wlast = wlast;
+
+      // next cycle's ready and response
+      awready = cycle + 1 > awready_low_until && random.chance(awready_percent);
+      wready = !(cycle + 1 >= wready_low_from && cycle + 1 <= wready_low_until) && random.chance(wready_percent);
+      if (!(bvalid && !bready)) begin
+        bvalid = 1'b0;
+        if (responses.size() > 0 && responses[0].due <= cycle + 1 && cycle + 1 > bvalid_low_until) begin
+          bvalid = 1'b1;
+        end
+      end
+      bresp = responses.size() > 0 ? responses[0].response : 2'b00;
+    endfunction
+  endclass
+
+endpackage
+
+module rxm_tb;
+  import rxm_model_pkg::*;
+  import rxm_tb_pkg::*;
+
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  logic mac_tvalid = 1'b0;
+  logic [255:0] mac_tdata = '0;
+  logic [31:0] mac_tkeep = '0;
+  logic mac_tlast = 1'b0;
+  logic mac_tuser = 1'b0;
+
+  logic host_awvalid;
+  logic host_awready = 1'b0;
+  logic [63:0] host_awaddr;
+  logic [7:0] host_awlen;
+  logic host_wvalid;
+  logic host_wready = 1'b0;
+  logic [255:0] host_wdata;
+  logic [31:0] host_wstrb;
+  logic host_wlast;
+  logic host_bvalid = 1'b0;
+  logic host_bready;
+  logic [1:0] host_bresp = 2'b00;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic evt_valid;
+  logic evt_ready = 1'b0;
+  logic [127:0] evt_data;
+
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  rxm_top dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_reg     (clk_reg),
+    .rst_reg_n   (rst_reg_n),
+    .mac_tvalid  (mac_tvalid),
+    .mac_tdata   (mac_tdata),
+    .mac_tkeep   (mac_tkeep),
+    .mac_tlast   (mac_tlast),
+    .mac_tuser   (mac_tuser),
+    .host_awvalid(host_awvalid),
+    .host_awready(host_awready),
+    .host_awaddr (host_awaddr),
+    .host_awlen  (host_awlen),
+    .host_wvalid (host_wvalid),
+    .host_wready (host_wready),
+    .host_wdata  (host_wdata),
+    .host_wstrb  (host_wstrb),
+    .host_wlast  (host_wlast),
+    .host_bvalid (host_bvalid),
+    .host_bready (host_bready),
+    .host_bresp  (host_bresp),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = 1.0666;
+  real reg_period_ns = 4.0;
+  longint cycle_limit = 200000;
+  bit trace = 1'b0;
+
+  rxm_model model;
+  rxm_host host;
+  rxm_random random;
+  int bench_errors = 0;
+  longint cycle = 0;
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #(0.25);
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(0.77);
+    forever begin
+      #(reg_period_ns / 2.0) clk_reg = ~clk_reg;
+    end
+  end
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40) begin
+      $display("[%0d] ERROR %s", cycle, text);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors + host.errors;
+  endfunction
+
+  // core reset tracking, as seen at the pin
+  bit core_in_reset = 1'b1;
+  bit core_ready = 1'b0;
+  longint reset_fall_cycle = 0;
+  int edges_since_rise = 0;
+
+  // MAC driver
+  rxm_message frames[$];
+  int frame_gaps[$];
+  int mac_idle_percent = 0;
+  int mac_start_edge = 0;
+  rxm_message mac_message;
+  int mac_beat = 0;
+  int mac_gap = 0;
+  rxm_message presented_message;
+  int presented_beat = 0;
+  rxm_message taken_messages[$];
+  bit [63:0] noise = 64'h0123_4567_89AB_CDEF;
+
+  // command driver
+  rxm_tb_command command_queue[$];
+  rxm_tb_command command_current;
+  int command_word = 0;
+  int command_idle_percent = 0;
+  int command_start_edge = 0;
+
+  // event port
+  int evt_ready_percent = 100;
+  longint evt_low_until = -1;
+  bit evt_held = 1'b0;
+  bit [127:0] evt_held_data = '0;
+  bit [127:0] events_seen[$];
+  longint event_cycles[$];
+  bit record_events = 1'b0;
+
+  // figures
+  int completion_count = 0;
+  longint first_completion_cycle = -1;
+  longint last_completion_cycle = -1;
+  bit record_w_beats = 1'b0;
+  longint w_beat_cycles[$];
+
+  function automatic bit [63:0] next_noise();
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 7);
+    noise = noise ^ (noise << 17);
+    return noise;
+  endfunction
+
+  function automatic void on_core_reset();
+    model.core_reset();
+    host.reset();
+    frames.delete();
+    frame_gaps.delete();
+    mac_message = null;
+    presented_message = null;
+    taken_messages.delete();
+    command_queue.delete();
+    command_current = null;
+    command_word = 0;
+    evt_held = 1'b0;
+  endfunction
+
+  // clk_core edge: observe what the DUT sampled, then drive the next inputs
+  always @(posedge clk_core) begin
+    bit checking;
+    cycle = cycle + 1;
+
+    if (!rst_core_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        reset_fall_cycle = cycle;
+        on_core_reset();
+      end
+      edges_since_rise = 0;
+      core_ready = 1'b0;
+    end else begin
+      core_in_reset = 1'b0;
+      edges_since_rise++;
+      if (edges_since_rise >= 8) begin
+        core_ready = 1'b1;
+      end
+    end
+    checking = core_ready;
+    if (model.stress) begin
+      model.stress_seen = 1'b1;
+    end
+    if (model.event_stress) begin
+      model.event_stress_seen = 1'b1;
+    end
+
+    // outputs held low while the core is in reset or initialising
+    if ((core_in_reset && cycle - reset_fall_cycle >= 4) || (!core_in_reset && !core_ready)) begin
+      if (host_awvalid || host_wvalid || host_bready || evt_valid || cmd_ready) begin
+        fail($sformatf("output high during reset: awvalid %0d wvalid %0d bready %0d evt_valid %0d cmd_ready %0d",
+                       host_awvalid, host_wvalid, host_bready, evt_valid, cmd_ready));
+      end
+    end
+
+    if (checking) begin
+      // command transfer
+      if (cmd_valid && cmd_ready && command_current != null) begin
+        if (command_word == 0 && command_current.two_words) begin
+          command_word = 1;
+        end else begin
+          command_current.accepted = 1'b1;
+          command_current.accept_cycle = cycle;
+          if (trace) begin
+            $display("[%0d] command %h %h", cycle, command_current.first, command_current.second);
+          end
+          case (command_current.first[3:0])
+            OP_APPEND: command_current.receive = model.append_accept(command_current.first, command_current.second, cycle);
+            OP_UNLINK: model.unlink_accept(command_current.first, cycle);
+            default: model.other_accept(command_current.first, cycle);
+          endcase
+          command_current = null;
+          command_word = 0;
+        end
+      end
+
+      // lookups and message ends that are due
+      foreach (taken_messages[i]) begin
+        rxm_message message;
+        message = taken_messages[i];
+        if (!message.looked_up && message.header_cycle + 2 <= cycle) begin
+          model.lookup(message, cycle);
+        end
+        if (message.looked_up && !message.ended && message.last_cycle >= 0 && message.last_cycle + 1 <= cycle) begin
+          model.message_end(message, cycle);
+        end
+      end
+      while (taken_messages.size() > 0 && taken_messages[0].ended) begin
+        void'(taken_messages.pop_front());
+      end
+
+      // MAC beat sampled at this edge
+      if (mac_tvalid && presented_message != null) begin
+        if (presented_beat == 0) begin
+          if (model.rx_enable) begin
+            if (trace) begin
+              $display("[%0d] header of %s", cycle, presented_message.describe());
+              foreach (presented_message.beats[k]) begin
+                if (k < 4) begin
+                  $display("      beat %0d keep %h last %0d data %h", k, presented_message.beats[k].keep,
+                           presented_message.beats[k].last, presented_message.beats[k].data);
+                end
+              end
+            end
+            model.header_taken(presented_message, cycle);
+            taken_messages.push_back(presented_message);
+          end else begin
+            model.count_dropped_frames++;
+          end
+        end
+        if (presented_message.taken && presented_beat == presented_message.end_beat) begin
+          presented_message.last_cycle = cycle;
+        end
+      end
+
+      // event port
+      if (evt_held && (!evt_valid || evt_data != evt_held_data)) begin
+        fail("evt_data changed or evt_valid dropped while waiting for evt_ready");
+      end
+      if (evt_valid && evt_ready) begin
+        if (trace) begin
+          $display("[%0d] event %h", cycle, evt_data);
+        end
+        model.observe_event(evt_data, cycle);
+        if (record_events) begin
+          events_seen.push_back(evt_data);
+          event_cycles.push_back(cycle);
+        end
+        if (evt_data[3:0] == EVT_COMPLETION) begin
+          completion_count++;
+          if (first_completion_cycle < 0) begin
+            first_completion_cycle = cycle;
+          end
+          last_completion_cycle = cycle;
+        end
+      end
+      evt_held = evt_valid && !evt_ready;
+      evt_held_data = evt_data;
+
+      if (record_w_beats && host_wvalid && host_wready) begin
+        w_beat_cycles.push_back(cycle);
+      end
+    end else if (mac_tvalid && presented_message != null && presented_beat == 0 && !core_in_reset) begin
+      // header while initialising: dropped, and it may be counted
+      model.count_dropped_frames_maybe++;
+    end
+
+    host.step(cycle, checking, host_awvalid, host_awaddr, host_awlen, host_wvalid, host_wdata, host_wstrb,
+              host_wlast, host_bready);
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (total_errors() > 200) begin
+      fail("stopped after 200 errors");
+      finish_run();
+    end
+
+    // next MAC beat
+    if (mac_message == null && frames.size() > 0 && !core_in_reset && edges_since_rise + 1 >= mac_start_edge) begin
+      if (mac_gap > 0) begin
+        mac_gap--;
+      end else begin
+        mac_message = frames.pop_front();
+        mac_gap = frame_gaps.pop_front();
+        mac_beat = 0;
+      end
+    end
+    if (mac_message != null && !(mac_beat > 0 && mac_idle_percent > 0 && random.chance(mac_idle_percent))) begin
+      rxm_beat_t beat;
+      beat = mac_message.beats[mac_beat];
+      mac_tvalid <= 1'b1;
+      mac_tdata <= beat.data;
+      mac_tkeep <= beat.keep;
+      mac_tlast <= beat.last;
+      mac_tuser <= beat.user;
+      presented_message = mac_message;
+      presented_beat = mac_beat;
+      mac_beat++;
+      if (mac_beat == mac_message.beats.size()) begin
+        mac_message = null;
+      end
+    end else begin
+      bit [63:0] value;
+      value = next_noise();
+      mac_tvalid <= 1'b0;
+      mac_tdata <= {value, ~value, value, value ^ 64'hFFFF_0000_FFFF_0000};
+      mac_tkeep <= value[31:0];
+      mac_tlast <= value[40];
+      mac_tuser <= value[41];
+      presented_message = null;
+    end
+
+    // next command word
+    if (command_current == null && command_queue.size() > 0 && !core_in_reset &&
+        edges_since_rise + 1 >= command_start_edge &&
+        !(command_idle_percent > 0 && random.chance(command_idle_percent))) begin
+      command_current = command_queue.pop_front();
+      command_word = 0;
+    end
+    if (command_current != null) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= command_word == 0 ? command_current.first : command_current.second;
+    end else begin
+      bit [63:0] value;
+      value = next_noise();
+      cmd_valid <= 1'b0;
+      cmd_data <= {value, ~value};
+    end
+
+    // event and host handshakes
+    evt_ready <= !core_in_reset && cycle + 1 > evt_low_until && random.chance(evt_ready_percent);
+    host_awready <= host.awready;
+    host_wready <= host.wready;
+    host_bvalid <= host.bvalid;
+    host_bresp <= host.bresp;
+  end
+
+  // register port requester on clk_reg
+  rxm_tb_register register_queue[$];
+  rxm_tb_register register_current;
+  int register_state = 0;
+  int reg_edges_since_rise = 0;
+  int register_wait_limit = 12;
+  bit previous_ack = 1'b0;
+  longint reg_cycle = 0;
+  bit [31:0] seq_load_low = 0;
+  bit [31:0] seq_load_high = 0;
+
+  function automatic void register_effect(rxm_tb_register access);
+    if (!access.write) begin
+      return;
+    end
+    case (access.address)
+      REG_CONTROL: model.rx_enable = access.wdata[0];
+      REG_HASH_SEED: begin
+        if (model.empty() && model.commands.size() == 0) begin
+          model.seed = access.wdata[7:0];
+        end else begin
+          model.seed_rejected = 1'b1;
+        end
+      end
+      REG_STATUS: begin
+        if (access.wdata[1]) begin
+          model.seed_rejected = 1'b0;
+        end
+        if (access.wdata[2]) begin
+          model.seq_rejected = 1'b0;
+        end
+      end
+      REG_SEQ_LOAD_LO: seq_load_low = access.wdata;
+      REG_SEQ_LOAD_HI: begin
+        seq_load_high = access.wdata;
+        if (model.empty() && model.commands.size() == 0) begin
+          model.seq_base = {seq_load_high[12:0], seq_load_low};
+          model.seq_taken = 0;
+          model.seq_claimed = 0;
+        end else begin
+          model.seq_rejected = 1'b1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (!rst_reg_n) begin
+      reg_edges_since_rise = 0;
+      if (register_current != null) begin
+        register_current.interrupted = 1'b1;
+        register_current.done = 1'b1;
+        register_current = null;
+      end
+      register_state = 0;
+      reg_req <= 1'b0;
+      previous_ack = 1'b0;
+    end else begin
+      reg_edges_since_rise++;
+      if (reg_ack && previous_ack) begin
+        fail("reg_ack high for more than one clk_reg cycle");
+      end
+      if (reg_ack) begin
+        if (register_state == 1) begin
+          register_current.rdata = reg_rdata;
+          register_current.done = 1'b1;
+          register_effect(register_current);
+          register_current = null;
+          register_state = 2;
+          reg_req <= 1'b0;
+        end else if (reg_edges_since_rise > 2) begin
+          fail("reg_ack without a request");
+        end
+      end else if (register_state == 1) begin
+        register_current.wait_cycles++;
+        if (register_current.wait_cycles == register_wait_limit + 1) begin
+          fail($sformatf("register access to %h not acknowledged within %0d clk_reg cycles",
+                         register_current.address, register_wait_limit));
+        end
+      end
+      previous_ack = reg_ack;
+
+      if (register_state == 2) begin
+        register_state = 0;
+      end else if (register_state == 0 && register_queue.size() > 0 && reg_edges_since_rise >= 3) begin
+        register_current = register_queue.pop_front();
+        register_state = 1;
+        reg_req <= 1'b1;
+        reg_write <= register_current.write;
+        reg_addr <= register_current.address;
+        reg_wdata <= register_current.wdata;
+      end
+    end
+  end
+
+  // helpers for the tests
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  int message_serial = 0;
+  bit [15:0] message_id = 16'd1;
+  bit [7:0] next_tag = 8'd0;
+  bit [39:0] next_buffer = 40'h00_1000_0000;
+
+  function automatic bit [39:0] allocate(int unsigned size, int unsigned offset);
+    bit [39:0] base;
+    next_buffer = ((next_buffer + 40'd4095) & ~40'd4095) + 40'd4096;
+    base = next_buffer + offset;
+    next_buffer = base + size;
+    return base;
+  endfunction
+
+  function automatic rxm_message new_message(bit [15:0] source, bit [63:0] match_bits, int unsigned length,
+                                             int fault = FAULT_NONE);
+    rxm_message message;
+    message = new;
+    message.serial = ++message_serial;
+    message.source = source;
+    message.id = message_id;
+    message_id = message_id + 1;
+    message.match_bits = match_bits;
+    message.length = length;
+    message.payload = new[length];
+    for (int i = 0; i < length; i++) begin
+      if (i % 8 == 0) begin
+        void'(random.next());
+      end
+      message.payload[i] = random.state[8*(i%8) +: 8];
+    end
+    if (fault == FAULT_KEEP_MORE && message.last_bytes() == 32) begin
+      fault = FAULT_LONG;
+    end
+    if (fault == FAULT_KEEP_LESS && message.last_bytes() < 2) begin
+      fault = FAULT_CRC;
+    end
+    message.fault = fault;
+    message.extra_beats = random.between(1, 3);
+    message.short_beats = random.between(1, message.frame_beats() - 1);
+    message.short_user = random.chance(30);
+    message.build(random.next());
+    return message;
+  endfunction
+
+  // a retransmission keeps the header and carries fresh payload bytes
+  function automatic rxm_message resend(rxm_message original, int fault = FAULT_NONE);
+    rxm_message message;
+    message = new_message(original.source, original.match_bits, original.length, fault);
+    message.id = original.id;
+    message.build(random.next());
+    return message;
+  endfunction
+
+  function automatic rxm_message message_for(rxm_receive receive, int unsigned length, int fault = FAULT_NONE);
+    bit [15:0] source;
+    bit [63:0] match_bits;
+    if (receive == null) begin
+      fail("no receive to address a message to");
+      return new_message(16'hFFFF, 64'hFFFF_FFFF_FFFF_FFFF, length, fault);
+    end
+    source = receive.any_source ? 16'(random.next()) : receive.source;
+    match_bits = (random.next() & receive.ignore_bits) | (receive.match_bits & ~receive.ignore_bits);
+    return new_message(source, match_bits, length, fault);
+  endfunction
+
+  task automatic send(rxm_message message, int gap = 0);
+    frames.push_back(message);
+    frame_gaps.push_back(gap);
+  endtask
+
+  function automatic rxm_tb_command append_command(bit use_once, bit any_source, bit [15:0] source,
+                                                   bit [63:0] match_bits, bit [63:0] ignore_bits,
+                                                   bit [39:0] address, int unsigned length);
+    rxm_tb_command command;
+    bit [63:0] value;
+    command = new;
+    value = random.next();
+    command.two_words = 1'b1;
+    command.first = {value[31:0], match_bits, source, next_tag, value[33:32], any_source, use_once, 4'd1};
+    command.second = {length[23:0], address, ignore_bits};
+    next_tag = next_tag + 1;
+    return command;
+  endfunction
+
+  function automatic rxm_tb_command unlink_command(int handle);
+    rxm_tb_command command;
+    bit [63:0] value;
+    command = new;
+    value = random.next();
+    command.first = {value[31:0], 68'd0, handle[11:0], next_tag, value[33:32], 2'b00, 4'd2};
+    next_tag = next_tag + 1;
+    return command;
+  endfunction
+
+  task automatic issue(rxm_tb_command command);
+    command_queue.push_back(command);
+  endtask
+
+  task automatic wait_accepted(rxm_tb_command command);
+    int limit;
+    limit = 0;
+    while (!command.accepted) begin
+      cycles(1);
+      limit++;
+      if (limit == 20000) begin
+        fail("command not accepted within 20000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_replies(int limit = 20000);
+    for (int i = 0; i < limit; i++) begin
+      if (command_queue.size() == 0 && command_current == null && model.commands.size() == 0) begin
+        return;
+      end
+      cycles(1);
+    end
+    fail($sformatf("%0d command replies missing after %0d cycles", model.commands.size(), limit));
+  endtask
+
+  // post a receive and wait for its reply
+  task automatic post(output rxm_receive receive, input bit use_once, input bit any_source, input bit [15:0] source,
+                      input bit [63:0] match_bits, input bit [63:0] ignore_bits, input int unsigned length,
+                      input int unsigned offset = 0);
+    rxm_tb_command command;
+    command = append_command(use_once, any_source, source, match_bits, ignore_bits, allocate(length, offset), length);
+    issue(command);
+    wait_accepted(command);
+    wait_replies();
+    receive = command.receive;
+  endtask
+
+  task automatic unlink(int handle);
+    issue(unlink_command(handle));
+    wait_replies();
+  endtask
+
+  task automatic wait_frames_sent(int limit = 50000);
+    for (int i = 0; i < limit; i++) begin
+      if (frames.size() == 0 && mac_message == null) begin
+        return;
+      end
+      cycles(1);
+    end
+    fail("MAC queue did not drain");
+  endtask
+
+  function automatic bit jobs_pending();
+    foreach (model.jobs[i]) begin
+      if (model.jobs[i].expect_completion && !model.jobs[i].completed) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic calm();
+    host.calm();
+    evt_ready_percent = 100;
+    evt_low_until = -1;
+    mac_idle_percent = 0;
+    command_idle_percent = 0;
+    model.stress = 1'b0;
+    model.event_stress = 1'b0;
+  endtask
+
+  task automatic wait_quiet(int limit = 40000);
+    int idle;
+    idle = 0;
+    for (int i = 0; i < limit; i++) begin
+      cycles(1);
+      if (frames.size() == 0 && mac_message == null && command_queue.size() == 0 && command_current == null &&
+          model.commands.size() == 0 && taken_messages.size() == 0 && host.idle() && !host_awvalid &&
+          !host_wvalid && !evt_valid && !jobs_pending() && core_ready) begin
+        idle++;
+      end else begin
+        idle = 0;
+      end
+      if (idle >= 48) begin
+        model.quiet(cycle);
+        return;
+      end
+    end
+    fail($sformatf("no quiet point within %0d cycles: %0d replies and %0d messages outstanding, host idle %0d",
+                   limit, model.commands.size(), taken_messages.size(), host.idle()));
+    model.quiet(cycle);
+  endtask
+
+  // register port
+  task automatic register_access(bit write, bit [9:0] address, bit [31:0] wdata, output bit [31:0] rdata,
+                                 output bit interrupted);
+    rxm_tb_register access;
+    access = new;
+    access.write = write;
+    access.address = address;
+    access.wdata = wdata;
+    register_queue.push_back(access);
+    for (int i = 0; i < 4000 && !access.done; i++) begin
+      @(negedge clk_reg);
+    end
+    if (!access.done) begin
+      fail($sformatf("register access to %h never finished", address));
+    end
+    rdata = access.rdata;
+    interrupted = access.interrupted;
+  endtask
+
+  task automatic read_register(bit [9:0] address, output bit [31:0] rdata);
+    bit interrupted;
+    register_access(1'b0, address, 32'd0, rdata, interrupted);
+  endtask
+
+  task automatic write_register(bit [9:0] address, bit [31:0] wdata);
+    bit [31:0] unused;
+    bit interrupted;
+    register_access(1'b1, address, wdata, unused, interrupted);
+  endtask
+
+  task automatic expect_register(bit [9:0] address, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    longint unsigned low;
+    longint unsigned high;
+    bit [31:0] status;
+    longint unsigned seq_low;
+    longint unsigned seq_high;
+    bit [31:0] seq_word_low;
+    bit [31:0] seq_word_high;
+    for (int address = REG_CNT_FRAMES; address <= REG_CNT_DROPPED_FRAMES; address++) begin
+      read_register(address, value);
+      model.counter_range(address, low, high);
+      if (value < low[31:0] || value > high[31:0]) begin
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d", address, value, low, high));
+      end
+    end
+    read_register(REG_STATUS, status);
+    if (status[0] != model.empty() || status[1] != model.seed_rejected || status[2] != model.seq_rejected ||
+        status[3] != 1'b1) begin
+      fail($sformatf("STATUS reads %h, expected empty %0d seed_rejected %0d seq_rejected %0d ready 1",
+                     status, model.empty(), model.seed_rejected, model.seq_rejected));
+    end
+    read_register(REG_SEQ_LO, seq_word_low);
+    read_register(REG_SEQ_HI, seq_word_high);
+    model.sequence_range(seq_low, seq_high);
+    if (seq_low <= seq_high ? ({seq_word_high[12:0], seq_word_low} < seq_low || {seq_word_high[12:0], seq_word_low} > seq_high)
+                            : ({seq_word_high[12:0], seq_word_low} < seq_low && {seq_word_high[12:0], seq_word_low} > seq_high)) begin
+      fail($sformatf("SEQ reads %h, expected %h to %h", {seq_word_high[12:0], seq_word_low}, seq_low, seq_high));
+    end
+    if (seq_word_high[31:13] != 0) begin
+      fail($sformatf("SEQ_HI reads %h, bits 31:13 must be zero", seq_word_high));
+    end
+  endtask
+
+  // resets at the pins, away from the clock edges
+  task automatic core_reset(int length_cycles = 8);
+    @(negedge clk_core);
+    #(core_period_ns * 0.21);
+    rst_core_n = 1'b0;
+    #(core_period_ns * length_cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(int length_cycles = 4);
+    @(negedge clk_reg);
+    #(reg_period_ns * 0.3);
+    rst_reg_n = 1'b0;
+    #(reg_period_ns * length_cycles);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    while (!core_ready || reg_edges_since_rise < 4) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic bring_up();
+    calm();
+    fork
+      begin
+        #(core_period_ns * 10.3);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(reg_period_ns * 5.2);
+        rst_reg_n = 1'b1;
+      end
+    join
+    wait_ready();
+    cycles(4);
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_STATUS, 32'h0000_0009);
+  endtask
+
+  task automatic finish_run();
+    $display("statistics: %0d completions (%0d claims), %0d replies, %0d notices, %0d AW, %0d W beats, %0d injected errors",
+             model.completions_seen, model.claims_seen, model.replies_seen, model.notices_seen, host.aw_count,
+             host.w_beats, host.errors_injected);
+    $display("statistics: %0d table-form and %0d claim-form races, %0d resource aborts, %0d cycles",
+             model.table_form_races, model.claim_form_races, model.resource_aborts, cycle);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // receives for traffic that all hashes to one set
+  function automatic bit [63:0] same_set_bits(bit [63:0] base, int index);
+    bit [7:0] step;
+    step = 8'(index + 1);
+    return base ^ {48'd0, step, step};
+  endfunction
+
+  function automatic rxm_receive live_receive();
+    rxm_receive found[$];
+    foreach (model.receives[i]) begin
+      if (model.receives[i].live && model.receives[i].handle >= 0 && !model.receives[i].unlink_outstanding) begin
+        found.push_back(model.receives[i]);
+      end
+    end
+    if (found.size() == 0) begin
+      return null;
+    end
+    return found[random.below(found.size())];
+  endfunction
+
+  function automatic bit matches_live(bit [15:0] source, bit [63:0] match_bits);
+    foreach (model.receives[i]) begin
+      if (model.receives[i].live && model.receives[i].accepts(source, match_bits)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_presented(rxm_message message, int beat = 0);
+    for (int i = 0; i < 50000; i++) begin
+      @(negedge clk_core);
+      if (presented_message == message && presented_beat == beat) begin
+        return;
+      end
+    end
+    fail($sformatf("%s never reached the MAC port", message.describe()));
+  endtask
+
+  function automatic int first_write_latency(rxm_message message);
+    if (message.job == null || message.job.first_write_cycle < 0) begin
+      fail($sformatf("%s has no write", message.describe()));
+      return 0;
+    end
+    return int'(message.job.first_write_cycle - message.header_cycle);
+  endfunction
+
+  // all unexpected messages are claimed by one managed-offset receive that matches everything
+  task automatic sweep_unexpected();
+    rxm_receive catcher;
+    if (model.unexpected.size() == 0) begin
+      return;
+    end
+    if (model.may_refuse(64'd0, 64'hFFFF_FFFF_FFFF_FFFF)) begin
+      fail("no room for the receive that claims the unexpected list");
+      return;
+    end
+    post(catcher, 1'b0, 1'b1, 16'd0, 64'd0, 64'hFFFF_FFFF_FFFF_FFFF, 24'hFF_FFFF);
+    wait_quiet();
+    if (catcher.live) begin
+      unlink(catcher.handle);
+      wait_quiet();
+    end
+  endtask
+
+  task automatic unlink_all();
+    rxm_receive live[$];
+    wait_quiet();
+    foreach (model.receives[i]) begin
+      live.push_back(model.receives[i]);
+    end
+    foreach (live[i]) begin
+      if (live[i].live && live[i].handle >= 0) begin
+        unlink(live[i].handle);
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // workload: throughput and latency figures, also the activity run for power
+  task automatic test_workload();
+    rxm_receive receive;
+    rxm_message message;
+    rxm_tb_command commands[$];
+    rxm_message stream[$];
+    int latency;
+    int latency_max;
+    bit [39:0] slots;
+    int rate;
+    int beats;
+    longint start;
+    bit [63:0] low_word;
+
+    bring_up();
+
+    // isolated messages give the first write latency
+    latency_max = 0;
+    for (int i = 0; i < 8; i++) begin
+      bit [63:0] bits;
+      bits = {32'h1A7E_0000 | i, 32'(random.next())};
+      post(receive, 1'b1, 1'b0, 16'h0100 + i, bits, 64'd0, 1024, i * 7);
+      message = new_message(16'h0100 + i, bits, 40 + i * 29);
+      send(message);
+      wait_quiet();
+      latency = first_write_latency(message);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+
+    // back-to-back two-beat messages, each with its own use-once receive posted just ahead
+    low_word = random.next();
+    slots = allocate(32 * 1000, 0);
+    for (int k = 0; k < 1000; k++) begin
+      bit [63:0] bits;
+      bit [15:0] source;
+      bits = {16'hBEEF, 16'(k), low_word[31:0]};
+      source = 16'(random.next());
+      commands.push_back(append_command(1'b1, 1'b0, source, bits, 64'd0, slots + 32 * k, 32));
+      stream.push_back(new_message(source, bits, random.between(1, 28)));
+    end
+    for (int k = 0; k < 24; k++) begin
+      issue(commands[k]);
+    end
+    wait_accepted(commands[23]);
+    completion_count = 0;
+    first_completion_cycle = -1;
+    for (int k = 24; k < 1000; k++) begin
+      issue(commands[k]);
+    end
+    foreach (stream[k]) begin
+      send(stream[k]);
+    end
+    wait_quiet(60000);
+    if (completion_count != 1000) begin
+      fail($sformatf("%0d completions for 1000 messages", completion_count));
+    end
+    rate = (last_completion_cycle > first_completion_cycle)
+           ? int'((longint'(completion_count - 1) * 1000) / (last_completion_cycle - first_completion_cycle)) : 0;
+    $display("FIGURE header_rate_per_kcycle %0d", rate);
+
+    // one long message at the full MAC rate gives the payload beat rate
+    post(receive, 1'b1, 1'b0, 16'h0200, 64'h5EED_0000_0000_0001, 64'd0, 1200 * 32, 0);
+    message = new_message(16'h0200, 64'h5EED_0000_0000_0001, 1200 * 32 - 4);
+    w_beat_cycles.delete();
+    record_w_beats = 1'b1;
+    send(message);
+    wait_quiet();
+    record_w_beats = 1'b0;
+    latency = first_write_latency(message);
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    start = message.job.first_write_cycle + 50;
+    beats = 0;
+    foreach (w_beat_cycles[i]) begin
+      if (w_beat_cycles[i] >= start && w_beat_cycles[i] < start + 1000) begin
+        beats++;
+      end
+    end
+    $display("FIGURE beat_rate_per_kcycle %0d", beats);
+    $display("FIGURE first_write_latency_cycles %0d", latency_max);
+
+    check_counters();
+  endtask
+
+  // random traffic
+  bit [15:0] source_pool[4];
+  bit [63:0] key_pool[12];
+  int ring_entries = 0;
+  int ring_beats = 0;
+
+  function automatic bit [63:0] random_ignore();
+    case (random.below(4))
+      0: return 64'h0000_0000_FFFF_FFFF;
+      1: return 64'h0000_0003_0000_0000;
+      2: return 64'h0000_000C_0000_00FF;
+      default: return 64'hFFFF_FFFF_FFFF_FFFF;
+    endcase
+  endfunction
+
+  task automatic random_append();
+    bit use_once;
+    bit any_source;
+    bit [15:0] source;
+    bit [63:0] bits;
+    bit [63:0] ignore;
+    int unsigned length;
+    int unsigned offset;
+    use_once = random.chance(60);
+    any_source = random.chance(20);
+    source = source_pool[random.below(4)];
+    bits = key_pool[random.below(12)];
+    ignore = random.chance(25) ? random_ignore() : 64'd0;
+    if (ignore == 64'hFFFF_FFFF_FFFF_FFFF && random.chance(70)) begin
+      ignore = 64'd0;
+    end
+    length = random.chance(10) ? 0 : (use_once ? random.between(1, 2048) : random.between(20, 1500));
+    offset = random.chance(50) ? 32 * random.below(100) : random.below(4096);
+    if (!model.append_allowed(any_source, source, bits, ignore)) begin
+      return;
+    end
+    issue(append_command(use_once, any_source, source, bits, ignore, allocate(length, offset), length));
+  endtask
+
+  task automatic random_unlink();
+    rxm_receive target;
+    int handle;
+    wait_frames_sent();
+    cycles(8);
+    wait_replies();
+    target = live_receive();
+    if (target != null && random.chance(85)) begin
+      handle = target.handle;
+    end else begin
+      case (random.below(3))
+        0: handle = random.below(1024);
+        1: handle = 'h400 | random.below(16);
+        default: handle = 'hC00 | random.below(1024);
+      endcase
+    end
+    issue(unlink_command(handle));
+  endtask
+
+  task automatic random_message(bit event_mode);
+    rxm_receive target;
+    rxm_message message;
+    bit [15:0] source;
+    bit [63:0] bits;
+    int unsigned length;
+    int fault;
+    int choice;
+    target = random.chance(65) ? live_receive() : null;
+    if (target != null) begin
+      source = target.any_source ? source_pool[random.below(4)] : target.source;
+      bits = (random.next() & target.ignore_bits) | (target.match_bits & ~target.ignore_bits);
+    end else begin
+      source = source_pool[random.below(4)];
+      bits = key_pool[random.below(12)];
+    end
+    choice = random.below(100);
+    if (choice < 50) begin
+      length = random.below(29);
+    end else if (choice < 85) begin
+      length = random.between(29, 400);
+    end else if (choice < 97) begin
+      length = random.between(401, 1500);
+    end else begin
+      length = random.between(1501, 5000);
+    end
+    fault = FAULT_NONE;
+    if (random.chance(12)) begin
+      fault = random.between(FAULT_MAC, FAULT_KEEP_LESS);
+    end
+    if (!model.message_allowed(source, bits)) begin
+      return;
+    end
+    if (!matches_live(source, bits)) begin
+      if (length > 1000) begin
+        length = random.below(1000);
+      end
+      if (event_mode && fault == FAULT_NONE) begin
+        return;
+      end
+      if (ring_entries >= 150 || ring_beats + (length + 31) / 32 > 300) begin
+        return;
+      end
+      ring_entries++;
+      ring_beats += (length + 31) / 32 + 1;
+    end
+    message = new_message(source, bits, length, fault);
+    send(message, random.chance(70) ? 0 : random.below(6));
+  endtask
+
+  task automatic random_phase(int mode, int operations);
+    calm();
+    case (mode)
+      1: begin
+        model.stress = 1'b1;
+        host.wready_percent = random.between(50, 95);
+        host.awready_percent = random.between(60, 100);
+        host.b_delay_max = random.between(0, 40);
+        host.error_percent = random.between(0, 8);
+        mac_idle_percent = random.below(20);
+      end
+      2: begin
+        model.stress = 1'b1;
+        model.event_stress = 1'b1;
+        evt_ready_percent = random.between(30, 80);
+        host.b_delay_max = random.between(0, 10);
+        command_idle_percent = random.below(30);
+      end
+      default: begin
+        mac_idle_percent = random.chance(50) ? 0 : random.below(20);
+        host.b_delay_max = random.between(0, 6);
+        command_idle_percent = random.below(20);
+      end
+    endcase
+    for (int op = 0; op < operations; op++) begin
+      int choice;
+      choice = random.below(100);
+      if (choice < 30) begin
+        random_append();
+      end else if (choice < 37) begin
+        random_unlink();
+      end else if (choice < 39) begin
+        issue(unlink_command(random.below(4096)));
+      end else if (choice < 41) begin
+        rxm_tb_command command;
+        command = unlink_command(0);
+        command.first[3:0] = random.chance(50) ? 4'd0 : 4'(random.between(3, 15));
+        issue(command);
+      end else begin
+        random_message(mode == 2);
+      end
+      if (mode == 1 && random.chance(4)) begin
+        host.wready_low_from = cycle + 1;
+        host.wready_low_until = cycle + random.between(20, 150);
+      end
+      if (mode == 2 && random.chance(5)) begin
+        evt_low_until = cycle + random.between(30, 200);
+      end
+      while (frames.size() > 1 || command_queue.size() > 1) begin
+        cycles(1);
+      end
+      cycles(random.below(10));
+    end
+    wait_frames_sent();
+    calm();
+    wait_quiet();
+  endtask
+
+  task automatic test_random();
+    bit stop_reads;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      source_pool[i] = 16'(random.next());
+    end
+    for (int i = 0; i < 12; i++) begin
+      key_pool[i] = {32'hA5A5_0000 | 32'(i * 17), 32'(random.next())};
+    end
+    stop_reads = 1'b0;
+    fork
+      begin
+        for (int phase = 0; phase < 9; phase++) begin
+          random_phase(phase == 0 ? 0 : random.below(3), 45);
+          if (ring_entries >= 100 || ring_beats >= 200 || phase == 8) begin
+            sweep_unexpected();
+            if (model.unexpected.size() == 0) begin
+              ring_entries = 0;
+              ring_beats = 0;
+            end
+          end
+          if (phase % 3 == 2) begin
+            check_counters();
+          end
+        end
+        unlink_all();
+        check_counters();
+        stop_reads = 1'b1;
+      end
+      begin
+        // register reads during traffic
+        while (!stop_reads) begin
+          bit [31:0] value;
+          repeat (random.between(20, 200)) @(negedge clk_reg);
+          if (stop_reads) begin
+            break;
+          end
+          read_register(REG_ID, value);
+          if (value != ID_VALUE) begin
+            fail($sformatf("ID reads %h during traffic", value));
+          end
+          read_register(REG_CONTROL, value);
+          if (value != 32'd1) begin
+            fail($sformatf("CONTROL reads %h during traffic", value));
+          end
+        end
+      end
+    join
+  endtask
+
+  // back-to-back messages to one managed-offset receive (design review DR-1, second review case 6)
+  task automatic case_back_to_back();
+    rxm_receive receive;
+    bit [63:0] bits;
+    bits = 64'hD1D1_0000_0000_0001;
+    post(receive, 1'b0, 1'b0, 16'h0011, bits, 64'd0, 3000, 5);
+    for (int k = 0; k < 40; k++) begin
+      send(message_for(receive, random.between(1, 28)));
+    end
+    for (int k = 0; k < 10; k++) begin
+      send(message_for(receive, random.between(29, 60)));
+      send(message_for(receive, random.between(1, 28)));
+    end
+    // the last ones run past the remaining length and are truncated
+    for (int k = 0; k < 30; k++) begin
+      send(message_for(receive, random.between(1, 28)));
+    end
+    wait_quiet();
+    unlink(receive.handle);
+    wait_quiet();
+  endtask
+
+  // appends issued at every offset against headers with the same bits (DR-2, second review case 2)
+  task automatic case_append_race();
+    rxm_receive receive;
+    for (int offset = 0; offset < 16; offset++) begin
+      bit [63:0] bits;
+      rxm_message first;
+      rxm_tb_command command;
+      bits = {32'hD2D2_0000 | 32'(offset), 32'(random.next())};
+      for (int k = 0; k < 5; k++) begin
+        rxm_message message;
+        message = new_message(16'h0022, bits, random.between(0, 28));
+        if (k == 0) begin
+          first = message;
+        end
+        send(message);
+      end
+      wait_presented(first);
+      if (offset > 0) begin
+        cycles(offset - 1);
+      end
+      command = append_command(offset % 4 != 3, 1'b0, 16'h0022, bits, 64'd0, allocate(200, offset * 3), 200);
+      issue(command);
+      wait_quiet();
+      if (command.receive.live) begin
+        unlink(command.receive.handle);
+      end
+    end
+    sweep_unexpected();
+  endtask
+
+  // short frame after its first AW, write FIFO overflow, drain under cut-through (DR-3)
+  task automatic case_owed_bursts();
+    rxm_receive first;
+    rxm_receive second;
+    rxm_receive drain_target;
+    rxm_message message;
+    rxm_message follower;
+    rxm_message unexpected_message;
+    rxm_tb_command command;
+
+    post(first, 1'b1, 1'b0, 16'h0033, 64'hD3D3_0000_0000_0001, 64'd0, 8192, 0);
+    post(second, 1'b1, 1'b0, 16'h0033, 64'hD3D3_0000_0000_0002, 64'd0, 8192, 0);
+    message = new_message(16'h0033, 64'hD3D3_0000_0000_0001, 127 * 32 - 4, FAULT_SHORT);
+    message.short_beats = 12;
+    message.short_user = 1'b1;
+    message.build(random.next());
+    send(message);
+    follower = new_message(16'h0033, 64'hD3D3_0000_0000_0002, 3000);
+    send(follower);
+    wait_quiet();
+    if (!message.aborted) begin
+      fail("short frame was not aborted");
+    end
+
+    // the host stalls long enough that the write FIFO must overflow
+    post(first, 1'b1, 1'b0, 16'h0034, 64'hD3D3_0000_0000_0003, 64'd0, 40000, 0);
+    post(second, 1'b1, 1'b0, 16'h0034, 64'hD3D3_0000_0000_0004, 64'd0, 8192, 0);
+    model.stress = 1'b1;
+    message = new_message(16'h0034, 64'hD3D3_0000_0000_0003, 600 * 32);
+    send(message);
+    send(new_message(16'h0034, 64'hD3D3_0000_0000_0004, 2000), 3);
+    wait_presented(message, 100);
+    host.wready_low_from = cycle;
+    host.wready_low_until = cycle + 400;
+    wait_frames_sent();
+    calm();
+    wait_quiet();
+    if (!message.aborted || message.abort_reason != REASON_RESOURCE) begin
+      fail("a 400-cycle host stall inside a 600-beat message did not abort it for resources");
+    end
+
+    // a drain competes with a long matched message; the matched one must not lose beats
+    unexpected_message = new_message(16'h0035, 64'hD3D3_0000_0000_0005, 3000);
+    send(unexpected_message);
+    wait_quiet();
+    post(first, 1'b1, 1'b0, 16'h0035, 64'hD3D3_0000_0000_0006, 64'd0, 1250 * 32, 0);
+    message = new_message(16'h0035, 64'hD3D3_0000_0000_0006, 1200 * 32);
+    send(message);
+    wait_presented(message, 50);
+    command = append_command(1'b1, 1'b0, 16'h0035, 64'hD3D3_0000_0000_0005, 64'd0, allocate(4096, 17), 4096);
+    issue(command);
+    wait_quiet();
+    if (!message.committed) begin
+      fail("long matched message did not commit while a drain ran");
+    end
+  endtask
+
+  // unlink and append to the same set during a long matched message (DR-4)
+  task automatic case_pending_set();
+    rxm_receive target;
+    rxm_receive others[2];
+    rxm_message message;
+    bit [63:0] base;
+    for (int variant = 0; variant < 2; variant++) begin
+      base = {32'hD4D4_0000 | 32'(variant), 32'h0000_5500};
+      post(target, variant == 1, 1'b0, 16'h0044, base, 64'd0, 40000, 9);
+      post(others[0], 1'b1, 1'b0, 16'h0044, same_set_bits(base, 1), 64'd0, 512, 0);
+      post(others[1], 1'b0, 1'b0, 16'h0044, same_set_bits(base, 2), 64'd0, 2048, 0);
+      message = new_message(16'h0044, base, 600 * 32);
+      send(message);
+      wait_presented(message, 20);
+      issue(unlink_command(target.handle));
+      issue(append_command(1'b1, 1'b0, 16'h0044, same_set_bits(base, 3), 64'd0, allocate(512, 0), 512));
+      issue(append_command(1'b0, 1'b0, 16'h0044, same_set_bits(base, 4), 64'd0, allocate(2048, 0), 2048));
+      wait_frames_sent();
+      cycles(8);
+      wait_replies();
+      for (int k = 1; k < 5; k++) begin
+        send(new_message(16'h0044, same_set_bits(base, k), 300));
+      end
+      send(new_message(16'h0044, same_set_bits(base, 2), 100));
+      send(new_message(16'h0044, same_set_bits(base, 4), 100));
+      send(new_message(16'h0044, base, 64));
+      wait_quiet();
+      unlink_all();
+      sweep_unexpected();
+    end
+  endtask
+
+  // posting sequence loaded below the wrap (DR-5)
+  task automatic case_sequence_wrap();
+    rxm_receive receives[6];
+    bit [63:0] bits;
+    unlink_all();
+    write_register(REG_SEQ_LOAD_LO, 32'hFFFF_FFFD);
+    write_register(REG_SEQ_LOAD_HI, 32'h0000_1FFF);
+    expect_register(REG_SEQ_LO, 32'hFFFF_FFFD);
+    expect_register(REG_SEQ_HI, 32'h0000_1FFF);
+    bits = 64'hD5D5_0000_0000_0077;
+    for (int k = 0; k < 6; k++) begin
+      post(receives[k], 1'b1, k == 4, 16'h0055, bits, (k % 2 == 1) ? 64'h0000_0000_0000_00FF : 64'd0, 256, k);
+    end
+    expect_register(REG_SEQ_LO, 32'h0000_0003);
+    expect_register(REG_SEQ_HI, 32'h0000_0000);
+    for (int k = 0; k < 6; k++) begin
+      send(new_message(16'h0055, bits, 100 + k));
+    end
+    wait_quiet();
+    foreach (receives[k]) begin
+      if (receives[k].live) begin
+        fail($sformatf("receive %0d across the sequence wrap was not matched in order", k));
+      end
+    end
+    // managed-offset receives across the wrap keep their order too
+    write_register(REG_SEQ_LOAD_LO, 32'hFFFF_FFFF);
+    write_register(REG_SEQ_LOAD_HI, 32'h0000_1FFF);
+    post(receives[0], 1'b0, 1'b0, 16'h0055, bits, 64'd0, 150, 0);
+    post(receives[1], 1'b0, 1'b0, 16'h0055, bits, 64'hFF, 150, 0);
+    for (int k = 0; k < 4; k++) begin
+      send(new_message(16'h0055, bits, 100));
+    end
+    wait_quiet();
+    unlink_all();
+  endtask
+
+  // error responses on the last burst of a message and of a drain (DR-6)
+  task automatic case_host_error();
+    rxm_receive receive;
+    rxm_message message;
+    rxm_tb_command command;
+    bit [39:0] buffer;
+    longint injected;
+    injected = host.errors_injected;
+    post(receive, 1'b1, 1'b0, 16'h0066, 64'hD6D6_0000_0000_0001, 64'd0, 2048, 0);
+    host.error_addresses.push_back(receive.base + 999);
+    message = new_message(16'h0066, 64'hD6D6_0000_0000_0001, 1000);
+    send(message);
+    wait_quiet();
+    message = new_message(16'h0066, 64'hD6D6_0000_0000_0002, 700);
+    send(message);
+    wait_quiet();
+    buffer = allocate(1024, 64);
+    host.error_addresses.push_back(buffer + 699);
+    command = append_command(1'b1, 1'b0, 16'h0066, 64'hD6D6_0000_0000_0002, 64'd0, buffer, 1024);
+    issue(command);
+    wait_quiet();
+    host.error_addresses.delete();
+    if (host.errors_injected != injected + 2) begin
+      fail($sformatf("%0d error responses injected, expected 2", host.errors_injected - injected));
+    end
+  endtask
+
+  task automatic test_findings();
+    bring_up();
+    case_back_to_back();
+    case_append_race();
+    case_owed_bursts();
+    case_pending_set();
+    case_sequence_wrap();
+    case_host_error();
+    check_counters();
+  endtask
+
+  // second review cases
+  task automatic review_fifo_full();
+    rxm_receive receive;
+    rxm_message message;
+    int aborted;
+    int stalls[$] = '{2, 6, 10, 14, 18, 22, 26, 30, 40, 56, 80, 300};
+    aborted = 0;
+    foreach (stalls[i]) begin
+      post(receive, 1'b1, 1'b0, 16'h0101, 64'hE1E1_0000_0000_0000 | i, 64'd0, 4096, 13);
+      message = new_message(16'h0101, 64'hE1E1_0000_0000_0000 | i, 120 * 32 + 20);
+      model.stress = 1'b1;
+      send(message);
+      wait_presented(message, message.end_beat - (stalls[i] < 100 ? stalls[i] : 100));
+      host.wready_low_from = cycle;
+      host.wready_low_until = cycle + stalls[i] + 100;
+      wait_frames_sent();
+      calm();
+      wait_quiet();
+      if (message.aborted) begin
+        aborted++;
+      end
+      if (receive.live) begin
+        unlink(receive.handle);
+      end
+    end
+    $display("review case 1: %0d of %0d stalled messages aborted", aborted, stalls.size());
+    if (!message.aborted) begin
+      fail("a 400-cycle stall over the last 100 beats did not abort the message");
+    end
+  endtask
+
+  task automatic review_unlink_after_abort();
+    rxm_receive receive;
+    rxm_message message;
+    post(receive, 1'b0, 1'b0, 16'h0103, 64'hE3E3_0000_0000_0001, 64'd0, 8192, 0);
+    host.bvalid_low_until = cycle + 600;
+    message = new_message(16'h0103, 64'hE3E3_0000_0000_0001, 2000, FAULT_CRC);
+    send(message);
+    wait_frames_sent();
+    cycles(30);
+    issue(unlink_command(receive.handle));
+    wait_quiet();
+  endtask
+
+  task automatic review_search_waits();
+    rxm_receive later;
+    rxm_message arriving;
+    rxm_tb_command command;
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [63:0] bits;
+      bits = 64'hE4E4_0000_0000_0000 | variant;
+      arriving = new_message(16'h0104, bits, 400 * 32 - 4, variant == 1 ? FAULT_CRC : FAULT_NONE);
+      send(arriving);
+      wait_presented(arriving, 50);
+      command = append_command(variant == 0, 1'b0, 16'h0104, bits, 64'd0, allocate(16384, 40), 16384);
+      issue(command);
+      issue(append_command(1'b1, 1'b0, 16'h0104, bits, 64'd0, allocate(16384, 0), 16384));
+      wait_quiet();
+      if (variant == 0 && !arriving.claimed) begin
+        fail("append did not claim the message its search waited for");
+      end
+      if (variant == 1) begin
+        send(resend(arriving));
+        wait_quiet();
+        if (!command.receive.live || command.receive.matched_messages != 1) begin
+          fail("retransmission did not go to the first receive");
+        end
+      end
+      unlink_all();
+    end
+  endtask
+
+  task automatic review_stale_tag();
+    rxm_receive fillers[3];
+    rxm_receive first;
+    rxm_tb_command command;
+    bit [63:0] base;
+    base = 64'hE5E5_0000_0000_1200;
+    for (int k = 0; k < 3; k++) begin
+      post(fillers[k], 1'b0, 1'b0, 16'h0105, same_set_bits(base, k + 1), 64'd0, 64, 0);
+    end
+    for (int offset = -4; offset < 14; offset++) begin
+      bit [63:0] old_bits;
+      bit [63:0] new_bits;
+      rxm_message message;
+      old_bits = same_set_bits(base, 10 + 2 * (offset + 4));
+      new_bits = same_set_bits(base, 11 + 2 * (offset + 4));
+      post(first, 1'b1, 1'b0, 16'h0105, old_bits, 64'd0, 64, 0);
+      unlink(first.handle);
+      message = new_message(16'h0105, old_bits, 20);
+      command = append_command(1'b1, 1'b0, 16'h0105, new_bits, 64'd0, allocate(64, 0), 64);
+      if (offset < 0) begin
+        send(message);
+        wait_presented(message);
+        cycles(-offset);
+        issue(command);
+      end else begin
+        issue(command);
+        wait_accepted(command);
+        cycles(offset);
+        send(message);
+      end
+      wait_quiet();
+      if (!message.unexpected) begin
+        fail($sformatf("header with unlinked bits matched at offset %0d", offset));
+      end
+      if (command.receive.live) begin
+        unlink(command.receive.handle);
+      end
+    end
+    unlink_all();
+    sweep_unexpected();
+  endtask
+
+  task automatic test_review();
+    bring_up();
+    review_fifo_full();
+    case_append_race();
+    review_unlink_after_abort();
+    review_search_waits();
+    review_stale_tag();
+    case_back_to_back();
+    check_counters();
+  endtask
+
+  // capacity of one set, spill to the wildcard list, refusal
+  task automatic case_one_set_full();
+    rxm_receive receives[16];
+    bit [63:0] bits;
+    bit [31:0] value;
+    bits = 64'hF1F1_0000_0000_0001;
+    for (int k = 0; k < 14; k++) begin
+      post(receives[k], 1'b1, 1'b0, 16'h0200 + k, bits, 64'd0, 256, k);
+    end
+    // a wildcard receive is refused as well once the list is full
+    post(receives[14], 1'b1, 1'b0, 16'h0300, 64'hF1F1_0000_0000_0002, 64'hFF, 256, 0);
+    read_register(REG_CNT_APPEND_REFUSED, value);
+    if (value != 32'd3) begin
+      fail($sformatf("CNT_APPEND_REFUSED reads %0d after three refusals", value));
+    end
+    for (int k = 13; k >= 0; k--) begin
+      send(new_message(16'h0200 + k, bits, 50 + k));
+    end
+    wait_quiet();
+    for (int k = 0; k < 12; k++) begin
+      if (receives[k].live) begin
+        fail($sformatf("receive for source %0d was not matched", k));
+      end
+    end
+    sweep_unexpected();
+  endtask
+
+  // notices find the event FIFO full and are counted; replies wait
+  task automatic case_notices_dropped();
+    rxm_receive receive;
+    rxm_tb_command commands[4];
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    read_register(REG_CNT_NOTICE_DROPPED, dropped_before);
+    post(receive, 1'b0, 1'b0, 16'h0400, 64'hF2F2_0000_0000_0001, 64'd0, 100000, 0);
+    model.event_stress = 1'b1;
+    evt_low_until = cycle + 2000;
+    for (int k = 0; k < 30; k++) begin
+      send(message_for(receive, random.between(0, 28), FAULT_CRC), 1);
+    end
+    for (int k = 0; k < 10; k++) begin
+      send(new_message(16'h0401, 64'hF2F2_0000_0000_0002 + k, random.between(0, 28)), 1);
+    end
+    for (int k = 0; k < 4; k++) begin
+      commands[k] = append_command(1'b1, 1'b0, 16'h0402, 64'hF2F2_0000_0000_0100 + k, 64'd0, allocate(64, 0), 64);
+      issue(commands[k]);
+    end
+    wait_frames_sent();
+    cycles(2100);
+    calm();
+    wait_quiet();
+    read_register(REG_CNT_NOTICE_DROPPED, dropped_after);
+    if (dropped_after - dropped_before < 20) begin
+      fail($sformatf("only %0d notices dropped with the event port stalled for 40 notices", dropped_after - dropped_before));
+    end
+    unlink_all();
+    sweep_unexpected();
+  endtask
+
+  // hash seed and sequence load are refused unless the table is empty
+  task automatic case_seed_during_traffic();
+    rxm_receive receive;
+    rxm_receive probe;
+    bit [31:0] value;
+    unlink_all();
+    post(receive, 1'b0, 1'b0, 16'h0500, 64'hF3F3_0000_0000_0001, 64'd0, 200000, 0);
+    fork
+      begin
+        for (int k = 0; k < 60; k++) begin
+          send(message_for(receive, random.between(0, 200)), random.below(4));
+        end
+        wait_frames_sent();
+      end
+      begin
+        cycles(40);
+        write_register(REG_HASH_SEED, 32'h0000_005A);
+        write_register(REG_SEQ_LOAD_HI, 32'h0000_0123);
+      end
+    join
+    wait_quiet();
+    expect_register(REG_HASH_SEED, 32'h0);
+    expect_register(REG_STATUS, 32'h0000_000E);
+    write_register(REG_STATUS, 32'h0000_0002);
+    expect_register(REG_STATUS, 32'h0000_000C);
+    write_register(REG_STATUS, 32'h0000_0004);
+    expect_register(REG_STATUS, 32'h0000_0008);
+    unlink(receive.handle);
+    wait_quiet();
+    write_register(REG_HASH_SEED, 32'h0000_005A);
+    expect_register(REG_HASH_SEED, 32'h0000_005A);
+    expect_register(REG_STATUS, 32'h0000_0009);
+    post(probe, 1'b1, 1'b0, 16'h0501, 64'hF3F3_0000_0000_0002, 64'd0, 64, 0);
+    send(message_for(probe, 40));
+    wait_quiet();
+    write_register(REG_HASH_SEED, 32'h0);
+  endtask
+
+  task automatic test_limits();
+    bring_up();
+    case_one_set_full();
+    case_notices_dropped();
+    case_seed_during_traffic();
+    check_counters();
+  endtask
+
+  // every abort cause, truncation, command errors, capacity of the unexpected list
+  task automatic test_errors();
+    rxm_receive receive;
+    rxm_receive other;
+    rxm_message message;
+    bit [31:0] value;
+    bring_up();
+
+    post(receive, 1'b0, 1'b0, 16'h0600, 64'hA0A0_0000_0000_0001, 64'd0, 200000, 3);
+    for (int fault = FAULT_MAC; fault <= FAULT_KEEP_LESS; fault++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(message_for(receive, random.between(0, 300), fault), k);
+        send(new_message(16'h0601, 64'hA0A0_0000_0000_0002, random.between(0, 300), fault), k);
+        send(message_for(receive, random.between(0, 64)));
+      end
+    end
+    message = message_for(receive, 100, FAULT_SHORT);
+    message.short_beats = 1;
+    message.build(random.next());
+    send(message);
+    send(message_for(receive, 0));
+    wait_quiet();
+
+    // truncation and zero-length receives
+    post(other, 1'b1, 1'b0, 16'h0602, 64'hA0A0_0000_0000_0003, 64'd0, 77, 30);
+    send(message_for(other, 500));
+    post(other, 1'b1, 1'b0, 16'h0602, 64'hA0A0_0000_0000_0004, 64'd0, 0, 0);
+    send(message_for(other, 40));
+    post(other, 1'b1, 1'b0, 16'h0602, 64'hA0A0_0000_0000_0005, 64'd0, 300, 0);
+    send(message_for(other, 0));
+    post(other, 1'b0, 1'b1, 16'h0602, 64'hA0A0_0000_0000_0006, 64'd0, 1000, 4000);
+    for (int k = 0; k < 6; k++) begin
+      send(message_for(other, 300));
+    end
+    wait_quiet();
+    unlink(other.handle);
+
+    // large messages across 4 KB boundaries, high address bits
+    post(other, 1'b1, 1'b0, 16'h0603, 64'hA0A0_0000_0000_0007, 64'd0, 20000, 4000);
+    send(message_for(other, 19000));
+    next_buffer = 40'hFF_FFF0_0000;
+    post(other, 1'b1, 1'b0, 16'h0603, 64'hA0A0_0000_0000_0008, 64'd0, 9000, 4091);
+    send(message_for(other, 9000));
+    wait_quiet();
+
+    // command errors and unlinks that find nothing
+    for (int op = 0; op < 16; op++) begin
+      if (op != OP_APPEND && op != OP_UNLINK) begin
+        rxm_tb_command command;
+        command = unlink_command(0);
+        command.first[3:0] = 4'(op);
+        issue(command);
+      end
+    end
+    issue(unlink_command(table_handle(3, 1)));
+    issue(unlink_command('h400 | 8));
+    issue(unlink_command('hC00 | 5));
+    issue(unlink_command('h800 | 5));
+    wait_replies();
+    post(other, 1'b1, 1'b0, 16'h0604, 64'hA0A0_0000_0000_0009, 64'd0, 64, 0);
+    send(message_for(other, 10));
+    wait_quiet();
+    unlink(other.handle);
+
+    // host error responses on random bursts
+    host.error_percent = 30;
+    for (int k = 0; k < 12; k++) begin
+      send(message_for(receive, random.between(100, 900)));
+    end
+    wait_quiet();
+    calm();
+
+    // frames while the receive path is disabled are dropped whole
+    write_register(REG_CONTROL, 32'h0);
+    expect_register(REG_CONTROL, 32'h0);
+    for (int k = 0; k < 5; k++) begin
+      send(message_for(receive, random.between(0, 100)));
+    end
+    wait_frames_sent();
+    cycles(20);
+    write_register(REG_CONTROL, 32'h1);
+    send(message_for(receive, 33));
+    wait_quiet();
+    unlink(receive.handle);
+    wait_quiet();
+    check_counters();
+
+    // the unexpected list holds 256 headers and the overflow buffer 512 beats
+    for (int k = 0; k < 258; k++) begin
+      send(new_message(16'h0610, 64'hA0A0_0000_0001_0000 + k, 0));
+    end
+    wait_quiet();
+    sweep_unexpected();
+    for (int k = 0; k < 17; k++) begin
+      send(new_message(16'h0611, 64'hA0A0_0000_0002_0000 + k, 1020), 2);
+    end
+    wait_quiet();
+    sweep_unexpected();
+    check_counters();
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    rxm_receive receive;
+    bring_up();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CONTROL, 32'h1);
+    expect_register(REG_HASH_SEED, 32'h0);
+    expect_register(REG_STATUS, 32'h9);
+    expect_register(REG_SEQ_LO, 32'h0);
+    expect_register(REG_SEQ_HI, 32'h0);
+    for (int address = REG_CNT_FRAMES; address <= REG_CNT_DROPPED_FRAMES; address++) begin
+      expect_register(address, 32'h0);
+    end
+
+    // unmapped addresses and read-only registers
+    write_register(10'h008, 32'hFFFF_FFFF);
+    write_register(10'h3FF, 32'hFFFF_FFFF);
+    expect_register(10'h008, 32'h0);
+    expect_register(10'h00F, 32'h0);
+    expect_register(10'h01A, 32'h0);
+    expect_register(10'h200, 32'h0);
+    expect_register(10'h3FF, 32'h0);
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE);
+    write_register(REG_SEQ_LO, 32'h1234);
+    expect_register(REG_SEQ_LO, 32'h0);
+    write_register(REG_CNT_FRAMES, 32'h55);
+    expect_register(REG_CNT_FRAMES, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, 32'h9);
+
+    // read-write registers hold what was written
+    write_register(REG_HASH_SEED, 32'hFFFF_FFA5);
+    expect_register(REG_HASH_SEED, 32'hA5, 32'hFF);
+    write_register(REG_SEQ_LOAD_LO, 32'hDEAD_BEEF);
+    expect_register(REG_SEQ_LOAD_LO, 32'hDEAD_BEEF);
+    write_register(REG_SEQ_LOAD_HI, 32'h0000_1ABC);
+    expect_register(REG_SEQ_LOAD_HI, 32'h0000_1ABC, 32'h1FFF);
+    expect_register(REG_SEQ_LO, 32'hDEAD_BEEF);
+    expect_register(REG_SEQ_HI, 32'h0000_1ABC);
+
+    // the seed moves receives to other sets
+    post(receive, 1'b1, 1'b0, 16'h0700, 64'h0102_0304_0506_0708, 64'd0, 64, 0);
+    expect_register(REG_STATUS, 32'h8);
+    expect_register(REG_SEQ_LO, 32'hDEAD_BEF0);
+    write_register(REG_HASH_SEED, 32'h11);
+    expect_register(REG_HASH_SEED, 32'hA5, 32'hFF);
+    expect_register(REG_STATUS, 32'hA);
+    send(message_for(receive, 20));
+    wait_quiet();
+    expect_register(REG_STATUS, 32'hB);
+    write_register(REG_STATUS, 32'h2);
+    expect_register(REG_STATUS, 32'h9);
+
+    // a register reset alone leaves traffic alone
+    post(receive, 1'b0, 1'b0, 16'h0701, 64'h1111_2222_3333_4444, 64'd0, 100000, 0);
+    fork
+      begin
+        for (int k = 0; k < 80; k++) begin
+          send(message_for(receive, random.between(0, 120)), random.below(3));
+          if (k % 10 == 0) begin
+            issue(append_command(1'b1, 1'b0, 16'h0702, 64'h1111_2222_3333_5000 + k, 64'd0, allocate(64, 0), 64));
+          end
+        end
+        wait_frames_sent();
+      end
+      begin
+        cycles(100);
+        reg_reset(4);
+        cycles(60);
+        reg_reset(7);
+      end
+    join
+    wait_quiet();
+    expect_register(REG_ID, ID_VALUE);
+    unlink_all();
+    check_counters();
+  endtask
+
+  // resets
+  task automatic reset_first_access(bit both, int frame_edge);
+    rxm_receive receive;
+    rxm_message early;
+    rxm_message message;
+    rxm_tb_command command;
+    bit [31:0] value;
+    bit interrupted;
+    rxm_tb_register access;
+
+    // the first frame, command and register request are waiting before the resets end
+    mac_start_edge = frame_edge;
+    command_start_edge = 8;
+    if (frame_edge < 8) begin
+      early = new_message(16'h0800, 64'hB0B0_0000_0000_0001, 20);
+    end
+    message = new_message(16'h0801, 64'hB0B0_0000_0000_0002, 20);
+    command = append_command(1'b1, 1'b0, 16'h0801, 64'hB0B0_0000_0000_0002, 64'd0, allocate(64, 0), 64);
+    fork
+      begin
+        if (both) begin
+          fork
+            core_reset(8);
+            reg_reset(4);
+          join
+        end else begin
+          core_reset(8);
+        end
+      end
+      begin
+        while (!core_in_reset) begin
+          cycles(1);
+        end
+        cycles(2);
+        issue(command);
+        if (early != null) begin
+          send(early);
+        end
+        send(message, 0);
+        access = new;
+        access.address = REG_ID;
+        register_queue.push_back(access);
+      end
+    join
+    wait_ready();
+    wait_accepted(command);
+    if (command.accept_cycle < 0) begin
+      fail("first command after the reset was not taken");
+    end
+    wait_frames_sent();
+    wait_quiet();
+    mac_start_edge = 0;
+    command_start_edge = 0;
+    if (!message.taken || !message.committed) begin
+      fail($sformatf("first frame after the core reset (header at edge %0d) was not taken", frame_edge));
+    end
+    if (early != null && early.taken) begin
+      fail("frame before the core was ready was taken");
+    end
+    while (!access.done) begin
+      cycles(1);
+    end
+    if (access.rdata != ID_VALUE) begin
+      fail($sformatf("first register read after the reset gives %h", access.rdata));
+    end
+  endtask
+
+  task automatic reset_during_register(bit core, int offset);
+    rxm_tb_register access;
+    bit [31:0] value;
+    bit [31:0] written;
+    longint fall_reg_cycle;
+    longint done_reg_cycle;
+    written = 32'h40 + offset + (core ? 32'h40 : 0);
+    access = new;
+    access.write = 1'b1;
+    access.address = REG_HASH_SEED;
+    access.wdata = written;
+    register_wait_limit = core ? 40 : 12;
+    register_queue.push_back(access);
+    while (register_current != access) begin
+      @(negedge clk_reg);
+    end
+    repeat (offset) @(negedge clk_reg);
+    done_reg_cycle = access.done ? reg_cycle : -1;
+    fall_reg_cycle = reg_cycle;
+    if (core) begin
+      core_reset(8);
+    end else begin
+      reg_reset(4);
+    end
+    while (!access.done) begin
+      @(negedge clk_reg);
+    end
+    wait_ready();
+    cycles(4);
+    register_wait_limit = 12;
+    read_register(REG_HASH_SEED, value);
+    if (core) begin
+      // a write acknowledged before the reset is cleared by it; one still pending is repeated
+      if (done_reg_cycle >= 0 && value != 0) begin
+        fail($sformatf("HASH_SEED %h after a core reset that followed the write", value));
+      end
+      if (done_reg_cycle < 0 && access.interrupted) begin
+        fail("core reset interrupted the register access");
+      end
+      if (done_reg_cycle < 0 && value != written && value != 0) begin
+        fail($sformatf("HASH_SEED %h after a core reset during its write of %h", value, written));
+      end
+    end else if (value != written && value != 32'h40 + offset - 1 && value != 0) begin
+      fail($sformatf("HASH_SEED %h after a register reset during its write of %h", value, written));
+    end
+    write_register(REG_HASH_SEED, 32'h40 + offset);
+    expect_register(REG_HASH_SEED, 32'h40 + offset);
+  endtask
+
+  task automatic test_resets();
+    rxm_receive receive;
+    rxm_message message;
+    bit [31:0] value;
+    bring_up();
+
+    // first accesses at the first edges allowed, after each reset alone and both together
+    reset_first_access(1'b0, 8);
+    reset_first_access(1'b1, 8);
+    reset_first_access(1'b0, 7);
+
+    // core reset alone during a host burst, with a register access running
+    post(receive, 1'b0, 1'b0, 16'h0900, 64'hC0C0_0000_0000_0001, 64'd0, 200000, 0);
+    host.wready_percent = 60;
+    model.stress = 1'b1;
+    message = message_for(receive, 3000);
+    send(message);
+    send(message_for(receive, 1000));
+    wait_presented(message, 40);
+    fork
+      core_reset(8);
+      begin
+        register_wait_limit = 40;
+        read_register(REG_ID, value);
+        if (value != ID_VALUE) begin
+          fail($sformatf("ID read across a core reset gives %h", value));
+        end
+        register_wait_limit = 12;
+      end
+    join
+    calm();
+    wait_ready();
+    check_counters();
+    post(receive, 1'b0, 1'b0, 16'h0900, 64'hC0C0_0000_0000_0001, 64'd0, 200000, 0);
+    for (int k = 0; k < 20; k++) begin
+      send(message_for(receive, random.between(0, 200)));
+    end
+    wait_quiet();
+
+    // register reset alone during traffic and during a register access
+    fork
+      begin
+        for (int k = 0; k < 40; k++) begin
+          send(message_for(receive, random.between(0, 200)), random.below(3));
+        end
+        wait_frames_sent();
+      end
+      begin
+        cycles(50);
+        reg_reset(4);
+      end
+    join
+    wait_quiet();
+    unlink_all();
+    check_counters();
+
+    // each reset in each cycle of a register transfer
+    for (int offset = 0; offset < 14; offset++) begin
+      reset_during_register(1'b0, offset);
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      reset_during_register(1'b1, offset);
+    end
+
+    // both resets at their minimum length from a busy state
+    post(receive, 1'b0, 1'b1, 16'h0901, 64'd0, 64'hFFFF_FFFF_FFFF_FFFF, 200000, 0);
+    for (int k = 0; k < 30; k++) begin
+      send(new_message(16'(random.next()), random.next(), random.between(0, 300)), random.below(3));
+      if (k % 5 == 0) begin
+        issue(append_command(1'b1, 1'b0, 16'h0902, random.next(), 64'd0, allocate(64, 0), 64));
+      end
+    end
+    cycles(150);
+    fork
+      core_reset(8);
+      reg_reset(4);
+    join
+    calm();
+    wait_ready();
+    check_counters();
+    reset_first_access(1'b1, 8);
+    check_counters();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(longint'(seed) * 64'h1_0000_0001 + 64'd7);
+    model = new(DEFAULT_WILDCARD_DEPTH);
+    host = new(model, random);
+    host.trace = trace;
+    host.reset();
+    $display("test %s seed %0d, clk_core %0.4f ns, clk_reg %0.4f ns", test_name, seed, core_period_ns, reg_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "resets": test_resets();
+      "findings": test_findings();
+      "review": test_review();
+      "limits": test_limits();
+      "errors": test_errors();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
