@@ -3,7 +3,7 @@ package rxm_model_pkg;
   // sizes
   localparam int SET_COUNT = 256;
   localparam int WAY_COUNT = 4;
-  localparam int DEFAULT_WILDCARD_DEPTH = 8;
+  localparam int DEFAULT_WILDCARD_DEPTH = 4;
   localparam int UNEXPECTED_ENTRIES = 256;
   localparam int OVERFLOW_BEATS = 512;
   localparam int EVENT_FIFO_DEPTH = 16;

@@ -27,6 +27,7 @@ module rxm_payload
 
   output logic              wres_fail,
   output logic [SLOT_W-1:0] wres_fail_slot,
+  output logic              wres_fail_nores,
   output logic              wdone_valid,
   output logic [SLOT_W-1:0] wdone_slot,
   output logic              wdone_error,
@@ -63,6 +64,27 @@ module rxm_payload
   output logic              host_bready,
   input  logic [1:0]        host_bresp
 );
+
+  // input stage: lookup results come out of M2 registered, one cycle after
+  // the plan's cycle 4, so the beats are held one cycle to stay in step
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [5:0]   beat_bytes;
+  logic         beat_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= pay_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= pay_data;
+    beat_bytes <= pay_bytes;
+    beat_last <= pay_last;
+  end
 
   localparam int DEPTH = 16;
   localparam int INDEX_W = 4;
@@ -132,13 +154,13 @@ module rxm_payload
   // the entry beat belongs to the current message when the two beats before
   // it were payload, since a header in either place would have left a gap
   assign known = s1_valid & s2_valid;
-  assign entry_need = pay_last ? 2'd2 : 2'd1;
+  assign entry_need = beat_last ? 2'd2 : 2'd1;
   assign drain_take = drn_valid & drn_ready;
   assign drain_need = drain_take ? (drn_last ? 2'd2 : 2'd1) : 2'd0;
   assign entry_room = 32'(reserved) + 32'(drain_need) + 32'(entry_need) <= DEPTH;
-  assign entry_ok = pay_valid & (~known | cur_live) & entry_room;
-  assign entry_late = pay_valid & ~known & ~entry_room;
-  assign fail_entry = pay_valid & known & cur_live & ~entry_room;
+  assign entry_ok = beat_valid & (~known | cur_live) & entry_room;
+  assign entry_late = beat_valid & ~known & ~entry_room;
+  assign fail_entry = beat_valid & known & cur_live & ~entry_room;
 
   rxm_delay #(
     .SIDE_W(2)
@@ -146,9 +168,9 @@ module rxm_payload
     .clk      (clk),
     .rst      (rst),
     .test_mode(test_mode),
-    .in_valid (pay_valid),
-    .in_data  (pay_data),
-    .in_side  ({pay_last, entry_ok}),
+    .in_valid (beat_valid),
+    .in_data  (beat_data),
+    .in_side  ({beat_last, entry_ok}),
     .s1_valid (s1_valid),
     .s2_valid (s2_valid),
     .s2_side  (s2_side),
@@ -177,26 +199,38 @@ module rxm_payload
 
   // failed reservations of beats that could not be placed at entry
   logic s1_late;
+  logic res_q;
+  logic fail_late_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_late <= 1'b0;
       s2_late <= 1'b0;
+      res_q <= 1'b0;
     end else begin
       s1_late <= entry_late;
       s2_late <= s1_late;
+      res_q <= res_valid;
     end
   end
+
+  // A beat whose result was still to come at entry is reported without a slot
+  // the cycle after entry, and its result follows in that cycle or the next.
+  // Only a late beat with no result in those two cycles belonged to a message
+  // already resolved, and that one is reported with its slot here.
+  assign fail_late_slot = fail_late & ~res_valid & ~res_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wres_fail <= 1'b0;
       wres_fail_slot <= '0;
+      wres_fail_nores <= 1'b0;
       ovf_wr_valid <= 1'b0;
       ovf_wr_beat <= '0;
     end else begin
-      wres_fail <= fail_entry | fail_late;
+      wres_fail <= fail_entry | fail_late_slot;
       wres_fail_slot <= cur_slot;
+      wres_fail_nores <= entry_late;
       ovf_wr_valid <= ovf_take;
       if (ovf_take) begin
         ovf_wr_beat <= cur_ovf;
@@ -320,14 +354,8 @@ module rxm_payload
   // the stream of the slot ends with its last beat or its flush, even when
   // beats were dropped on the way
   logic al_close;
-  logic ct_lost;
 
   assign al_close = (emit & rem_final) | al_flush | ((ct_beat | dr_valid) & al_last & ~flush_set);
-
-  // A beat of a message that is not aborted can still be dropped for lack of
-  // FIFO room when its failure is reported after the commit. The completion
-  // then carries the error status rather than reporting success.
-  assign ct_lost = ((ct_beat & ~s3_ok) | ((ct_beat | ct_flush) & ctx_failed)) & ~ctx_aborted & ~(abort_now & (fin_slot == ctx_slot));
 
   // residue registers, one per stream
   logic ct_resid_clk;
@@ -724,7 +752,6 @@ module rxm_payload
   logic [SLOTS-1:0]  slot_ended;
   logic [SLOTS-1:0]  slot_open;
   logic [SLOTS-1:0]  slot_error;
-  logic [SLOTS-1:0]  slot_lost;
   logic [OWED_W-1:0] slot_owed [SLOTS];
   logic [SLOTS-1:0]  slot_done;
   logic              done_any;
@@ -748,7 +775,6 @@ module rxm_payload
       slot_ended <= '0;
       slot_open <= '0;
       slot_error <= '0;
-      slot_lost <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         slot_owed[s] <= '0;
       end
@@ -758,7 +784,7 @@ module rxm_payload
     end else begin
       wdone_valid <= done_any;
       wdone_slot <= done_slot;
-      wdone_error <= slot_error[done_slot] | slot_lost[done_slot];
+      wdone_error <= slot_error[done_slot];
       for (int s = 0; s < SLOTS; s++) begin
         slot_owed[s] <= slot_owed[s]
                       + OWED_W'(emit && al_slot == SLOT_W'(s))
@@ -769,7 +795,6 @@ module rxm_payload
           slot_ended[s] <= 1'b1;
           if (!fin_commit) begin
             slot_open[s] <= 1'b0;
-            slot_lost[s] <= 1'b0;
           end
         end
         if (drain_take && drn_last && !drn_first && dctx_slot == SLOT_W'(s)) begin
@@ -777,9 +802,6 @@ module rxm_payload
         end
         if (al_close && al_slot == SLOT_W'(s)) begin
           slot_open[s] <= 1'b0;
-        end
-        if (ct_lost && ctx_slot == SLOT_W'(s)) begin
-          slot_lost[s] <= 1'b1;
         end
         if (b_take_q && b_slot == SLOT_W'(s) && bresp_q != 2'd0) begin
           slot_error[s] <= 1'b1;
@@ -792,14 +814,12 @@ module rxm_payload
           slot_ended[s] <= fin_valid && fin_slot == SLOT_W'(s);
           slot_open[s] <= (res_limit != '0) & ~(abort_now & (fin_slot == SLOT_W'(s)));
           slot_error[s] <= 1'b0;
-          slot_lost[s] <= 1'b0;
         end
         if (drain_take && drn_first && drn_slot == SLOT_W'(s)) begin
           slot_active[s] <= 1'b1;
           slot_ended[s] <= drn_last;
           slot_open[s] <= drn_limit != '0;
           slot_error[s] <= 1'b0;
-          slot_lost[s] <= 1'b0;
         end
       end
     end

@@ -1,7 +1,7 @@
 module rxm_top
   import rxm_pkg::*;
 #(
-  parameter int WILDCARD_DEPTH = 8
+  parameter int WILDCARD_DEPTH = 4
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -71,6 +71,7 @@ module rxm_top
   logic [7:0]         hash_seed;
   logic               seq_load_valid;
   logic [SEQ_W-1:0]   seq_load_value;
+  logic               seq_load_accept;
   logic [SEQ_W-1:0]   seq_next;
   logic               table_empty;
 
@@ -280,7 +281,7 @@ module rxm_top
     .ap_loc         (ap_loc),
     .ap_busy        (ap_busy),
     .seq_next       (seq_next),
-    .seq_load_valid (seq_load_valid),
+    .seq_load_valid (seq_load_accept),
     .seq_load_value (seq_load_value),
     .oldest_live    (oldest_live),
     .tables_empty   (tables_empty)
@@ -315,6 +316,7 @@ module rxm_top
     .seq_load_valid    (seq_load_valid),
     .seq_load_value    (seq_load_value),
     .seq_next          (seq_next),
+    .seq_load_accept   (seq_load_accept),
     .table_empty       (table_empty),
     .cnt_append_refused(cnt_append_refused),
     .query_set         (query_set),
@@ -364,6 +366,7 @@ module rxm_top
   // tracker
   logic               wres_fail;
   logic [SLOT_W-1:0]  wres_fail_slot;
+  logic               wres_fail_nores;
   logic               wdone_valid;
   logic [SLOT_W-1:0]  wdone_slot;
   logic               wdone_error;
@@ -410,6 +413,7 @@ module rxm_top
     .res_end_reason    (res_end_reason),
     .wres_fail         (wres_fail),
     .wres_fail_slot    (wres_fail_slot),
+    .wres_fail_nores   (wres_fail_nores),
     .wdone_valid       (wdone_valid),
     .wdone_slot        (wdone_slot),
     .wdone_error       (wdone_error),
@@ -543,6 +547,7 @@ module rxm_top
     .fin_commit    (fin_commit),
     .wres_fail     (wres_fail),
     .wres_fail_slot(wres_fail_slot),
+    .wres_fail_nores(wres_fail_nores),
     .wdone_valid   (wdone_valid),
     .wdone_slot    (wdone_slot),
     .wdone_error   (wdone_error),

@@ -33,6 +33,7 @@ module rxm_tracker
   // payload
   input  logic                 wres_fail,
   input  logic [SLOT_W-1:0]    wres_fail_slot,
+  input  logic                 wres_fail_nores,
   input  logic                 wdone_valid,
   input  logic [SLOT_W-1:0]    wdone_slot,
   input  logic                 wdone_error,
@@ -149,6 +150,22 @@ module rxm_tracker
   assign take_slot = slot_free_valid & (m2_busy | dr_alloc);
   assign res_load = res_valid & res_has_slot;
 
+  // write FIFO failure before the lookup result: it belongs to the next result
+  logic nores_pend;
+  logic res_failed;
+
+  assign res_failed = wres_fail_nores | nores_pend;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nores_pend <= 1'b0;
+    end else if (res_valid) begin
+      nores_pend <= 1'b0;
+    end else if (wres_fail_nores) begin
+      nores_pend <= 1'b1;
+    end
+  end
+
   // end of message: a result arriving now is the latest frame when the pipeline is empty
   logic end_here;
   logic end_on_res;
@@ -180,7 +197,7 @@ module rxm_tracker
       dec_slot = res_slot;
       dec_kind = res_kind;
       dec_reason = res_end_seen ? res_end_reason : end_reason;
-      dec_failed = wres_fail & (wres_fail_slot == res_slot);
+      dec_failed = res_failed | (wres_fail & (wres_fail_slot == res_slot));
     end else begin
       dec_slot = last_slot;
       dec_kind = kind[last_slot];
@@ -474,6 +491,9 @@ module rxm_tracker
         end
 
         if (wres_fail & (wres_fail_slot == SLOT_W'(s))) begin
+          failed[s] <= 1'b1;
+        end
+        if (res_load & res_failed & (res_slot == SLOT_W'(s))) begin
           failed[s] <= 1'b1;
         end
 

@@ -430,6 +430,7 @@ module rxm_tb;
   int mac_idle_percent = 0;
   int mac_start_edge = 0;
   rxm_message mac_message;
+  bit mac_start;
   int mac_beat = 0;
   int mac_gap = 0;
   rxm_message presented_message;
@@ -443,6 +444,7 @@ module rxm_tb;
   int command_word = 0;
   int command_idle_percent = 0;
   int command_start_edge = 0;
+  bit command_start;
 
   // event port
   int evt_ready_percent = 100;
@@ -621,7 +623,14 @@ module rxm_tb;
     end
 
     // next MAC beat
-    if (mac_message == null && frames.size() > 0 && !core_in_reset && edges_since_rise + 1 >= mac_start_edge) begin
+    // the null test stands alone: in one expression with the rest, this
+    // simulator release took the whole condition as true while the handle was
+    // still set
+    mac_start = 1'b0;
+    if (mac_message == null) begin
+      mac_start = frames.size() > 0 && !core_in_reset && edges_since_rise + 1 >= mac_start_edge;
+    end
+    if (mac_start) begin
       if (mac_gap > 0) begin
         mac_gap--;
       end else begin
@@ -656,9 +665,16 @@ module rxm_tb;
     end
 
     // next command word
-    if (command_current == null && command_queue.size() > 0 && !core_in_reset &&
-        edges_since_rise + 1 >= command_start_edge &&
-        !(command_idle_percent > 0 && random.chance(command_idle_percent))) begin
+    command_start = 1'b0;
+    if (command_current == null) begin
+      command_start = command_queue.size() > 0 && !core_in_reset && edges_since_rise + 1 >= command_start_edge;
+    end
+    if (command_start && command_idle_percent > 0) begin
+      if (random.chance(command_idle_percent)) begin
+        command_start = 1'b0;
+      end
+    end
+    if (command_start) begin
       command_current = command_queue.pop_front();
       command_word = 0;
     end
