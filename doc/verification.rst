@@ -126,12 +126,17 @@ one taken from the events.
 To keep every outcome decidable, the random runs follow these stimulus rules.
 A message is not sent while it could match a receive whose earlier message has
 an open outcome, a receive under an unlink that is not yet answered, or an
-append that could still be refused. An unlink is issued only when every
-earlier command has been answered and the MAC has been idle for 8 cycles. An
-append that could be refused is not issued. No unmatched message is sent while
-the event port stalls, and the unexpected list is kept below 150 entries and
-300 beats between sweeps, which claim every entry with one receive matching
-all messages.
+append that could still be refused. In host and event stress phases every
+outcome is open, so a message is not queued while an earlier message that a
+common receive matches is still queued or in flight. An unlink, including one
+with a random handle, is issued only when every earlier command has been
+answered, the MAC has been idle for 8 cycles and the outcome of every message
+is known, and no frame is queued until its reply. An append that could be
+refused is not issued, and an append that could go to the wildcard list is not
+issued when it would leave no entry free for the sweep receive. No unmatched
+message is sent while the event port stalls, and the unexpected list is kept
+below 150 entries and 300 beats between sweeps, which claim every entry with
+one receive matching all messages.
 
 Runs
 ----
@@ -250,8 +255,10 @@ Coverage of the review findings
        side reset with it
    * - RI-2
      - ``limits``
-     - 14 exact receives differing only in source: 4 in the set, 8 spilled,
-       2 refused, then a refused wildcard receive; every posted one matched
+     - 14 exact receives differing only in source: 4 in the set, as many
+       spilled as the wildcard list holds (4 at the default depth), the rest
+       refused, then a refused wildcard receive; the refusal counter and every
+       posted receive checked
    * - RI-3
      - ``limits``
      - 40 notices with the event port stalled for 2,000 cycles, appends
@@ -287,6 +294,61 @@ Coverage of the review findings
      - ``review``
      - as DR-1
 
+Coverage of the protocol model counterexamples
+----------------------------------------------
+
+Each counterexample of the Murphi models in :doc:`protocol_models` is a case
+of the bench where the bench can reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - case
+     - run
+     - covered by
+   * - MC-1
+     - ``findings``, ``review``
+     - the DR-2 case: five back-to-back two-beat headers against an append
+       swept over 16 offsets, every message delivered once and in arrival
+       order. The second append of the model's bench description is not
+       issued.
+   * - MC-2
+     - ``findings``, ``review``
+     - the DR-1 case (receive posted long before the headers) and the DR-2
+       case, where every fourth offset posts a managed-offset receive shortly
+       before five back-to-back headers
+   * - MC-3
+     - ``review``
+     - the SR-5 case
+   * - MC-4
+     - none
+     - covered only by the Murphi model; no case alternates two
+       managed-offset receives of one set at minimum spacing
+   * - MC-5
+     - ``review``
+     - the SR-3 case, after an abort only; the unlink right after a commit
+       with held responses is covered only by the Murphi model
+   * - MC-6
+     - none
+     - covered only by the Murphi model; no case holds ``host_awready`` low
+       while an unlink is taken
+   * - MC-7
+     - ``review``
+     - the SR-4 case with a committed message
+   * - MC-8
+     - ``review``
+     - the SR-4 case with the arriving message aborted for CRC instead of
+       ``mac_tuser``
+   * - MC-9
+     - ``findings``
+     - the DR-4 case, after a commit only; the unlink of a pending receive
+       whose message aborts is covered only by the Murphi model
+   * - MC-10
+     - none
+     - covered only by the Murphi model, since a live span of 2^44 cannot be
+       reached (see below); the wrap of the compare is the DR-5 case
+
 Not covered
 -----------
 
@@ -312,5 +374,5 @@ Not covered
        forced
    * - test mode and scan
      - the scan shift simulation covers them
-   * - counterexamples of the protocol models
-     - none are listed yet; each will get a directed case in ``review``
+   * - MC-4, MC-6, MC-10 and parts of MC-5 and MC-9
+     - covered only by the Murphi models, as listed above

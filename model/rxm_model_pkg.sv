@@ -487,8 +487,10 @@ package rxm_model_pkg;
       int count;
       count = 0;
       for (int way = 0; way < WAY_COUNT; way++) begin
-        if (located.exists(table_handle(set_index, way)) && located[table_handle(set_index, way)] != except) begin
-          count++;
+        if (located.exists(table_handle(set_index, way))) begin
+          if (located[table_handle(set_index, way)] != except) begin
+            count++;
+          end
         end
       end
       return count;
@@ -498,8 +500,10 @@ package rxm_model_pkg;
       int count;
       count = 0;
       for (int index = 0; index < wildcard_depth; index++) begin
-        if (located.exists(wildcard_handle(index)) && located[wildcard_handle(index)] != except) begin
-          count++;
+        if (located.exists(wildcard_handle(index))) begin
+          if (located[wildcard_handle(index)] != except) begin
+            count++;
+          end
         end
       end
       return count;
@@ -762,7 +766,10 @@ package rxm_model_pkg;
     function void finish_unlink(rxm_receive receive);
       rxm_command command;
       command = receive.unlink_waiting;
-      if (command == null || receive.pending > 0) begin
+      if (command == null) begin
+        return;
+      end
+      if (receive.pending > 0) begin
         return;
       end
       receive.unlink_waiting = null;
@@ -804,7 +811,9 @@ package rxm_model_pkg;
         if (candidate.unresolved > 0) begin
           bench_fault($sformatf("%s depends on the open outcome at %s", message.describe(), candidate.describe()));
         end
-        if (winner == null || candidate.serial < winner.serial) begin
+        if (winner == null) begin
+          winner = candidate;
+        end else if (candidate.serial < winner.serial) begin
           winner = candidate;
         end
       end
@@ -1243,6 +1252,7 @@ package rxm_model_pkg;
     endfunction
 
     function void observe_notice(bit [127:0] data);
+      bit found_open;
       int kind;
       int reason;
       bit [15:0] id;
@@ -1307,7 +1317,11 @@ package rxm_model_pkg;
             break;
           end
         end
-        if (message != null && reason == 0) begin
+        found_open = 1'b0;
+        if (message != null) begin
+          found_open = reason == 0;
+        end
+        if (found_open) begin
           message.notice_seen = 1'b1;
           message.open = 1'b0;
           commit_message(message);

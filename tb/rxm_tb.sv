@@ -194,7 +194,8 @@ package rxm_tb_pkg;
 
       // payloads stay stable until taken
       if (aw_held && (!awvalid || awaddr != held_awaddr || awlen != held_awlen)) begin
-        fail(cycle, "AW changed or dropped while waiting for AWREADY");
+        fail(cycle, $sformatf("AW changed or dropped while waiting for AWREADY: %h len %0d, then valid %0d %h len %0d",
+                              held_awaddr, held_awlen, awvalid, awaddr, awlen));
       end
       if (w_held && (!wvalid || wdata != held_wdata || wstrb != held_wstrb || wlast != held_wlast)) begin
         fail(cycle, "W changed or dropped while waiting for WREADY");
@@ -431,6 +432,8 @@ module rxm_tb;
   int mac_start_edge = 0;
   rxm_message mac_message;
   bit mac_start;
+  bit mac_drive;
+  bit mac_present;
   int mac_beat = 0;
   int mac_gap = 0;
   rxm_message presented_message;
@@ -445,6 +448,7 @@ module rxm_tb;
   int command_idle_percent = 0;
   int command_start_edge = 0;
   bit command_start;
+  bit command_present;
 
   // event port
   int evt_ready_percent = 100;
@@ -519,9 +523,18 @@ module rxm_tb;
       end
     end
 
+    command_present = 1'b0;
+    if (command_current != null) begin
+      command_present = 1'b1;
+    end
+    mac_present = 1'b0;
+    if (presented_message != null) begin
+      mac_present = 1'b1;
+    end
+
     if (checking) begin
       // command transfer
-      if (cmd_valid && cmd_ready && command_current != null) begin
+      if (cmd_valid && cmd_ready && command_present) begin
         if (command_word == 0 && command_current.two_words) begin
           command_word = 1;
         end else begin
@@ -556,7 +569,7 @@ module rxm_tb;
       end
 
       // MAC beat sampled at this edge
-      if (mac_tvalid && presented_message != null) begin
+      if (mac_tvalid && mac_present) begin
         if (presented_beat == 0) begin
           if (model.rx_enable) begin
             if (trace) begin
@@ -606,7 +619,7 @@ module rxm_tb;
       if (record_w_beats && host_wvalid && host_wready) begin
         w_beat_cycles.push_back(cycle);
       end
-    end else if (mac_tvalid && presented_message != null && presented_beat == 0 && !core_in_reset) begin
+    end else if (mac_tvalid && mac_present && presented_beat == 0 && !core_in_reset) begin
       // header while initialising: dropped, and it may be counted
       model.count_dropped_frames_maybe++;
     end
@@ -639,7 +652,11 @@ module rxm_tb;
         mac_beat = 0;
       end
     end
-    if (mac_message != null && !(mac_beat > 0 && mac_idle_percent > 0 && random.chance(mac_idle_percent))) begin
+    mac_drive = 1'b0;
+    if (mac_message != null) begin
+      mac_drive = !(mac_beat > 0 && mac_idle_percent > 0 && random.chance(mac_idle_percent));
+    end
+    if (mac_drive) begin
       rxm_beat_t beat;
       beat = mac_message.beats[mac_beat];
       mac_tvalid <= 1'b1;
@@ -910,9 +927,23 @@ module rxm_tb;
     end
   endtask
 
+  function automatic bit commands_idle();
+    if (command_current != null) begin
+      return 1'b0;
+    end
+    return command_queue.size() == 0 && model.commands.size() == 0;
+  endfunction
+
+  function automatic bit mac_idle();
+    if (mac_message != null) begin
+      return 1'b0;
+    end
+    return frames.size() == 0;
+  endfunction
+
   task automatic wait_replies(int limit = 20000);
     for (int i = 0; i < limit; i++) begin
-      if (command_queue.size() == 0 && command_current == null && model.commands.size() == 0) begin
+      if (commands_idle()) begin
         return;
       end
       cycles(1);
@@ -939,7 +970,7 @@ module rxm_tb;
 
   task automatic wait_frames_sent(int limit = 50000);
     for (int i = 0; i < limit; i++) begin
-      if (frames.size() == 0 && mac_message == null) begin
+      if (mac_idle()) begin
         return;
       end
       cycles(1);
@@ -971,8 +1002,7 @@ module rxm_tb;
     idle = 0;
     for (int i = 0; i < limit; i++) begin
       cycles(1);
-      if (frames.size() == 0 && mac_message == null && command_queue.size() == 0 && command_current == null &&
-          model.commands.size() == 0 && taken_messages.size() == 0 && host.idle() && !host_awvalid &&
+      if (mac_idle() && commands_idle() && taken_messages.size() == 0 && host.idle() && !host_awvalid &&
           !host_wvalid && !evt_valid && !jobs_pending() && core_ready) begin
         idle++;
       end else begin
@@ -1136,6 +1166,31 @@ module rxm_tb;
     return found[random.below(found.size())];
   endfunction
 
+  // under stress a message ends with an open outcome, so a later message to the same receive must wait
+  function automatic bit shares_receive(bit [15:0] source, bit [63:0] match_bits);
+    rxm_message earlier[$];
+    earlier = frames;
+    if (mac_message != null) begin
+      earlier.push_back(mac_message);
+    end
+    foreach (taken_messages[i]) begin
+      if (!taken_messages[i].ended) begin
+        earlier.push_back(taken_messages[i]);
+      end
+    end
+    foreach (model.receives[i]) begin
+      if (!model.receives[i].accepts(source, match_bits)) begin
+        continue;
+      end
+      foreach (earlier[k]) begin
+        if (model.receives[i].accepts(earlier[k].source, earlier[k].match_bits)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit matches_live(bit [15:0] source, bit [63:0] match_bits);
     foreach (model.receives[i]) begin
       if (model.receives[i].live && model.receives[i].accepts(source, match_bits)) begin
@@ -1156,7 +1211,11 @@ module rxm_tb;
   endtask
 
   function automatic int first_write_latency(rxm_message message);
-    if (message.job == null || message.job.first_write_cycle < 0) begin
+    if (message.job == null) begin
+      fail($sformatf("%s has no write", message.describe()));
+      return 0;
+    end
+    if (message.job.first_write_cycle < 0) begin
       fail($sformatf("%s has no write", message.describe()));
       return 0;
     end
@@ -1318,26 +1377,65 @@ module rxm_tb;
     if (!model.append_allowed(any_source, source, bits, ignore)) begin
       return;
     end
+
+    // one wildcard entry stays free for the receive that sweeps the unexpected list
+    if (ignore != 0 || model.set_live(set_hash(bits, model.seed), null) + model.unplaced_live() >= WAY_COUNT) begin
+      if (model.wildcard_live(null) + model.unplaced_live() + 1 >= model.wildcard_depth) begin
+        return;
+      end
+    end
     issue(append_command(use_once, any_source, source, bits, ignore, allocate(length, offset), length));
   endtask
 
-  task automatic random_unlink();
+  // an unlink must not meet a message whose commit or abort the model has yet to learn
+  function automatic bit outcomes_open();
+    foreach (model.receives[i]) begin
+      if (model.receives[i].pending > 0 || model.receives[i].unresolved > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic random_unlink(bit any_handle);
     rxm_receive target;
     int handle;
+    int limit;
     wait_frames_sent();
     cycles(8);
     wait_replies();
+    limit = 0;
+    while (outcomes_open()) begin
+      cycles(1);
+      limit++;
+      if (limit == 20000) begin
+        fail("message outcomes still open after 20000 cycles");
+        break;
+      end
+    end
+    if (any_handle) begin
+      issue(unlink_command(random.below(4096)));
+      wait_replies();
+      return;
+    end
     target = live_receive();
-    if (target != null && random.chance(85)) begin
-      handle = target.handle;
-    end else begin
+    handle = -1;
+    if (target != null) begin
+      if (random.chance(85)) begin
+        handle = target.handle;
+      end
+    end
+    if (handle < 0) begin
       case (random.below(3))
         0: handle = random.below(1024);
         1: handle = 'h400 | random.below(16);
         default: handle = 'hC00 | random.below(1024);
       endcase
     end
+
+    // no frame is queued until the reply, because the lookup cycle that an unlink races is left open
     issue(unlink_command(handle));
+    wait_replies();
   endtask
 
   task automatic random_message(bit event_mode);
@@ -1372,6 +1470,11 @@ module rxm_tb;
     end
     if (!model.message_allowed(source, bits)) begin
       return;
+    end
+    if (model.stress || model.stress_seen) begin
+      if (shares_receive(source, bits)) begin
+        return;
+      end
     end
     if (!matches_live(source, bits)) begin
       if (length > 1000) begin
@@ -1420,9 +1523,9 @@ module rxm_tb;
       if (choice < 30) begin
         random_append();
       end else if (choice < 37) begin
-        random_unlink();
+        random_unlink(1'b0);
       end else if (choice < 39) begin
-        issue(unlink_command(random.below(4096)));
+        random_unlink(1'b1);
       end else if (choice < 41) begin
         rxm_tb_command command;
         command = unlink_command(0);
@@ -1843,21 +1946,23 @@ module rxm_tb;
     rxm_receive receives[16];
     bit [63:0] bits;
     bit [31:0] value;
+    int placed;
     bits = 64'hF1F1_0000_0000_0001;
     for (int k = 0; k < 14; k++) begin
       post(receives[k], 1'b1, 1'b0, 16'h0200 + k, bits, 64'd0, 256, k);
     end
     // a wildcard receive is refused as well once the list is full
     post(receives[14], 1'b1, 1'b0, 16'h0300, 64'hF1F1_0000_0000_0002, 64'hFF, 256, 0);
+    placed = WAY_COUNT + model.wildcard_depth;
     read_register(REG_CNT_APPEND_REFUSED, value);
-    if (value != 32'd3) begin
-      fail($sformatf("CNT_APPEND_REFUSED reads %0d after three refusals", value));
+    if (value != 32'(14 - placed + 1)) begin
+      fail($sformatf("CNT_APPEND_REFUSED reads %0d after %0d refusals", value, 14 - placed + 1));
     end
     for (int k = 13; k >= 0; k--) begin
       send(new_message(16'h0200 + k, bits, 50 + k));
     end
     wait_quiet();
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < placed; k++) begin
       if (receives[k].live) begin
         fail($sformatf("receive for source %0d was not matched", k));
       end
@@ -2179,8 +2284,10 @@ module rxm_tb;
     if (!message.taken || !message.committed) begin
       fail($sformatf("first frame after the core reset (header at edge %0d) was not taken", frame_edge));
     end
-    if (early != null && early.taken) begin
-      fail("frame before the core was ready was taken");
+    if (early != null) begin
+      if (early.taken) begin
+        fail("frame before the core was ready was taken");
+      end
     end
     while (!access.done) begin
       cycles(1);
@@ -2272,6 +2379,7 @@ module rxm_tb;
     calm();
     wait_ready();
     check_counters();
+    wait_quiet();
     post(receive, 1'b0, 1'b0, 16'h0900, 64'hC0C0_0000_0000_0001, 64'd0, 200000, 0);
     for (int k = 0; k < 20; k++) begin
       send(message_for(receive, random.between(0, 200)));
