@@ -714,8 +714,8 @@ Ordering where requests meet
        Matched messages have priority at every burst boundary. Either can
        delay the other; neither is reordered within itself.
    * - write FIFO full
-     - A payload beat of a matched message reserves room in the write FIFO
-       when it arrives. A beat that finds no room aborts its message with
+     - A payload beat of a matched message reserves room in the 16-beat write
+       FIFO when it arrives, two places for the last beat of a message. A beat that finds no room aborts its message with
        reason 4. Beats already under an AW are still sent.
    * - seed write against traffic
      - Carried out only while the table and the wildcard list are empty, so it

@@ -45,8 +45,9 @@ Sizes and rates
      - 256 sets of 4 ways
      - one 256-word SRAM per way; hash of 8 bits
    * - wildcard list
-     - ``WILDCARD_DEPTH`` entries
-     - 8 planned, 4 to 12 accepted; capacity only
+     - ``WILDCARD_DEPTH`` = 4 entries
+     - 8 planned, 4 to 12 accepted; 4 is nearest the planned cell count after
+       the first synthesis (run S1); capacity only
    * - posting sequence
      - 45 bits
      - at one append every two cycles, a live span of ``2^44`` takes 10.4 hours
@@ -63,6 +64,13 @@ Sizes and rates
    * - event FIFO
      - 16 events
      -
+   * - write FIFO
+     - 16 beats
+     - one beat a cycle with a host that is always ready uses at most 10
+       reservations; the rest absorbs short host stalls
+   * - delay line
+     - 3 stages, plus one input stage in the payload unit
+     - beats wait for the lookup result, which leaves M2 in cycle 5
 
 Units
 -----
@@ -134,7 +142,8 @@ Cycles count from the header beat at the MAC port.
        bypass, or an unexpected entry allocated
    * - 5
      - 
-     - host address, shift amount
+     - lookup result registered out of M2 to the tracker and the payload
+       unit; host address, shift amount
    * - 6 to 8
      - 
      - aligner, write FIFO, AW, W output register

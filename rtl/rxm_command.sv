@@ -273,7 +273,11 @@ module rxm_command
         end
 
         S_POST1: begin
-          state <= byp_kill ? S_SEARCH : S_POST2;
+          if (byp_kill) begin
+            state <= S_SEARCH;
+          end else begin
+            state <= S_POST2;
+          end
         end
 
         S_POST2: begin

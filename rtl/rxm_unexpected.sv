@@ -122,7 +122,8 @@ module rxm_unexpected
   logic [7:0]  head;
   logic [7:0]  tail;
   logic [8:0]  count;
-  logic [8:0]  ovf_head;
+  logic [9:0]  ovf_head;
+  logic [9:0]  tail_beat;
   logic [9:0]  ovf_used;
 
   logic [UHDR_ENTRIES-1:0] committed;
@@ -171,7 +172,7 @@ module rxm_unexpected
   logic [15:0]       alloc_source;
   logic [63:0]       alloc_match;
   logic [LEN_W-1:0]  alloc_length;
-  logic [8:0]        alloc_first;
+  logic [9:0]        alloc_first;
   logic [9:0]        alloc_beats;
   logic              alloc_hit;
 
@@ -189,7 +190,7 @@ module rxm_unexpected
       alloc_source <= ua_source;
       alloc_match <= ua_match;
       alloc_length <= ua_length;
-      alloc_first <= ovf_tail;
+      alloc_first <= tail_beat;
       alloc_beats <= ua_beats;
     end
   end
@@ -233,14 +234,19 @@ module rxm_unexpected
   logic [7:0] scan_ptr;
   logic [7:0] start_tail;
   logic       fresh;
+  logic       scan_full;
+  logic       scan_end;
   logic       scan_read;
   logic       scan_skip;
   logic       scan_take;
   logic       scan_next;
   logic [7:0] scan_entry;
 
+  // a full ring has head equal to tail, so the search must not take it for empty
+  assign scan_end = (scan_ptr == tail_cmp) & ~scan_full;
+
   assign head_read = head_free & ~head_last & ~head_wait & ~alloc_q;
-  assign scan_read = ~alloc_q & ~head_read & (((sstate == Q_SCAN) & ~fresh & ~scan_skip & (scan_ptr != tail_cmp))
+  assign scan_read = ~alloc_q & ~head_read & (((sstate == Q_SCAN) & ~fresh & ~scan_skip & ~scan_end)
                                             | (sstate == Q_FOUND));
 
   always_comb begin
@@ -253,7 +259,7 @@ module rxm_unexpected
       uh_addr = head + 8'd1;
     end
     uh_wdata_lo = alloc_match;
-    uh_wdata_hi = {15'd0, alloc_first, alloc_length, alloc_source};
+    uh_wdata_hi = {14'd0, alloc_first, alloc_length, alloc_source};
   end
 
   always_ff @(posedge clk) begin
@@ -264,7 +270,9 @@ module rxm_unexpected
     end
   end
 
-  assign freed = {1'b0, uh_rdata_hi[48:40] - ovf_head};
+  // beat positions keep a lap bit, so a buffer holding all 512 beats is told apart from an empty one
+  assign freed = uh_rdata_hi[49:40] - ovf_head;
+  assign ovf_tail = tail_beat[8:0];
 
   // ring pointers and overflow space
   logic [9:0] used_next;
@@ -286,34 +294,34 @@ module rxm_unexpected
       head <= 8'd0;
       tail <= 8'd0;
       count <= 9'd0;
-      ovf_head <= 9'd0;
-      ovf_tail <= 9'd0;
+      ovf_head <= 10'd0;
+      tail_beat <= 10'd0;
       ovf_used <= 10'd0;
     end else begin
       if (ua_valid) begin
         tail <= tail + 8'd1;
-        ovf_tail <= ovf_tail + ua_beats[8:0];
+        tail_beat <= tail_beat + ua_beats;
       end
       if ((head_free & head_last) | head_wait) begin
         head <= head + 8'd1;
       end
       if (head_free & head_last) begin
-        ovf_head <= ovf_tail;
+        ovf_head <= tail_beat;
       end else if (head_wait) begin
-        ovf_head <= uh_rdata_hi[48:40];
+        ovf_head <= uh_rdata_hi[49:40];
       end
       count <= count + {8'd0, ua_valid} - {8'd0, (head_free & head_last) | head_wait};
       ovf_used <= used_next;
     end
   end
 
-  // one beat is held back so that a used count of 512 never aliases with 0
+  // overflow room
   always_ff @(posedge clk) begin
     if (rst) begin
-      ovf_free <= 10'd511;
+      ovf_free <= 10'd512;
       ux_room <= 1'b0;
     end else begin
-      ovf_free <= 10'd511 - used_next;
+      ovf_free <= 10'd512 - used_next;
       ux_room <= (count_next != 9'd256) & ~wr_full_next;
     end
   end
@@ -348,7 +356,7 @@ module rxm_unexpected
   always_ff @(posedge clk) begin
     if (wr_push) begin
       wr_entry[wr_wr] <= alloc_entry;
-      wr_last[wr_wr] <= alloc_first + alloc_beats[8:0] - 9'd1;
+      wr_last[wr_wr] <= alloc_first[8:0] + alloc_beats[8:0] - 9'd1;
     end
   end
 
@@ -379,14 +387,14 @@ module rxm_unexpected
   assign dr_source = found_source;
   assign dr_match = found_match;
 
-  assign srch_at_tail = (sstate == Q_SCAN) & (scan_ptr == tail_cmp) & ~(alloc_q & alloc_hit);
+  assign srch_at_tail = (sstate == Q_SCAN) & scan_end & ~(alloc_q & alloc_hit);
 
   always_comb begin
     scan_take = 1'b0;
     scan_next = 1'b0;
     case (sstate)
       Q_SCAN: begin
-        if (scan_ptr != tail_cmp) begin
+        if (~scan_end) begin
           if (scan_skip) begin
             scan_next = 1'b1;
           end else if (fresh) begin
@@ -412,16 +420,19 @@ module rxm_unexpected
       scan_ptr <= 8'd0;
       start_tail <= 8'd0;
       fresh <= 1'b0;
+      scan_full <= 1'b0;
     end else if (srch_start) begin
       sstate <= Q_SCAN;
       scan_ptr <= head;
       start_tail <= tail;
-      fresh <= (head == tail);
+      fresh <= (count == 9'd0);
+      scan_full <= (count == 9'd256);
     end else if (~srch_active) begin
       sstate <= Q_IDLE;
     end else begin
       if (scan_next) begin
         scan_ptr <= scan_ptr + 8'd1;
+        scan_full <= 1'b0;
         if (scan_ptr + 8'd1 == start_tail) begin
           fresh <= 1'b1;
         end
@@ -435,7 +446,11 @@ module rxm_unexpected
           end
         end
         Q_READ: begin
-          sstate <= scan_next ? Q_SCAN : Q_HOLD;
+          if (scan_next) begin
+            sstate <= Q_SCAN;
+          end else begin
+            sstate <= Q_HOLD;
+          end
         end
         Q_FOUND: begin
           if (scan_read) begin

@@ -1,0 +1,239 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan raised six more cases. Each finding below shows a failing case of the
+plan as first written, and the fix that the specification now carries. The last
+column names the bench run, model or flow run that covers it; bench runs are
+listed in :doc:`verification`, and whether each passes at a given commit is in
+the README and the pending list.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Messages k and k+1, two beats each at minimum spacing, match one
+       managed-offset receive. k+1 reads the old descriptor before k's
+       write-back lands. Holding the pending mark makes k+1 skip the oldest
+       receive; releasing it makes k+1 overwrite k's bytes.
+     - high
+     - The commit releases the mark at once and a commit bypass register
+       forwards the new address and length into M2.
+     - bench ``findings`` and ``review``; Murphi pipeline model (MC-2)
+   * - DR-2
+     - An append ends its unexpected-list search in cycle c while a header
+       with the same bits is in M0. The header misses the table and writes its
+       unexpected entry after the search has ended, so it waits forever and a
+       later message takes the receive out of order.
+     - high
+     - The append stays invisible until its search has covered every header
+       that reached M1 before the search ended (see SR-2).
+     - bench ``findings`` and ``review``; Murphi pipeline model (MC-1)
+   * - DR-3
+     - A header announces 127 beats and AWLEN 126 goes out; the frame ends
+       after beat 3 with an error. The burst can only be completed with the
+       next message's data or with null beats that block the port while the
+       MAC keeps sending. A long drain burst blocks matched traffic alike.
+     - high
+     - AW covers only beats already in the write FIFO, at most 4 beats and not
+       across 4 KB; cut-through has priority at burst boundaries; a drain burst
+       waits for FIFO room; the drain has its own residue register.
+     - bench ``findings`` (short frame, host stall, drain under a long message) with AXI4 checks
+   * - DR-4
+     - A 100-beat message matches entry E. An unlink of E is answered, an
+       append takes E's way, and the commit then writes E's advanced
+       descriptor over the new receive.
+     - high
+     - An unlink of a pending entry waits for the commit or abort; an append
+       never takes a pending way.
+     - bench ``findings``; Murphi message model (MC-9)
+   * - DR-5
+     - A 32-bit posting sequence wraps after 9.2 s of appends, and the oldest
+       receive then ranks as the youngest.
+     - high
+     - A 45-bit sequence compared modulo 2^45, a sweep of the oldest live
+       sequence, and appends refused when the live span would reach 2^44; a
+       register loads the counter.
+     - bench ``findings`` (wrap); Murphi message model (MC-10)
+   * - DR-6
+     - The last burst of a committed message returns SLVERR long after the
+       next message used the advanced offset. Rolling back is impossible, and
+       counting responses alone reports success.
+     - medium
+     - The completion carries a status, HOST_ERROR for any response other than
+       OKAY; nothing is rolled back.
+     - bench ``findings``
+   * - DR-7
+     - With valid bits in the tag word, every append reads its set and every
+       use-once commit rewrites a tag, which needs two free SRAM cycles in each
+       two-cycle slot.
+     - medium
+     - Valid bits in flops; the only SRAM writes are appends and managed-offset
+       write-backs.
+     - bench ``workload`` (one append per message)
+   * - DR-8
+     - An SRAM clock advance of 50 ps at SS is about 28 ps at FF, which leaves
+       flops that drive SRAM inputs with negative hold slack under B0's 10 ps
+       hold uncertainty, on a tree that B0 cannot retune.
+     - medium
+     - An advance of at least 60 ps at FF, measured by the clock-tree stage;
+       channels at no more than 50% density for hold buffers.
+     - clock-tree stage report and hold at SRAM inputs in the A0 and B0
+       sign-off runs (not run yet)
+
+Cases raised without a failing case
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 35 20
+
+   * - id
+     - case
+     - settled by
+     - covered by
+   * - RI-1
+     - core reset alone during a host burst
+     - the MAC and the host peer are reset with ``rst_core_n`` (integration
+       notes)
+     - bench ``resets``
+   * - RI-2
+     - receives that differ only in source fill one set
+     - spill to the wildcard list, then REFUSED_FULL; the capacity limit of
+       hashing the match bits alone
+     - bench ``limits``
+   * - RI-3
+     - abort notices while the event FIFO is full
+     - dropped and counted in ``CNT_NOTICE_DROPPED``
+     - bench ``limits``
+   * - RI-4
+     - hash seed write during traffic
+     - carried out only while the table and the wildcard list are empty
+     - bench ``limits`` and ``registers``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - The host holds ``host_wready`` low near the end of a matched message.
+       The last beats enter the write FIFO three to six cycles after the
+       commit, so an overflow there comes after the receive was released and
+       the completion reports success for lost data.
+     - high
+     - Each beat reserves FIFO room when it enters the delay line, including
+       the extra alignment beat; a failed reservation aborts the message before
+       the commit decision.
+     - bench ``review`` and ``random``
+   * - SR-2
+     - Append A is posted in cycle P. Header X, one cycle ahead of Y with the
+       same bits, misses the table and gets an unexpected entry in P; Y hits A
+       in the append bypass register. The search then finds X for A too, so
+       either both are written to A's buffer or Y takes X's receive.
+     - high
+     - The append stays invisible until its search has covered all earlier
+       headers; at the end of the search the headers in M1 and M2 are compared
+       with it directly.
+     - bench ``review`` and ``findings``; Murphi pipeline model (MC-1)
+   * - SR-3
+     - A message's bursts are in flight when it aborts; a waiting unlink is
+       then answered, software reuses the buffer, and the late beats overwrite
+       it.
+     - high
+     - The unlink reply waits for the write responses of every burst issued to
+       that receive, aborted messages included.
+     - bench ``review``; Murphi message model (MC-5, MC-6)
+   * - SR-4
+     - An append's search meets an unexpected message that has not committed.
+       Claiming it loses the receive if the message aborts; skipping it leaves
+       the receive and the message apart for ever.
+     - high
+     - The search holds at that entry, invisible, until the message ends; it
+       claims on commit and continues on abort.
+     - bench ``review``; Murphi message model (MC-7, MC-8)
+   * - SR-5
+     - A header reads way 2's old tag in M1 just before an append's tag write
+       lands there, and in M2 sees the valid bit of the new receive. The
+       payload goes to the unlinked buffer.
+     - high
+     - The valid bit is set when the tag write lands, the way is reserved
+       until then, and a hit needs the valid bit at the read and in M2.
+     - bench ``review``; Murphi pipeline model (MC-3)
+   * - SR-6
+     - Messages K and K+1 to one managed-offset receive: K+1 reads the
+       descriptor before K's write-back and reaches M2 after the plan's bypass
+       has been released, so it overwrites K's data.
+     - high
+     - The commit bypass stays valid until every lookup that read the old
+       descriptor has passed M2.
+     - bench ``review``; Murphi pipeline model (MC-2, MC-4)
+
+Changes to the architecture
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - id
+     - change and the case behind it
+     - severity
+     - outcome
+     - covered by
+   * - AC-1
+     - The append is visible only after its search, not from its post cycle
+       (SR-2). The protocol models were run on the changed rule and on the
+       plan's rule; only the plan's rule fails (MC-1).
+     - high
+     - adopted
+     - Murphi pipeline model; bench ``review``
+   * - AC-2
+     - Descriptor write-backs go ahead of queued append writes, and a
+       write-back merges into a queued append write for the same receive. With
+       the queue in arrival order, one commit bypass entry was overwritten
+       while another way still needed it (MC-4).
+     - high
+     - decided in the pipeline model; the RTL write queue was not checked
+       against it
+     - Murphi pipeline model only
+   * - AC-3
+     - An unlink reply waits until every message and drain to the receive has
+       issued all its bursts and had them answered, not only the bursts issued
+       so far: a committed message can still issue its last burst after the
+       reply (MC-6).
+     - high
+     - adopted
+     - Murphi message model only
+   * - AC-4
+     - Lookup results leave M2 registered, one cycle later than the plan's
+       table, and the payload holds its beats one cycle more to stay in step.
+       The first write latency stays within 12 cycles (9 measured).
+     - medium
+     - adopted
+     - bench ``workload``
+   * - AC-5
+     - The commit of a two- or three-beat message is decided at L+5 or L+4,
+       after the plan's L+3, because the decision waits for the registered
+       lookup result. The next header can reach M2 in the same cycle, so a
+       use-once receive of a message that then aborts may be skipped once.
+     - medium
+     - open, listed as pending
+     - not covered by a passing case yet
