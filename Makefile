@@ -29,7 +29,7 @@ run = set -o pipefail; mkdir -p $(@D); $(1) > $(@D)/$(2).log 2>&1 || { tail -n 3
 SHELL := /bin/bash
 export THREADS
 
-.PHONY: all synth floorplan scan global stitch place timing ci-place early check-floorplan clean FORCE
+.PHONY: ci picture all synth floorplan scan global stitch place timing ci-place early check-floorplan clean FORCE
 all: place timing
 
 synth: $(SYNTH)
@@ -104,6 +104,19 @@ early: $(STITCH)
 
 check-floorplan: $(STITCH)
 	BUILD=$(BUILD) FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(STITCH) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the checks of every landing (.ci/run)
+ci:
+	scripts/ci.sh
+
+# layout picture of the placed design
+picture: $(BUILD)/place/rxm_place.png
+
+$(BUILD)/place/rxm_place.png: $(PLACE) scripts/layout_picture.py
+	echo "read_db $(PLACE)" > $(@D)/write_def.tcl
+	echo "write_def $(@D)/rxm_place.def" >> $(@D)/write_def.tcl
+	openroad -no_init -no_splash -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(@D)/rxm_place.def -rd png=$@ -rd width=1000
 
 clean:
 	rm -rf $(BUILD)

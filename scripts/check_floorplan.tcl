@@ -261,6 +261,28 @@ proc first_stage {inst} {
   return 0
 }
 
+# pins and ports reached from a net, through the buffers that repair inserts
+proc reached {net} {
+  set pins {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return [list $pins $ports]
+}
+
 set visited [dict create]
 for {set chain 0} {$chain < 8} {incr chain} {
   set expected [expr {$chain == $scan_chain_reg ? "clk_reg" : "clk_core"}]
@@ -270,8 +292,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set clocks {}
   set ending {}
   while {$net ne "NULL" && [llength $order] <= [dict size $flops]} {
+    lassign [reached $net] pins ports
     set next "NULL"
-    foreach iterm [$net getITerms] {
+    foreach iterm $pins {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set inst [$iterm getInst]
         lappend order $inst
@@ -280,15 +303,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         break
       }
     }
-    if {$next eq "NULL"} {
-      # the last flop reaches scan_out directly or through one buffer
-      foreach bterm [$net getBTerms] { lappend ending [$bterm getName] }
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A"} {
-          foreach bterm [[[[$iterm getInst] findITerm Y] getNet] getBTerms] { lappend ending [$bterm getName] }
-        }
-      }
-    }
+    if {$next eq "NULL"} { set ending $ports }
     set net $next
   }
   foreach inst $order { dict incr visited [$inst getName] }

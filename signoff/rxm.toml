@@ -69,5 +69,5 @@ reason = "request and acknowledge of the four-phase register bridge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "u_regs.acc_rdata"]
+from = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "acc_rdata"]
 reason = "held from the request until the acknowledge has returned low, and taken only behind the synchronised request or acknowledge"
