@@ -69,7 +69,6 @@ module rxm_payload
   // the plan's cycle 4, so the beats are held one cycle to stay in step
   logic         beat_valid;
   logic [255:0] beat_data;
-  logic [5:0]   beat_bytes;
   logic         beat_last;
 
   always_ff @(posedge clk) begin
@@ -82,7 +81,6 @@ module rxm_payload
 
   always_ff @(posedge clk) begin
     beat_data <= pay_data;
-    beat_bytes <= pay_bytes;
     beat_last <= pay_last;
   end
 
