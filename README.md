@@ -25,14 +25,18 @@ yet pass its testbench, and the flow reaches detailed placement.
 | cells | about 52,000 | 114,402 after synthesis at `WILDCARD_DEPTH` 4 | S1 |
 | SLVT share | at most 32% | 4.1% of cells after placement | P1 |
 | utilisation, aspect | 52%, 1.6 | 51.6%, 311.0 x 194.4 um (1.60) | P1 |
+| bench runs | all pass | 5 of 9 pass | bench at 1dd0e74 |
 | headers per 1000 cycles | at least 500 | 70 in a failing workload run, not counted | bench at 2cdf359 |
 | W beats per 1000 cycles | at least 1000 | 1000 in a failing workload run, not counted | bench at 2cdf359 |
 | first write latency | at most 12 cycles | 9 in a failing workload run, not counted | bench at 2cdf359 |
 | protocol models | no error | messages 2,108,761 states, pipeline 652,308 states, no error | `make model` at 62ba6bf |
 | signal layers, IR drop, max transition, B0 hold and transition, hold buffers | see `doc/specification.rst` | not reached (no clock tree or routing yet) | |
 
-Runs are described in `runs/runs.rst`. P1 and S1 were made at commit 64a70de;
-the bench figures come from commit 2cdf359.
+Runs are described in `runs/runs.rst`. P1 and S1 were made at commit 64a70de,
+the three bench figures at commit 2cdf359, and the pass count of the bench runs
+at commit 1dd0e74, which holds the RTL and bench of this README. The RTL has
+changed since P1 (the payload input stage and fixes in the unexpected list),
+and the flow has not been run on it yet.
 
 ## What is closed and what is open
 
@@ -51,9 +55,13 @@ Closed:
   detailed placement, with the floorplan designed from the data flow.
 
 Open (each is listed in `signoff/pending`):
-- Bench runs that fail on design faults: AW handshake held wrongly under a host
-  stall, a completion after lost beats, overflow buffer capacity, and appends
-  accepted at one in eight cycles where the header rate needs one in two.
+- Four of the nine bench runs fail. `findings`, `registers`, `resets`, `limits`
+  and `errors` pass. `workload` fails because appends are taken at one in eight
+  cycles where the header rate needs one in two, `review` because a write FIFO
+  failure on a message's last beat comes after its commit (SR-1), and both
+  `random` runs on an AW that the bench records as accepted one edge before the
+  design sees `host_awready`, which is not yet settled as a bench or a design
+  fault.
 - The commit of a two- or three-beat message is decided at L+5 or L+4, where
   the specification allows L+3.
 - Placed setup at SS is 11 ps short of the aim; the cause (the M1 age compare
