@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it. A second reading of the
+The plan was read against the requirements before design work, and concrete
+cases were worked through it. A second reading of the
 plan raised six more cases. Each finding below shows a failing case of the
 plan as first written, and the fix that the specification now carries. The last
 column names the bench run, model or flow run that covers it; bench runs are
@@ -80,7 +80,8 @@ Findings
      - medium
      - Valid bits in flops; the only SRAM writes are appends and managed-offset
        write-backs.
-     - bench ``workload`` (one append per message)
+     - bench ``workload`` (one append per message); fails at commit 1dd0e74
+       at 70 headers per 1000 cycles (pending list)
    * - DR-8
      - An SRAM clock advance of 50 ps at SS is about 28 ps at FF, which leaves
        flops that drive SRAM inputs with negative hold slack under B0's 10 ps
@@ -142,7 +143,8 @@ Second reading
      - Each beat reserves FIFO room when it enters the delay line, including
        the extra alignment beat; a failed reservation aborts the message before
        the commit decision.
-     - bench ``review`` and ``random``
+     - bench ``review`` and ``random``; the case fails at commit 1dd0e74
+       (pending list)
    * - SR-2
      - Append A is posted in cycle P. Header X, one cycle ahead of Y with the
        same bits, misses the table and gets an unexpected entry in P; Y hits A

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified by one self-checking top-level testbench, ``rxm_tb``,
+The block is checked by one self-checking top-level testbench, ``rxm_tb``,
 written from :doc:`interface` and not from the RTL. A reference model, the
 package ``rxm_model_pkg``, predicts from the order of commands and frames at
 the ports every event and every byte that the host port must write. The
