@@ -106,6 +106,26 @@ early: $(STITCH)
 check-floorplan: $(STITCH)
 	BUILD=$(BUILD) FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(STITCH) $(OPENROAD) scripts/check_floorplan.tcl
 
+# signoff/rxm_power.toml, the feed points of [power], is generated from the power grid of the
+# floorplan; check-power-sources fails when the committed file no longer matches it, and
+# check-power-sources-bad shows it failing on a copy with one point moved
+POWER_SOURCES := signoff/rxm_power.toml
+
+.PHONY: power-sources check-power-sources check-power-sources-bad
+
+power-sources: $(FLOORPLAN)
+	POWER_DB=$(FLOORPLAN) POWER_OUT=$(POWER_SOURCES) $(OPENROAD) scripts/power_sources.tcl
+
+check-power-sources: $(FLOORPLAN)
+	POWER_DB=$(FLOORPLAN) POWER_OUT=$(POWER_SOURCES) POWER_CHECK=1 $(OPENROAD) scripts/power_sources.tcl
+
+check-power-sources-bad: $(FLOORPLAN)
+	mkdir -p $(BUILD)/bad
+	sed '0,/"M7", 5.184, 6.0/s//"M7", 5.184, 7.0/' $(POWER_SOURCES) > $(BUILD)/bad/rxm_power.toml
+	! cmp -s $(POWER_SOURCES) $(BUILD)/bad/rxm_power.toml
+	! POWER_DB=$(FLOORPLAN) POWER_OUT=$(BUILD)/bad/rxm_power.toml POWER_CHECK=1 $(OPENROAD) scripts/power_sources.tcl
+	@echo "power sources: the moved point failed the check"
+
 # the checks of every landing (.ci/run)
 ci:
 	scripts/ci.sh
@@ -230,11 +250,14 @@ $(GDS): $(BUILD)/final/inputs.sha
 
 # The whole sign-off run reads the files that signoff/rxm.toml names under build/rxm, so it
 # runs only on that folder. Every check runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: $(GDS) $(STITCH)
 	@if [ "$(BUILD)" != build/rxm ]; then echo "signoff/rxm.toml reads build/rxm, not $(BUILD)"; exit 1; fi
 	status=0; \
-	signoff run signoff/rxm.toml --out build/signoff/rxm || status=1; \
+	signoff run signoff/rxm.toml $(SIGNOFF_ARGS) --out build/signoff/rxm || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-power-sources || status=1; \
 	scripts/xcheck.sh || status=1; \
 	exit $$status

@@ -39,6 +39,8 @@ flow="BUILD=build/ci/rxm GLOBAL_TIMING=0"
 step place make stitch $flow
 step early make early $flow
 step floorplan make check-floorplan $flow
+step power-sources make check-power-sources $flow
+step power-sources-bad make check-power-sources-bad $flow
 step xcheck scripts/xcheck.sh
 
 echo "== function: signoff run signoff/rxm.toml --only lock,design,bench,coverage,mutants"

@@ -1,4 +1,5 @@
-include = "signoff/rxm.limits.toml"
+# the feed points of [power] are generated from the floorplan by scripts/power_sources.tcl
+include = ["signoff/rxm.limits.toml", "signoff/rxm_power.toml"]
 design = "design.json"
 
 [files]
@@ -56,12 +57,8 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "raw resets from outside the block, each sampled by its own two-flop reset synchroniser"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronisers take their scan inputs, so the raw resets reach no flop"
-
+# Shift mode has no entry of its own: the crossings check searches that mode only for its
+# scan chains, and an entry there matches nothing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.bridge_req", "u_reg_bridge.bridge_ack"]
@@ -72,91 +69,20 @@ scheme = "qualified"
 from = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata", "acc_rdata"]
 reason = "held from the request until the acknowledge has returned low, and taken only behind the synchronised request or acknowledge"
 
-# The top's M8 straps cross the block's M7 straps every 24 um, VDD at 6 um and VSS at 18 um
-# above the block's lower edge. Each rail is fed at every such crossing.
-[power]
-sources.VDD = [
-  ["M7", 5.184, 6.0], ["M7", 15.984, 6.0], ["M7", 26.784, 6.0], ["M7", 37.584, 6.0], ["M7", 48.384, 6.0], ["M7", 59.184, 6.0],
-  ["M7", 69.984, 6.0], ["M7", 80.784, 6.0], ["M7", 91.584, 6.0], ["M7", 102.384, 6.0], ["M7", 113.184, 6.0], ["M7", 123.984, 6.0],
-  ["M7", 134.784, 6.0], ["M7", 145.584, 6.0], ["M7", 156.384, 6.0], ["M7", 167.184, 6.0], ["M7", 177.984, 6.0], ["M7", 188.784, 6.0],
-  ["M7", 199.584, 6.0], ["M7", 210.384, 6.0], ["M7", 221.184, 6.0], ["M7", 231.984, 6.0], ["M7", 242.784, 6.0], ["M7", 253.584, 6.0],
-  ["M7", 264.384, 6.0], ["M7", 275.184, 6.0], ["M7", 285.984, 6.0], ["M7", 296.784, 6.0], ["M7", 307.584, 6.0], ["M7", 5.184, 30.0],
-  ["M7", 15.984, 30.0], ["M7", 26.784, 30.0], ["M7", 37.584, 30.0], ["M7", 48.384, 30.0], ["M7", 59.184, 30.0], ["M7", 69.984, 30.0],
-  ["M7", 80.784, 30.0], ["M7", 91.584, 30.0], ["M7", 102.384, 30.0], ["M7", 113.184, 30.0], ["M7", 123.984, 30.0], ["M7", 134.784, 30.0],
-  ["M7", 145.584, 30.0], ["M7", 156.384, 30.0], ["M7", 167.184, 30.0], ["M7", 177.984, 30.0], ["M7", 188.784, 30.0], ["M7", 199.584, 30.0],
-  ["M7", 210.384, 30.0], ["M7", 221.184, 30.0], ["M7", 231.984, 30.0], ["M7", 242.784, 30.0], ["M7", 253.584, 30.0], ["M7", 264.384, 30.0],
-  ["M7", 275.184, 30.0], ["M7", 285.984, 30.0], ["M7", 296.784, 30.0], ["M7", 307.584, 30.0], ["M7", 5.184, 54.0], ["M7", 15.984, 54.0],
-  ["M7", 26.784, 54.0], ["M7", 37.584, 54.0], ["M7", 48.384, 54.0], ["M7", 59.184, 54.0], ["M7", 69.984, 54.0], ["M7", 80.784, 54.0],
-  ["M7", 91.584, 54.0], ["M7", 102.384, 54.0], ["M7", 113.184, 54.0], ["M7", 123.984, 54.0], ["M7", 134.784, 54.0], ["M7", 145.584, 54.0],
-  ["M7", 156.384, 54.0], ["M7", 167.184, 54.0], ["M7", 177.984, 54.0], ["M7", 188.784, 54.0], ["M7", 199.584, 54.0], ["M7", 210.384, 54.0],
-  ["M7", 221.184, 54.0], ["M7", 231.984, 54.0], ["M7", 242.784, 54.0], ["M7", 253.584, 54.0], ["M7", 264.384, 54.0], ["M7", 275.184, 54.0],
-  ["M7", 285.984, 54.0], ["M7", 296.784, 54.0], ["M7", 307.584, 54.0], ["M7", 5.184, 78.0], ["M7", 15.984, 78.0], ["M7", 26.784, 78.0],
-  ["M7", 37.584, 78.0], ["M7", 48.384, 78.0], ["M7", 59.184, 78.0], ["M7", 69.984, 78.0], ["M7", 80.784, 78.0], ["M7", 91.584, 78.0],
-  ["M7", 102.384, 78.0], ["M7", 113.184, 78.0], ["M7", 123.984, 78.0], ["M7", 134.784, 78.0], ["M7", 145.584, 78.0], ["M7", 156.384, 78.0],
-  ["M7", 167.184, 78.0], ["M7", 177.984, 78.0], ["M7", 188.784, 78.0], ["M7", 199.584, 78.0], ["M7", 210.384, 78.0], ["M7", 221.184, 78.0],
-  ["M7", 231.984, 78.0], ["M7", 242.784, 78.0], ["M7", 253.584, 78.0], ["M7", 264.384, 78.0], ["M7", 275.184, 78.0], ["M7", 285.984, 78.0],
-  ["M7", 296.784, 78.0], ["M7", 307.584, 78.0], ["M7", 5.184, 102.0], ["M7", 15.984, 102.0], ["M7", 26.784, 102.0], ["M7", 37.584, 102.0],
-  ["M7", 48.384, 102.0], ["M7", 59.184, 102.0], ["M7", 69.984, 102.0], ["M7", 80.784, 102.0], ["M7", 91.584, 102.0], ["M7", 102.384, 102.0],
-  ["M7", 113.184, 102.0], ["M7", 123.984, 102.0], ["M7", 134.784, 102.0], ["M7", 145.584, 102.0], ["M7", 156.384, 102.0], ["M7", 167.184, 102.0],
-  ["M7", 177.984, 102.0], ["M7", 188.784, 102.0], ["M7", 199.584, 102.0], ["M7", 210.384, 102.0], ["M7", 221.184, 102.0], ["M7", 231.984, 102.0],
-  ["M7", 242.784, 102.0], ["M7", 253.584, 102.0], ["M7", 264.384, 102.0], ["M7", 275.184, 102.0], ["M7", 285.984, 102.0], ["M7", 296.784, 102.0],
-  ["M7", 307.584, 102.0], ["M7", 5.184, 126.0], ["M7", 15.984, 126.0], ["M7", 26.784, 126.0], ["M7", 37.584, 126.0], ["M7", 48.384, 126.0],
-  ["M7", 59.184, 126.0], ["M7", 69.984, 126.0], ["M7", 80.784, 126.0], ["M7", 91.584, 126.0], ["M7", 102.384, 126.0], ["M7", 113.184, 126.0],
-  ["M7", 123.984, 126.0], ["M7", 134.784, 126.0], ["M7", 145.584, 126.0], ["M7", 156.384, 126.0], ["M7", 167.184, 126.0], ["M7", 177.984, 126.0],
-  ["M7", 188.784, 126.0], ["M7", 199.584, 126.0], ["M7", 210.384, 126.0], ["M7", 221.184, 126.0], ["M7", 231.984, 126.0], ["M7", 242.784, 126.0],
-  ["M7", 253.584, 126.0], ["M7", 264.384, 126.0], ["M7", 275.184, 126.0], ["M7", 285.984, 126.0], ["M7", 296.784, 126.0], ["M7", 307.584, 126.0],
-  ["M7", 5.184, 150.0], ["M7", 15.984, 150.0], ["M7", 26.784, 150.0], ["M7", 37.584, 150.0], ["M7", 48.384, 150.0], ["M7", 59.184, 150.0],
-  ["M7", 69.984, 150.0], ["M7", 80.784, 150.0], ["M7", 91.584, 150.0], ["M7", 102.384, 150.0], ["M7", 113.184, 150.0], ["M7", 123.984, 150.0],
-  ["M7", 134.784, 150.0], ["M7", 145.584, 150.0], ["M7", 156.384, 150.0], ["M7", 167.184, 150.0], ["M7", 177.984, 150.0], ["M7", 188.784, 150.0],
-  ["M7", 199.584, 150.0], ["M7", 210.384, 150.0], ["M7", 221.184, 150.0], ["M7", 231.984, 150.0], ["M7", 242.784, 150.0], ["M7", 253.584, 150.0],
-  ["M7", 264.384, 150.0], ["M7", 275.184, 150.0], ["M7", 285.984, 150.0], ["M7", 296.784, 150.0], ["M7", 307.584, 150.0], ["M7", 5.184, 174.0],
-  ["M7", 15.984, 174.0], ["M7", 26.784, 174.0], ["M7", 37.584, 174.0], ["M7", 48.384, 174.0], ["M7", 59.184, 174.0], ["M7", 69.984, 174.0],
-  ["M7", 80.784, 174.0], ["M7", 91.584, 174.0], ["M7", 102.384, 174.0], ["M7", 113.184, 174.0], ["M7", 123.984, 174.0], ["M7", 134.784, 174.0],
-  ["M7", 145.584, 174.0], ["M7", 156.384, 174.0], ["M7", 167.184, 174.0], ["M7", 177.984, 174.0], ["M7", 188.784, 174.0], ["M7", 199.584, 174.0],
-  ["M7", 210.384, 174.0], ["M7", 221.184, 174.0], ["M7", 231.984, 174.0], ["M7", 242.784, 174.0], ["M7", 253.584, 174.0], ["M7", 264.384, 174.0],
-  ["M7", 275.184, 174.0], ["M7", 285.984, 174.0], ["M7", 296.784, 174.0], ["M7", 307.584, 174.0],
+
+# Write addresses are 32-byte aligned beats inside a 40-bit buffer address space, and a burst
+# is at most four beats (Interface, sections Ports and Bursts), so these address and length
+# bits are constant low by design. They stay on the port for the AXI4 width.
+[[allow]]
+what = "constant_output"
+names = [
+  "host_awaddr[0]", "host_awaddr[1]", "host_awaddr[2]", "host_awaddr[3]", "host_awaddr[4]", "host_awaddr[40]", "host_awaddr[41]", "host_awaddr[42]",
+  "host_awaddr[43]", "host_awaddr[44]", "host_awaddr[45]", "host_awaddr[46]", "host_awaddr[47]", "host_awaddr[48]", "host_awaddr[49]", "host_awaddr[50]",
+  "host_awaddr[51]", "host_awaddr[52]", "host_awaddr[53]", "host_awaddr[54]", "host_awaddr[55]", "host_awaddr[56]", "host_awaddr[57]", "host_awaddr[58]",
+  "host_awaddr[59]", "host_awaddr[60]", "host_awaddr[61]", "host_awaddr[62]", "host_awaddr[63]", "host_awlen[2]", "host_awlen[3]", "host_awlen[4]",
+  "host_awlen[5]", "host_awlen[6]", "host_awlen[7]",
 ]
-sources.VSS = [
-  ["M7", 4.160, 18.0], ["M7", 14.960, 18.0], ["M7", 25.760, 18.0], ["M7", 36.560, 18.0], ["M7", 47.360, 18.0], ["M7", 58.160, 18.0],
-  ["M7", 68.960, 18.0], ["M7", 79.760, 18.0], ["M7", 90.560, 18.0], ["M7", 101.360, 18.0], ["M7", 112.160, 18.0], ["M7", 122.960, 18.0],
-  ["M7", 133.760, 18.0], ["M7", 144.560, 18.0], ["M7", 155.360, 18.0], ["M7", 166.160, 18.0], ["M7", 176.960, 18.0], ["M7", 187.760, 18.0],
-  ["M7", 198.560, 18.0], ["M7", 209.360, 18.0], ["M7", 220.160, 18.0], ["M7", 230.960, 18.0], ["M7", 241.760, 18.0], ["M7", 252.560, 18.0],
-  ["M7", 263.360, 18.0], ["M7", 274.160, 18.0], ["M7", 284.960, 18.0], ["M7", 295.760, 18.0], ["M7", 306.560, 18.0], ["M7", 4.160, 42.0],
-  ["M7", 14.960, 42.0], ["M7", 25.760, 42.0], ["M7", 36.560, 42.0], ["M7", 47.360, 42.0], ["M7", 58.160, 42.0], ["M7", 68.960, 42.0],
-  ["M7", 79.760, 42.0], ["M7", 90.560, 42.0], ["M7", 101.360, 42.0], ["M7", 112.160, 42.0], ["M7", 122.960, 42.0], ["M7", 133.760, 42.0],
-  ["M7", 144.560, 42.0], ["M7", 155.360, 42.0], ["M7", 166.160, 42.0], ["M7", 176.960, 42.0], ["M7", 187.760, 42.0], ["M7", 198.560, 42.0],
-  ["M7", 209.360, 42.0], ["M7", 220.160, 42.0], ["M7", 230.960, 42.0], ["M7", 241.760, 42.0], ["M7", 252.560, 42.0], ["M7", 263.360, 42.0],
-  ["M7", 274.160, 42.0], ["M7", 284.960, 42.0], ["M7", 295.760, 42.0], ["M7", 306.560, 42.0], ["M7", 4.160, 66.0], ["M7", 14.960, 66.0],
-  ["M7", 25.760, 66.0], ["M7", 36.560, 66.0], ["M7", 47.360, 66.0], ["M7", 58.160, 66.0], ["M7", 68.960, 66.0], ["M7", 79.760, 66.0],
-  ["M7", 90.560, 66.0], ["M7", 101.360, 66.0], ["M7", 112.160, 66.0], ["M7", 122.960, 66.0], ["M7", 133.760, 66.0], ["M7", 144.560, 66.0],
-  ["M7", 155.360, 66.0], ["M7", 166.160, 66.0], ["M7", 176.960, 66.0], ["M7", 187.760, 66.0], ["M7", 198.560, 66.0], ["M7", 209.360, 66.0],
-  ["M7", 220.160, 66.0], ["M7", 230.960, 66.0], ["M7", 241.760, 66.0], ["M7", 252.560, 66.0], ["M7", 263.360, 66.0], ["M7", 274.160, 66.0],
-  ["M7", 284.960, 66.0], ["M7", 295.760, 66.0], ["M7", 306.560, 66.0], ["M7", 4.160, 90.0], ["M7", 14.960, 90.0], ["M7", 25.760, 90.0],
-  ["M7", 36.560, 90.0], ["M7", 47.360, 90.0], ["M7", 58.160, 90.0], ["M7", 68.960, 90.0], ["M7", 79.760, 90.0], ["M7", 90.560, 90.0],
-  ["M7", 101.360, 90.0], ["M7", 112.160, 90.0], ["M7", 122.960, 90.0], ["M7", 133.760, 90.0], ["M7", 144.560, 90.0], ["M7", 155.360, 90.0],
-  ["M7", 166.160, 90.0], ["M7", 176.960, 90.0], ["M7", 187.760, 90.0], ["M7", 198.560, 90.0], ["M7", 209.360, 90.0], ["M7", 220.160, 90.0],
-  ["M7", 230.960, 90.0], ["M7", 241.760, 90.0], ["M7", 252.560, 90.0], ["M7", 263.360, 90.0], ["M7", 274.160, 90.0], ["M7", 284.960, 90.0],
-  ["M7", 295.760, 90.0], ["M7", 306.560, 90.0], ["M7", 4.160, 114.0], ["M7", 14.960, 114.0], ["M7", 25.760, 114.0], ["M7", 36.560, 114.0],
-  ["M7", 47.360, 114.0], ["M7", 58.160, 114.0], ["M7", 68.960, 114.0], ["M7", 79.760, 114.0], ["M7", 90.560, 114.0], ["M7", 101.360, 114.0],
-  ["M7", 112.160, 114.0], ["M7", 122.960, 114.0], ["M7", 133.760, 114.0], ["M7", 144.560, 114.0], ["M7", 155.360, 114.0], ["M7", 166.160, 114.0],
-  ["M7", 176.960, 114.0], ["M7", 187.760, 114.0], ["M7", 198.560, 114.0], ["M7", 209.360, 114.0], ["M7", 220.160, 114.0], ["M7", 230.960, 114.0],
-  ["M7", 241.760, 114.0], ["M7", 252.560, 114.0], ["M7", 263.360, 114.0], ["M7", 274.160, 114.0], ["M7", 284.960, 114.0], ["M7", 295.760, 114.0],
-  ["M7", 306.560, 114.0], ["M7", 4.160, 138.0], ["M7", 14.960, 138.0], ["M7", 25.760, 138.0], ["M7", 36.560, 138.0], ["M7", 47.360, 138.0],
-  ["M7", 58.160, 138.0], ["M7", 68.960, 138.0], ["M7", 79.760, 138.0], ["M7", 90.560, 138.0], ["M7", 101.360, 138.0], ["M7", 112.160, 138.0],
-  ["M7", 122.960, 138.0], ["M7", 133.760, 138.0], ["M7", 144.560, 138.0], ["M7", 155.360, 138.0], ["M7", 166.160, 138.0], ["M7", 176.960, 138.0],
-  ["M7", 187.760, 138.0], ["M7", 198.560, 138.0], ["M7", 209.360, 138.0], ["M7", 220.160, 138.0], ["M7", 230.960, 138.0], ["M7", 241.760, 138.0],
-  ["M7", 252.560, 138.0], ["M7", 263.360, 138.0], ["M7", 274.160, 138.0], ["M7", 284.960, 138.0], ["M7", 295.760, 138.0], ["M7", 306.560, 138.0],
-  ["M7", 4.160, 162.0], ["M7", 14.960, 162.0], ["M7", 25.760, 162.0], ["M7", 36.560, 162.0], ["M7", 47.360, 162.0], ["M7", 58.160, 162.0],
-  ["M7", 68.960, 162.0], ["M7", 79.760, 162.0], ["M7", 90.560, 162.0], ["M7", 101.360, 162.0], ["M7", 112.160, 162.0], ["M7", 122.960, 162.0],
-  ["M7", 133.760, 162.0], ["M7", 144.560, 162.0], ["M7", 155.360, 162.0], ["M7", 166.160, 162.0], ["M7", 176.960, 162.0], ["M7", 187.760, 162.0],
-  ["M7", 198.560, 162.0], ["M7", 209.360, 162.0], ["M7", 220.160, 162.0], ["M7", 230.960, 162.0], ["M7", 241.760, 162.0], ["M7", 252.560, 162.0],
-  ["M7", 263.360, 162.0], ["M7", 274.160, 162.0], ["M7", 284.960, 162.0], ["M7", 295.760, 162.0], ["M7", 306.560, 162.0], ["M7", 4.160, 186.0],
-  ["M7", 14.960, 186.0], ["M7", 25.760, 186.0], ["M7", 36.560, 186.0], ["M7", 47.360, 186.0], ["M7", 58.160, 186.0], ["M7", 68.960, 186.0],
-  ["M7", 79.760, 186.0], ["M7", 90.560, 186.0], ["M7", 101.360, 186.0], ["M7", 112.160, 186.0], ["M7", 122.960, 186.0], ["M7", 133.760, 186.0],
-  ["M7", 144.560, 186.0], ["M7", 155.360, 186.0], ["M7", 166.160, 186.0], ["M7", 176.960, 186.0], ["M7", 187.760, 186.0], ["M7", 198.560, 186.0],
-  ["M7", 209.360, 186.0], ["M7", 220.160, 186.0], ["M7", 230.960, 186.0], ["M7", 241.760, 186.0], ["M7", 252.560, 186.0], ["M7", 263.360, 186.0],
-  ["M7", 274.160, 186.0], ["M7", 284.960, 186.0], ["M7", 295.760, 186.0], ["M7", 306.560, 186.0],
-]
+reason = "AXI4 write address bits below the 32-byte beat and above the 40-bit buffer address, and burst length bits above the four-beat limit, are constant low by design"
 
 [[coverage.exclude]]
 module = "rxm_match"
