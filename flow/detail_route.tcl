@@ -14,15 +14,17 @@ proc count_markers {report} {
   return $count
 }
 
-# the guides of the global route keep signals on M2 to M7
-detailed_route -output_drc $drc_report -top_routing_layer $max_routing_layer -verbose 1
+# the guides of the global route keep signals on M2 to M7, and the router is held to the
+# same layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+detailed_route -output_drc $drc_report -verbose 1
 
 # no antenna rules in the kit's LEF and no diode cell, as at global routing
 set antennas [check_antennas]
 puts "antenna violations: $antennas"
 if {$antennas > 0} {
   repair_antennas -jumper_only -iterations 5
-  detailed_route -output_drc $drc_report -top_routing_layer $max_routing_layer -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
   set antennas [check_antennas]
   puts "antenna violations after repair: $antennas"
 }
