@@ -8,8 +8,8 @@ set folder [file dirname $::env(OUT)]
 set name [file rootname [file tail $::env(OUT)]]
 
 # Fill cells carry only their rails. The decaps are left out, since their first metal
-# could meet the routed wires.
-set fillers [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# could meet the routed wires. Gaps beside SLVT cells take the SLVT fillers.
+set fillers [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
 filler_placement $fillers
 global_connect
 check_placement -verbose
