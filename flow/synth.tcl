@@ -14,15 +14,21 @@ foreach lib [concat $map_libs $macro_libs] {
 
 # rtl
 # every array is flops, the SRAMs are macros
-set slang_args [list --top $top --no-implicit-memories]
+set slang_args [list --top $top]
 foreach dir $::env(RTL_INCDIRS) { lappend slang_args -I $dir }
 foreach param $::env(RTL_PARAMS) { lappend slang_args -G $param }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# generic synthesis, flat
-synth -top $top -flatten -run :fine
-synth -top $top -run fine: -noabc
+# arrays become flops word by word, as written, before any memory pass can reshape them
+yosys proc
+flatten
+memory_collect
+memory_map
+
+# generic synthesis, flat, with state machines kept as written
+synth -top $top -flatten -nofsm -run :fine
+synth -top $top -nofsm -run fine: -noabc
 opt -purge
 
 # keep register names from the rtl
