@@ -56,7 +56,8 @@ foreach gate $gates {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  foreach group [lrange [split_by_place $sinks 24] 1 end] {
+  set groups [split_by_place $sinks 24]
+  foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$clones"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -75,6 +76,21 @@ foreach gate $gates {
     $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     $clone setPlacementStatus PLACED
     incr clones
+  }
+  # The gate keeps the first group, and moves to it: left where the placer put it, amid
+  # all of its registers, it drove a group 127 um away through two repair buffers, whose
+  # registers were clocked 80 ps after the mean in run R2.
+  if {[llength $groups] > 1} {
+    set group [lindex $groups 0]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $gate setPlacementStatus PLACED
   }
 }
 puts "clock gates: [llength $gates] gates, $clones clones"
