@@ -261,3 +261,56 @@ signoff: $(GDS) $(STITCH)
 	$(MAKE) check-power-sources || status=1; \
 	scripts/xcheck.sh || status=1; \
 	exit $$status
+
+# hand-off views of the final database
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+VIEW_LEF := $(VIEWS)/$(TOP).lef
+VIEW_FILES := $(VIEW_LEF) $(VIEWS)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/rxm_$(mode).sdc)
+
+.PHONY: views check-views check-views-bad
+
+views: $(GDS) $(VIEW_FILES)
+
+$(VIEWS)/inputs.sha: $(GDS) FORCE
+	@$(STAMP) $@ $(FINAL) flow/views.tcl constraints/rxm_func.sdc $(OPENROAD_COMMON)
+
+$(VIEW_LEF): $(VIEWS)/inputs.sha
+	$(call run,BUILD=$(BUILD) IN=$(FINAL) VIEW=abstract LEF=$@ $(OPENROAD) flow/views.tcl,abstract)
+
+# timing model and parasitics, one session a corner
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/inputs.sha
+	$(call run,BUILD=$(BUILD) IN=$(FINAL) VIEW=timing CORNER=$* SDC=constraints/rxm_func.sdc LIBERTY=$(VIEWS)/$(TOP)_$*.lib SPEF=$(VIEWS)/$(TOP)_$*.spef $(OPENROAD) flow/views.tcl,timing_$*)
+	@grep -E "^(spef|stage)" $(@D)/timing_$*.log
+
+# the netlist of the final stage
+$(VIEWS)/$(TOP).v: $(GDS)
+	mkdir -p $(@D)
+	cp $(basename $(FINAL)).v $@
+
+$(VIEWS)/rxm_%.sdc: constraints/rxm_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# check-views-bad runs the check on the views with one of them spoilt, which must fail with a
+# FAIL line of its own: the SS model cut in half, the FF model without its clk_core pin, and an
+# empty abstract
+BAD_VIEWS := $(BUILD)/bad/views
+check_bad_view = ! VIEW_FILES="$(subst $(1),$(BAD_VIEWS)/$(notdir $(1)),$(VIEW_FILES))" TOP=$(TOP) \
+  $(OPENROAD) scripts/check_views.tcl > $(BAD_VIEWS)/$(2).log 2>&1 && grep "^FAIL" $(BAD_VIEWS)/$(2).log
+
+check-views:
+	VIEW_FILES="$(VIEW_FILES)" TOP=$(TOP) $(OPENROAD) scripts/check_views.tcl
+
+check-views-bad: check-views
+	mkdir -p $(BAD_VIEWS)
+	head -n $$(( $$(wc -l < $(VIEWS)/$(TOP)_ss.lib) / 2 )) $(VIEWS)/$(TOP)_ss.lib > $(BAD_VIEWS)/$(TOP)_ss.lib
+	$(call check_bad_view,$(VIEWS)/$(TOP)_ss.lib,cut)
+	sed 's/"clk_core"/"clk_main"/g' $(VIEWS)/$(TOP)_ff.lib > $(BAD_VIEWS)/$(TOP)_ff.lib
+	$(call check_bad_view,$(VIEWS)/$(TOP)_ff.lib,clock)
+	: > $(BAD_VIEWS)/$(TOP).lef
+	$(call check_bad_view,$(VIEW_LEF),empty)
+	@echo "views: every spoilt view failed the check"
