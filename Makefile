@@ -30,7 +30,7 @@ run = set -o pipefail; mkdir -p $(@D); $(1) > $(@D)/$(2).log 2>&1 || { tail -n 3
 SHELL := /bin/bash
 export THREADS
 
-.PHONY: ci picture all synth floorplan scan global stitch place timing ci-place early check-floorplan clean FORCE
+.PHONY: ci picture picture-final all synth floorplan scan global stitch place timing ci-place early check-floorplan clean FORCE
 all: place timing
 
 synth: $(SYNTH)
@@ -138,6 +138,12 @@ $(BUILD)/place/rxm_place.png: $(PLACE) scripts/layout_picture.py
 	echo "write_def $(@D)/rxm_place.def" >> $(@D)/write_def.tcl
 	openroad -no_init -no_splash -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(@D)/rxm_place.def -rd png=$@ -rd width=1000
+
+# layout picture of the routed design
+picture-final: $(BUILD)/final/rxm_final.png
+
+$(BUILD)/final/rxm_final.png: $(GDS) scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final/rxm_final.def -rd png=$@ -rd width=1000 -rd hide=M1,V1,OUTLINE,PLACEMENT_BLK
 
 clean:
 	rm -rf $(BUILD)

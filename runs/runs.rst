@@ -101,17 +101,31 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 17,589
      - 118,915
    * - R2
-     - P6 with the back end of 690b704
-     - clock tree (global route started)
-     - +3.1 (func)
+     - P6 with the back end of 690b704 to 05d58b4
+     - sign-off run on the final database
+     - -15.7 (func), +5,499 (shift)
+     - -369 (func)
+     - -9.2
+     - 0
+     - 0
+     - 19,130
+     - 133,538
+   * - R3
+     - 132a0de (synthesis of 8aa0fee, moved clock gates)
+     - clock tree (global route running)
+     - +3.7 (func)
      - 0 (func)
-     - -0.6
+     - -3.0
      - not run
      - not run
-     - 18,919
-     - 131,162
+     - 19,240
+     - 132,582
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
-:doc:`r2_frozen_rtl`.
+:doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`.
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
+written by ``signoff run --record`` (run R2); the record check compares later
+runs with it.
 

@@ -1,17 +1,6 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
 
-set passed 0
-set failed 0
-proc result {ok message} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "ok    $message"
-  } else {
-    incr failed
-    puts "FAIL  $message"
-  }
-}
+source [file join [file dirname [info script]] results.tcl]
 
 proc near {value target tolerance} {
   return [expr {abs($value - $target) <= $tolerance}]

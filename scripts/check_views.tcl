@@ -1,15 +1,4 @@
-set passed 0
-set failed 0
-proc result {ok message} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "ok    $message"
-  } else {
-    incr failed
-    puts "FAIL  $message"
-  }
-}
+source [file join [file dirname [info script]] results.tcl]
 
 set top $::env(TOP)
 set files $::env(VIEW_FILES)

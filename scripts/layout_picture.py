@@ -1,5 +1,5 @@
 # Renders a placed or routed DEF of the block to a PNG with KLayout.
-# Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE -rd png=FILE [-rd width=PIXELS]
+# Usage: klayout -zz -r scripts/layout_picture.py -rd def_file=FILE -rd png=FILE [-rd width=PIXELS] [-rd hide=M1,M2]
 import glob
 import os
 
@@ -21,6 +21,17 @@ view.load_layout(def_file, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
+
+# Layers named in hide (comma separated, such as M1,M2) are left out, so that the
+# routing above the fill and the rails shows.
+hidden = [name for name in globals().get("hide", "").split(",") if name]
+if hidden:
+    layers = view.begin_layers()
+    while not layers.at_end():
+        node = layers.current()
+        if any(node.source.startswith(name + " ") or node.source.startswith(name + ".") or node.name == name for name in hidden):
+            node.visible = False
+        layers.next()
 box = view.cellview(0).layout().top_cell().dbbox()
 height = int(width * box.height() / box.width())
 view.zoom_box(box.enlarged(2.0, 2.0))

@@ -10,44 +10,59 @@ until an append claims them. The block is one flat level in ASAP7 at 937.5 MHz
 with 12 SRAMs. Revision A0 is implemented first; revision B0 is to be a hold
 and transition ECO on the routed A0 database.
 
-![placed layout, run P3](runs/placed_p3_small.png)
+![routed layout, run R2](runs/routed_r2_small.png)
 
 The block is **not signed off**. The RTL passes its testbench, coverage and
-mutant checks, and placed timing is met. The first pass through the clock
-tree and global routing (run R1) is described in `runs/r1_first_route.rst`;
-no design has been routed in detail, and no whole `signoff run` has been made
-yet.
+mutant checks. Run R2 took the frozen RTL through the clock tree, routing and
+GDS, and the whole `signoff run` on it ended SIGNOFF FAIL: 23 checks passed
+and four failed (setup and hold slack by 15.7 and 9.2 ps, clock and data
+slew, unbuffered input ports, and the RTL proof, which the synthesis of
+commit 8aa0fee mends). Each miss is listed in `signoff/pending` and below.
+Run R3 carries the mended synthesis and clock gates; it was not routed when
+these figures were taken.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed | 937.5 MHz at SS | WNS +4.8 ps (func), +5633 ps (shift) | P6 |
-| hold at FF, placed | 5 ps uncertainty | WNS +4.9 ps | P6 |
-| core clock, clock tree | 937.5 MHz at SS | WNS +4.5 ps after repair | R1 |
-| hold at FF, clock tree | 5 ps uncertainty | WNS -6.1 ps, TNS -23.2 ps | R1 |
-| core clock and hold, global route | as above | setup WNS 0.0 ps, hold WNS +4.7 ps, no overflow | R1 |
-| core clock and hold, clock tree of the frozen RTL | as above | setup WNS +3.1 ps, hold WNS -0.6 ps, SRAM advance 63.6 to 74.0 ps at FF | R2 |
-| SRAM clock advance at FF | at least 60 ps | 62.8 to 74.7 ps | R1 |
-| clock skew, insertion (`clk_core`) | 30 ps, about 300 ps planned | 91 ps, 428 ps mean at SS | R1 |
-| cells | about 52,000 | 115,546 after synthesis at `WILDCARD_DEPTH` 4 | P3 |
-| SLVT share | at most 32% | 3.3% of cells after the clock tree | R1 |
-| utilisation, aspect | 52%, 1.6 | 52.1%, 307.6 x 192.2 um (1.60) | P3 |
-| bench runs | all pass | 9 of 9 | bench at 60ab29d |
-| headers per 1000 cycles | at least 500 | 500 | bench at 60ab29d |
-| W beats per 1000 cycles | at least 1000 | 1000 | bench at 60ab29d |
-| first write latency | at most 12 cycles | 9 | bench at 60ab29d |
-| line and branch coverage | 90% | 100%, 100% | CI at 3308869 (RTL of 60ab29d) |
-| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI at 3308869 (RTL of 60ab29d) |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | WNS -15.7 ps (func), +5,499 ps (shift); 90 endpoints miss | R2 |
+| hold at FF, sign-off | 5 ps uncertainty | WNS -9.2 ps in both modes; 117 endpoints miss | R2 |
+| placed setup and hold | as above | +4.8 ps, +4.9 ps | P6 |
+| clock tree, frozen RTL | as above | setup +3.1 ps, hold -0.6 ps | R2 |
+| global route, repaired | as above | setup -0.4 ps, hold +4.6 ps, no overflow | R2 |
+| detailed route | no DRC marker, every net routed | 0 markers, every net routed | R2 |
+| SRAM clock advance at FF | at least 60 ps | 63.6 to 74.0 ps | R2 (clock tree) |
+| clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 62.2 and 47.0 ps with the moved gates | R2; R3 (clock tree) |
+| insertion delay (`clk_core`) | about 300 ps | 430.8 ps mean at SS | R2 (clock tree) |
+| port registers against the mean arrival | 5% of the period | 29.0 ps worst (53.3 ps allowed) | R2 |
+| clock-pin slew at TT | at most 60 ps | 242.4 ps; 1,906 of 22,668 pins over | R2 |
+| slew at SS | at most 150 ps | 901 pins over, worst 258.7 ps | R2 |
+| port buffers | a buffer at each port | 52 inputs without one | R2 |
+| IR drop | at most 3% | 1.28% VDD, 0.86% VSS | R2 |
+| power | | 105.6 mW at TT on the workload, 60.8 mW of it in SRAMs | R2 |
+| DRC, LVS | no violation | 0 judged markers; no short or open (no device extraction in the kit) | R2 |
+| signal layers | M2 to M7 | M2 to M7 | R2 |
+| scan shift | every chain | 8 of 8 chains on the final netlist | R2 |
+| cells | about 52,000 | 115,504 after synthesis, 133,538 placed with the tree and repair | R2 |
+| SLVT share | at most 32% | 3.5% of cells | R2 (global route) |
+| utilisation, aspect | 52%, 1.6 | 52.1% before the tree, 58.9% final; 307.6 x 192.2 um (1.60) | P3, R2 |
+| bench runs | all pass | 9 of 9 runs (13 of 13 items) | R2 sign-off run |
+| headers per 1000 cycles | at least 500 | 500 | R2 sign-off run |
+| W beats per 1000 cycles | at least 1000 | 1000 | R2 sign-off run |
+| first write latency | at most 12 cycles | 9 | R2 sign-off run |
+| line and branch coverage | 90% | 100%, 100% | R2 sign-off run |
+| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R2 sign-off run |
 | protocol models | no error | messages 2,108,761 states, pipeline 652,308 states, no error | `make model` at 96a1a3b |
-| signal layers, IR drop, max transition, DRC, LVS, B0 hold and transition, hold buffers | see `doc/specification.rst` | not reached | |
+| RTL proof of the final netlist | proved | fails on R2's netlist; passes on the synthesis of 8aa0fee | R2; own run |
+| B0 hold and transition, hold buffers | see `doc/specification.rst` | not reached | |
 
-Runs are listed in `runs/runs.rst`. P3 was made at commit 96a1a3b, P5 at
-e4af05c and P6 at 60ab29d with the synthesis of 20b01b1. R1 is the back end
-of commit 99e2a47 on the P5 placement. The
-figures of the bench, coverage and mutants were made at the commits named;
-the RTL of this README is that of commit 60ab29d, which adds only the count
-of lost abort notices to e4af05c.
+Runs are listed in `runs/runs.rst`. P3 was made at commit 96a1a3b and P6 at
+60ab29d with the synthesis of 20b01b1. R2 is the P6 placement taken through
+the back end of commits 690b704 (clock tree), 7374c9b (global route),
+4531769 (detailed route) and 05d58b4 (final stage), whose scripts for the
+earlier stages are the same; its sign-off run was `make signoff` at 05d58b4.
+The clock-tree figures of R3 come from commit 132a0de. The RTL of every run
+since P6 is that of commit 60ab29d.
 
 ## What is closed and what is open
 
@@ -74,20 +89,38 @@ Closed:
   through detailed placement with timing met in both modes at SS and FF.
 - Clock tree with the SRAM clock pins at least 60 ps ahead of the register
   leaves at FF.
+- Routing and GDS: R2 is routed on M2 to M7 with no DRC marker, filled, and
+  written as database, DEF, netlist and GDS. The whole `signoff run` passes
+  23 checks on it, among them DRC, LVS (wiring only), IR drop, power, the
+  sign-off constraints, crossings, equivalence with the synthesised netlist
+  and the gate-level bench (`runs/r2_frozen_rtl.rst`). The own checks pass
+  the scan shift on all eight chains of the final netlist.
+- Hand-off views (`make views`): abstract LEF, Liberty and SPEF for SS and
+  FF, netlist and SDC, each corner in a session of its own. Tried on the R2
+  global-route database only.
 
 Open (each is listed in `signoff/pending`):
-- Detailed routing, GDS and the whole sign-off run are not reached. R1
-  stopped after a repaired global route on a supply check of its own script,
-  which is fixed. R2 takes the frozen RTL (P6) through the clock tree
-  (`runs/r2_frozen_rtl.rst`); its routing is not reported yet.
+- Setup at SS misses by 15.7 ps (90 endpoints) and hold at FF by 9.2 ps (117
+  endpoints) after extraction, where repair on the global route's estimate
+  had met both within 0.4 ps. These are for the ECO stage on the routed
+  database, which is not written yet.
+- Slew: clock gates drive up to 24 registers with no buffer, so 1,906 clock
+  pins are over the 60 ps limit at TT, and 440 data pins are over 150 ps at
+  SS where extraction exceeds the global route's estimate.
+- The flow inserts no port buffers, and 52 inputs have none.
+- The RTL proof fails on R2's netlist, whose synthesis named arrays as flat
+  vectors and recoded the state machines. The synthesis of 8aa0fee passes
+  it on its own netlist; R3 carries it and is not routed yet.
 - The commit of a two-beat message is decided at L+4, where the plan allows
   L+3 (design review AC-5). The next header still sees the outcome in M2.
 - The cell count is 2.2 times the plan (`runs/s1_cell_count.rst`), and the
-  clock tree's skew and insertion delay are above the planned figures, which
+  clock tree's spread and insertion delay are above the planned figures, which
   were drawn for about 13,000 flops where the design has 22,600.
 - The locked limits give a planned size of 104,000 cells where the
   requirements plan about 52,000.
-- The B0 ECO and the hand-off views.
+- `make signoff` has not been run from an empty build folder: R2 reused the
+  stage databases whose inputs hashed equal to the commit it ran at.
+- The B0 ECO.
 
 ## Tools
 
@@ -103,21 +136,25 @@ The test command is `make ci` (run by `.ci/run`). It runs
 beside the flow through global placement and scan stitching (in `build/ci`,
 with the timing-driven passes of global placement left out to keep CI near
 20 minutes; a clean clone took 11 minutes), then `signoff run --early` on the stitched database, the
-floorplan and scan check, and the four-state reset check. It ends with a line
+floorplan and scan check, the check that `signoff/rxm_power.toml` matches the
+floorplan (and fails on a moved point), and the four-state reset check. It ends with a line
 `ci: N passed, N failed`.
 
 | command | result |
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
 | `make cts groute route final` | clock tree, global and detailed routing, final database, DEF, netlist and GDS |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml`, the own checks, the floorplan check and the four-state check |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, the floorplan check, the feed-point check and the four-state check |
+| `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back |
 | `make timing` | placed timing in both modes |
 | `make own-checks OWN_DB=...` | scan shift through every chain, clock skew, insertion and SRAM advance at SS and FF, SLVT share and hold-buffer area |
-| `make picture` | PNG of the placed layout |
+| `make picture`, `make picture-final` | PNG of the placed or the routed layout |
+| `make power-sources` | writes `signoff/rxm_power.toml`, the feed points of the power check, from the floorplan |
 | `make model` | both Murphi models |
 | `scripts/xcheck.sh` | four-state check that no control output is unknown after reset |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
-its inputs changes.
+its inputs changes. Detailed routing peaks at 44 GB with 8 threads, so it
+needs the machine to itself.
 
 The block is flat, so timing across a hierarchy does not apply to it.
