@@ -349,6 +349,10 @@ lose that time. The 78 gates of the RTL become 800 in the layout. Gated
 registers whose mean arrival is more than 10 ps ahead of the free registers
 get buffers in front of their gate.
 
+Each gate that is split moves to the centre of the registers it keeps, as
+its clones do (run R3); left amid the whole bank, one drove its group 127 um
+away through repair buffers.
+
 The SRAM clock pins are taken off the tree before it is built and are hung on
 it afterwards, each through one buffer at the tap and one at the pin, at least
 60 ps ahead of the mean register arrival at the FF corner, about 100 ps at SS.
@@ -357,24 +361,31 @@ with B0's 10 ps hold uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
-   * - ``clk_core`` tree, run R1, placement parasitics
+   * - ``clk_core`` tree
      - planned
-     - SS
-     - FF
+     - R2 final, SS
+     - R2 final, FF
+     - R3 tree, SS
    * - mean insertion delay at the registers
      - 300 ps
+     - 404 ps
+     - not measured
      - 428 ps
-     - 263 ps
    * - spread of the register arrivals
      - 30 ps
-     - 91 ps
-     - 91 ps
+     - 116 ps
+     - 77 ps
+     - 62 ps
    * - SRAM advance on the mean register arrival
      - 60 ps at FF
-     - 94 to 124 ps
-     - 63 to 75 ps
+     - 94 to 137 ps
+     - 66 to 88 ps
+     - 94 to 125 ps
+
+R2 final figures are on extracted parasitics, R3 figures on placement
+parasitics after the clock tree.
 
 The insertion delay is larger than planned because the block has 22,000
 flops where the plan counted 13,000.

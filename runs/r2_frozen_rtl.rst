@@ -150,6 +150,47 @@ written by this run.
    * - utilisation
      - 58.9% of the core, 133,538 cells, 19,129.8 um2
 
+Worst paths of each mode and corner, as the slack check gave them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - worst setup path
+     - hold (ps)
+     - worst hold path
+   * - func, SS
+     - -15.7
+     - ``u_ingress.final_q`` to ``end_reason[0]``
+     - +1.2
+     - ``u_unexpected.buf_data[245]`` to the scan input of ``u_payload.dr_data[208]``
+   * - func, TT
+     - +93.8
+     - ``host_wready`` to ``host_wdata[195]``
+     - +0.3
+     - ``u_unexpected.buf_data[237]`` to the scan input of ``u_tracker.g_slot[1].wb_rem_q[20]``
+   * - func, FF
+     - +136.3
+     - ``host_wready`` to ``host_wdata[195]``
+     - -9.2
+     - ``res_wild`` to the scan input of ``u_tracker.g_slot[7].loc_q[8]``
+   * - shift, SS
+     - +5,498.7
+     - ``evt_ready`` to the enable of ``u_event.g_entry[1].u_gate.u_icg_44``
+     - +1.2
+     - as func
+   * - shift, TT
+     - +5,627.9
+     - as shift, SS
+     - +0.3
+     - as func
+   * - shift, FF
+     - +5,698.8
+     - as shift, SS
+     - -9.2
+     - as func
+
 The worst setup path runs from ``u_ingress.final_q`` through the CRC compare
 to ``end_reason[0]``. Its launch register is clocked 62 ps after the capture
 register, from another branch of the tree, and 31 ps of that come back as

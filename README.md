@@ -96,8 +96,11 @@ Closed:
   and the gate-level bench (`runs/r2_frozen_rtl.rst`). The own checks pass
   the scan shift on all eight chains of the final netlist.
 - Hand-off views (`make views`): abstract LEF, Liberty and SPEF for SS and
-  FF, netlist and SDC, each corner in a session of its own. Tried on the R2
-  global-route database only.
+  FF, netlist and SDC, each corner in a session of its own. The sessions of
+  that stage were run by hand on the R2 final database (at this commit the
+  make target would first rebuild from synthesis), and `scripts/check_views.tcl`
+  passed 10 of 10 items on the result: 1,021 pins and 1,462 timing arc sets in
+  each model.
 
 Open (each is listed in `signoff/pending`):
 - Setup at SS misses by 15.7 ps (90 endpoints) and hold at FF by 9.2 ps (117
