@@ -50,5 +50,28 @@ What the stages reported::
 Moving the gates took 45 ps off the latest register and 46 ps off the
 spread at SS. The tree still misses the planned 30 ps. More hold buffers
 went in than in R2 although the spread is smaller; the cause was not looked
-into. Global routing and its repair were still running when this record was
-written, and nothing after them is reported here.
+into.
+
+Global route
+------------
+
+The global route took 5,187 s, twice R2's, and its repair did not converge::
+
+  overflow first: 0
+  timing global route: setup WNS -89.4 ps, TNS -93592.2 ps at ss; hold WNS -93.8 ps, TNS -30014.4 ps at ff
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 2892 endpoints with hold violations.
+      final |       0 |      95 |            0 |    +0.8% | -67.241 | -362.789 | u_event.g_entry[4].entry[58]$_DFF_P_/SI
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  overflow timing: 0
+  timing repaired: setup WNS -23.2 ps, TNS -578.2 ps at ss; hold WNS -67.2 ps, TNS -654.2 ps at ff
+  cells 137496, area 19665.8 um2, SLVT 4580 (3.3%)
+
+The worst hold paths are scan shifts between event FIFO entries of
+``u_event``. At FF the launching register is clocked at 252 ps and the
+capturing one at 389 ps. The capture side passes ``clkbuf_leaf_21_clk_core``,
+whose stage takes 110 ps against about 24 ps for the other leaves, although
+it drives only four clock gates within 1.3 um of it; the delay lies in the
+wire that reaches it. R3 was not routed in detail, since timing was not near
+closure; the cause of that leaf's wire is the first thing to read in the
+next run.

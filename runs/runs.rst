@@ -112,14 +112,14 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 133,538
    * - R3
      - 132a0de (synthesis of 8aa0fee, moved clock gates)
-     - clock tree (global route running)
-     - +3.7 (func)
-     - 0 (func)
-     - -3.0
+     - global route, repair not converged
+     - -23.2 (func)
+     - -578 (func)
+     - -67.2
+     - 0
      - not run
-     - not run
-     - 19,240
-     - 132,582
+     - 19,666
+     - 137,496
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

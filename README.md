@@ -18,8 +18,9 @@ GDS, and the whole `signoff run` on it ended SIGNOFF FAIL: 23 checks passed
 and four failed (setup and hold slack by 15.7 and 9.2 ps, clock and data
 slew, unbuffered input ports, and the RTL proof, which the synthesis of
 commit 8aa0fee mends). Each miss is listed in `signoff/pending` and below.
-Run R3 carries the mended synthesis and clock gates; it was not routed when
-these figures were taken.
+Run R3 carries the mended synthesis and clock gates; its clock tree has
+about half of R2's spread, but repair at its global route ended at -23.2 ps
+setup and -67.2 ps hold, so it was not routed (`runs/r3_mended_synthesis.rst`).
 
 ## Targets and results
 
@@ -113,7 +114,8 @@ Open (each is listed in `signoff/pending`):
 - The flow inserts no port buffers, and 52 inputs have none.
 - The RTL proof fails on R2's netlist, whose synthesis named arrays as flat
   vectors and recoded the state machines. The synthesis of 8aa0fee passes
-  it on its own netlist; R3 carries it and is not routed yet.
+  it on its own netlist; R3 carries it, and its global-route repair did not
+  converge (hold -67.2 ps behind one slow clock leaf), so it is not routed.
 - The commit of a two-beat message is decided at L+4, where the plan allows
   L+3 (design review AC-5). The next header still sees the outcome in M2.
 - The cell count is 2.2 times the plan (`runs/s1_cell_count.rst`), and the
