@@ -23,10 +23,11 @@ foreach inst [$block getInsts] {
 
 # A clock gate over a whole bank sits some 200 ps of tree above its registers at SS, and
 # its enable, launched from a leaf, pays for all of it. Each gate is split into clones of
-# at most 24 registers, grouped by place, and each clone drives its registers with no
-# buffer between them.
-proc split_by_place {pins size} {
-  if {[llength $pins] <= $size} { return [list $pins] }
+# at most 24 registers within 20 um (width plus height), grouped by place, and each clone
+# drives its registers with no buffer between them. Groups split by count alone spread
+# far enough to give clock pins 240 ps of slew at TT in run R2.
+proc split_by_place {pins size span} {
+  if {[llength $pins] <= 1} { return [list $pins] }
   set points {}
   foreach pin $pins {
     lassign [$pin getAvgXY] ok x y
@@ -36,11 +37,12 @@ proc split_by_place {pins size} {
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span} { return [list $pins] }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
   return [concat \
-    [split_by_place [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $size] \
-    [split_by_place [lmap point [lrange $sorted $half end] {lindex $point 0}] $size]]
+    [split_by_place [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}] $size $span] \
+    [split_by_place [lmap point [lrange $sorted $half end] {lindex $point 0}] $size $span]]
 }
 
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -56,7 +58,7 @@ foreach gate $gates {
   foreach iterm [$gated_net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set groups [split_by_place $sinks 24]
+  set groups [split_by_place $sinks 24 [expr {20 * $dbu}]]
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block $gate_master "[$gate getName]_$clones"]
     foreach pin {CLK ENA SE} {
@@ -101,8 +103,11 @@ puts "clock gates: [llength $gates] gates, $clones clones"
 set clock_buffer BUFx12_ASAP7_75t_L
 set barred_cells [concat [get_lib_cells */*_ASAP7_75t_SL] [get_lib_cells *_FF_*/*]]
 set_dont_use $barred_cells
+# The tree builder takes the gates' clock pins as macro sinks, which it clusters in
+# fours up to 168 um across by default; in run R3 one such branch left its leaf 110 ps
+# late at FF.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -clk_nets {clk_core clk_reg} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 30
 unset_dont_use $barred_cells
 apply_dont_use
 detailed_placement
