@@ -341,11 +341,12 @@ wildcard entries, tracker slots, event FIFO entries) sit behind
 reset opens its gate during reset.
 
 The tree is built with the M5 wire RC and BUFx12 buffers in LVT. Before the
-tree is built, each clock gate is split into clones of at most 24 registers,
-grouped by place, and each clone (ICGx4) drives its registers with no buffer
-between them. A gate over a whole bank would otherwise sit about 200 ps of
+tree is built, each clock gate is split into clones of at most 24 registers
+within 20 um (width plus height), grouped by place, and each clone (ICGx4)
+drives its registers with no buffer between them. The tree builder clusters
+the gates' clock pins in eights within 30 um, as it does the registers. A gate over a whole bank would otherwise sit about 200 ps of
 tree above its registers at SS, and its enable, launched from a leaf, would
-lose that time. The 78 gates of the RTL become 800 in the layout. Gated
+lose that time. The 78 gates of the RTL become about 2,700 in the layout. Gated
 registers whose mean arrival is more than 10 ps ahead of the free registers
 get buffers in front of their gate.
 

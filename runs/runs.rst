@@ -120,10 +120,20 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 19,666
      - 137,496
+   * - R4
+     - R3 placement with the clock tree of 579c930
+     - clock tree (global route running)
+     - 0.0 (func)
+     - 0 (func)
+     - +1.5
+     - not run
+     - not run
+     - 20,047
+     - 136,666
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
-:doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`.
+:doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`, :doc:`r4_gate_clusters`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run R2); the record check compares later

@@ -21,6 +21,10 @@ commit 8aa0fee mends). Each miss is listed in `signoff/pending` and below.
 Run R3 carries the mended synthesis and clock gates; its clock tree has
 about half of R2's spread, but repair at its global route ended at -23.2 ps
 setup and -67.2 ps hold, so it was not routed (`runs/r3_mended_synthesis.rst`).
+Run R4 clusters the clock gates tightly (commit 579c930); its clock tree meets
+setup and hold with 2,585 hold buffers and a spread of 51 ps
+(`runs/r4_gate_clusters.rst`), and its global route was running at this
+commit.
 
 ## Targets and results
 
@@ -33,7 +37,8 @@ setup and -67.2 ps hold, so it was not routed (`runs/r3_mended_synthesis.rst`).
 | global route, repaired | as above | setup -0.4 ps, hold +4.6 ps, no overflow | R2 |
 | detailed route | no DRC marker, every net routed | 0 markers, every net routed | R2 |
 | SRAM clock advance at FF | at least 60 ps | 63.6 to 74.0 ps | R2 (clock tree) |
-| clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 62.2 and 47.0 ps with the moved gates | R2; R3 (clock tree) |
+| clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 51.1 and 43.5 ps with gates in tight groups | R2; R4 (clock tree) |
+| clock tree of the mended synthesis and gates | as above | setup 0.0 ps, hold +1.5 ps, 2,585 hold buffers | R4 (clock tree) |
 | insertion delay (`clk_core`) | about 300 ps | 430.8 ps mean at SS | R2 (clock tree) |
 | port registers against the mean arrival | 5% of the period | 29.0 ps worst (53.3 ps allowed) | R2 |
 | clock-pin slew at TT | at most 60 ps | 242.4 ps; 1,906 of 22,668 pins over | R2 |
@@ -62,7 +67,7 @@ Runs are listed in `runs/runs.rst`. P3 was made at commit 96a1a3b and P6 at
 the back end of commits 690b704 (clock tree), 7374c9b (global route),
 4531769 (detailed route) and 05d58b4 (final stage), whose scripts for the
 earlier stages are the same; its sign-off run was `make signoff` at 05d58b4.
-The clock-tree figures of R3 come from commit 132a0de. The RTL of every run
+The figures of R3 come from commit 132a0de, those of R4 from 579c930. The RTL of every run
 since P6 is that of commit 60ab29d.
 
 ## What is closed and what is open
