@@ -55,4 +55,13 @@ each change is not known.
 
 Run R4 is the R3 placement through the clock-tree and global-route stages
 of commit 579c930 with 8 threads (``make groute BUILD=build/r4``). Its clock
-tree stage (737 s) gave every figure above unchanged.
+tree stage (737 s) gave every figure above unchanged. Its global route
+started from::
+
+  overflow first: 0
+  timing global route: setup WNS -95.1 ps, TNS -131824.0 ps at ss; hold WNS -42.3 ps, TNS -5800.5 ps at ff
+
+Hold on the global route's estimate is a fifth of R3's (TNS -5.8 ns against
+-30.0 ns), and setup TNS is 40% larger (-131.8 ns against -93.6 ns); the
+paths behind that were not read yet. The repair was running when this record
+was written.
