@@ -62,6 +62,10 @@ started from::
   timing global route: setup WNS -95.1 ps, TNS -131824.0 ps at ss; hold WNS -42.3 ps, TNS -5800.5 ps at ff
 
 Hold on the global route's estimate is a fifth of R3's (TNS -5.8 ns against
--30.0 ns), and setup TNS is 40% larger (-131.8 ns against -93.6 ns); the
-paths behind that were not read yet. The repair was running when this record
-was written.
+-30.0 ns), and setup TNS is 40% larger (-131.8 ns against -93.6 ns). A
+separate session on the clock-tree database with the same global route gave
+the worst setup paths, all from ``ovf_wr_valid`` to the data inputs of the
+write FIFO's entries (``u_payload.fifo_data``). The path crosses the core
+through two wire buffers (``wire29391`` alone takes 84 ps), and its launch
+register is clocked 55 ps after the capture registers (461.8 against
+407.0 ps at SS). The repair was running when this record was written.

@@ -39,7 +39,7 @@ commit.
 | SRAM clock advance at FF | at least 60 ps | 63.6 to 74.0 ps | R2 (clock tree) |
 | clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 51.1 and 43.5 ps with gates in tight groups | R2; R4 (clock tree) |
 | clock tree of the mended synthesis and gates | as above | setup 0.0 ps, hold +1.5 ps, 2,585 hold buffers | R4 (clock tree) |
-| insertion delay (`clk_core`) | about 300 ps | 430.8 ps mean at SS | R2 (clock tree) |
+| insertion delay (`clk_core`) | about 300 ps | 403.6 ps mean at SS, extracted | R2 |
 | port registers against the mean arrival | 5% of the period | 29.0 ps worst (53.3 ps allowed) | R2 |
 | clock-pin slew at TT | at most 60 ps | 242.4 ps; 1,906 of 22,668 pins over | R2 |
 | slew at SS | at most 150 ps | 901 pins over, worst 258.7 ps | R2 |
@@ -50,7 +50,8 @@ commit.
 | signal layers | M2 to M7 | M2 to M7 | R2 |
 | scan shift | every chain | 8 of 8 chains on the final netlist | R2 |
 | cells | about 52,000 | 115,504 after synthesis, 133,538 placed with the tree and repair | R2 |
-| SLVT share | at most 32% | 3.5% of cells | R2 (global route) |
+| SLVT share | at most 32% | 3.55% of cells | R2 |
+| hold-buffer area | under 8% of cell area | 4.37% (11,457 buffers) | R2 |
 | utilisation, aspect | 52%, 1.6 | 52.1% before the tree, 58.9% final; 307.6 x 192.2 um (1.60) | P3, R2 |
 | bench runs | all pass | 9 of 9 runs (13 of 13 items) | R2 sign-off run |
 | headers per 1000 cycles | at least 500 | 500 | R2 sign-off run |
@@ -60,7 +61,7 @@ commit.
 | mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R2 sign-off run |
 | protocol models | no error | messages 2,108,761 states, pipeline 652,308 states, no error | `make model` at 96a1a3b |
 | RTL proof of the final netlist | proved | fails on R2's netlist; passes on the synthesis of 8aa0fee | R2; own run |
-| B0 hold and transition, hold buffers | see `doc/specification.rst` | not reached | |
+| B0 hold and transition ECO | see `doc/specification.rst` | not reached | |
 
 Runs are listed in `runs/runs.rst`. P3 was made at commit 96a1a3b and P6 at
 60ab29d with the synthesis of 20b01b1. R2 is the P6 placement taken through
