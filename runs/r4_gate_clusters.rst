@@ -68,4 +68,42 @@ the worst setup paths, all from ``ovf_wr_valid`` to the data inputs of the
 write FIFO's entries (``u_payload.fifo_data``). The path crosses the core
 through two wire buffers (``wire29391`` alone takes 84 ps), and its launch
 register is clocked 55 ps after the capture registers (461.8 against
-407.0 ps at SS). The repair was running when this record was written.
+407.0 ps at SS).
+
+The repair converged in 2,347 s, half of R3's::
+
+  [INFO RSZ-0038] Inserted 818 buffers in 434 nets.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 8 hold buffers.
+  overflow timing: 0
+  antenna violations: 0
+  timing repaired: setup WNS -3.0 ps, TNS -15.5 ps at ss; hold WNS -1.6 ps, TNS -2.8 ps at ff
+  cells 138918, area 20264.4 um2, SLVT 4388 (3.2%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the global route's repair
+     - R2
+     - R3
+     - R4
+   * - setup WNS, TNS at SS (ps)
+     - -0.4, -0.4
+     - -23.2, -578.2
+     - -3.0, -15.5
+   * - hold WNS, TNS at FF (ps)
+     - +4.6, 0
+     - -67.2, -654.2
+     - -1.6, -2.8
+   * - hold buffers, tree and global route
+     - 6,750
+     - 7,301
+     - 2,593
+   * - cells
+     - 133,538
+     - 137,496
+     - 138,918
+
+R4 is near closure on the global route's estimate, which in R2 was 9 to 15 ps
+kinder than extraction. Its detailed route was started after this record was
+written and is not reported here.

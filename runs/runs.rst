@@ -122,14 +122,14 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 137,496
    * - R4
      - R3 placement with the clock tree of 579c930
-     - clock tree (global route running)
-     - 0.0 (func)
-     - 0 (func)
-     - +1.5
+     - global route, repaired
+     - -3.0 (func)
+     - -15.5 (func)
+     - -1.6
+     - 0
      - not run
-     - not run
-     - 20,047
-     - 136,666
+     - 20,264
+     - 138,918
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

@@ -22,9 +22,9 @@ Run R3 carries the mended synthesis and clock gates; its clock tree has
 about half of R2's spread, but repair at its global route ended at -23.2 ps
 setup and -67.2 ps hold, so it was not routed (`runs/r3_mended_synthesis.rst`).
 Run R4 clusters the clock gates tightly (commit 579c930); its clock tree meets
-setup and hold with 2,585 hold buffers and a spread of 51 ps
-(`runs/r4_gate_clusters.rst`), and its global route was running at this
-commit.
+setup and hold with 2,585 hold buffers and a spread of 51 ps, and its
+repaired global route stands at -3.0 ps setup and -1.6 ps hold with no
+overflow (`runs/r4_gate_clusters.rst`). It is not routed in detail yet.
 
 ## Targets and results
 
@@ -39,6 +39,7 @@ commit.
 | SRAM clock advance at FF | at least 60 ps | 63.6 to 74.0 ps | R2 (clock tree) |
 | clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 51.1 and 43.5 ps with gates in tight groups | R2; R4 (clock tree) |
 | clock tree of the mended synthesis and gates | as above | setup 0.0 ps, hold +1.5 ps, 2,585 hold buffers | R4 (clock tree) |
+| global route of the mended synthesis and gates | as above | setup -3.0 ps, hold -1.6 ps, no overflow | R4 |
 | insertion delay (`clk_core`) | about 300 ps | 403.6 ps mean at SS, extracted | R2 |
 | port registers against the mean arrival | 5% of the period | 29.0 ps worst (53.3 ps allowed) | R2 |
 | clock-pin slew at TT | at most 60 ps | 242.4 ps; 1,906 of 22,668 pins over | R2 |
@@ -120,8 +121,8 @@ Open (each is listed in `signoff/pending`):
 - The flow inserts no port buffers, and 52 inputs have none.
 - The RTL proof fails on R2's netlist, whose synthesis named arrays as flat
   vectors and recoded the state machines. The synthesis of 8aa0fee passes
-  it on its own netlist; R3 carries it, and its global-route repair did not
-  converge (hold -67.2 ps behind one slow clock leaf), so it is not routed.
+  it on its own netlist. R3 and R4 carry it; R4's global route is near
+  closure (setup -3.0 ps, hold -1.6 ps) and is not routed in detail yet.
 - The commit of a two-beat message is decided at L+4, where the plan allows
   L+3 (design review AC-5). The next header still sees the outcome in M2.
 - The cell count is 2.2 times the plan (`runs/s1_cell_count.rst`), and the
