@@ -49,6 +49,12 @@ proc apply_dont_use {} {
   set_dont_use $dont_use
 }
 
+# The platform bars the HB delay cells with its *xp* sizes. Hold repair gets them back: with
+# BUFx2 as its only cell, the tree stage of run R5 stopped at -35 ps (RSZ-0064).
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
 # constraints whose warnings fail the stage, since a name that matches nothing is a warning in OpenSTA
 proc read_constraints {sdc} {
   tee -variable sdc_log [list read_sdc $sdc]

@@ -362,6 +362,7 @@ report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_coun
 # the enables of the cloned gates first, then setup at SS and hold at FF
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 timing_summary "enables buffered"
+free_hold_cells
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 detailed_placement
 global_connect

@@ -186,8 +186,7 @@ if {$clean} {
   if {$revision eq "a0"} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
   }
-  # The platform bars the HB delay cells with its *xp* sizes; hold repair gets them back.
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  free_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
   mend_hold $eco_hold_margin_ps $eco_setup_margin_ps
 

@@ -44,6 +44,7 @@ timing_summary "global route"
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 reroute_moved design
 estimate_parasitics -global_routing
+free_hold_cells
 repair_timing -setup -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 reroute_moved timing
 

@@ -30,7 +30,7 @@ route_and_count first -congestion_iterations 30
 estimate_parasitics -global_routing
 timing_summary "global route"
 
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+free_hold_cells
 global_route -start_incremental
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
 detailed_placement
