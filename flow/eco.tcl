@@ -147,22 +147,31 @@ proc clock_network {} {
   return [list [dict values $cells] [dict values $nets]]
 }
 
+# B0 holds the clock buffers and clock nets with dont_touch. Registers, clock gates and SRAMs
+# are not held so, since dont_touch bars a delay cell in front of their data pins (RSZ-3006
+# in the first B0 trial, on R2's database). No new size can reach them: the dont-use list
+# bars every scan flop and clock gate, and an SRAM has no other size. Every cell that the
+# repair neither adds nor resizes is locked during legalisation, and the stage fails below
+# if any of them has changed all the same.
+set frozen {}
 if {$revision eq "b0"} {
   lassign [clock_network] clock_cells clock_nets
-  set frozen 0
   foreach cell [all_registers -cells] {
-    [sta::sta_to_db_inst $cell] setDoNotTouch 1
-    incr frozen
+    dict set frozen [[sta::sta_to_db_inst $cell] getName] 1
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr frozen
+      dict set frozen [$inst getName] 1
     }
   }
-  foreach inst $clock_cells { $inst setDoNotTouch 1 }
+  set held 0
+  foreach inst $clock_cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr held
+  }
   foreach net $clock_nets { $net setDoNotTouch 1 }
-  puts "held: $frozen SRAMs and sequential cells, [llength $clock_cells] clock cells, [llength $clock_nets] clock nets"
+  puts "frozen: [dict size $frozen] SRAMs, registers and clock gates; held: $held clock buffers, [llength $clock_nets] clock nets"
 }
 report_hold_paths "before the repair"
 
@@ -213,6 +222,7 @@ if {$clean} {
   set moved 0
   set vt_swapped 0
   set touched {}
+  set frozen_changed {}
   foreach inst [$block getInsts] {
     set cell [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
@@ -221,6 +231,7 @@ if {$clean} {
     } else {
       set then [dict get $before $cell]
       if {$then eq $now} continue
+      if {[dict exists $frozen $cell]} { lappend frozen_changed "$cell ($then to $now)" }
       if {[lrange $then 1 end] ne [lrange $now 1 end]} {
         incr moved
       } elseif {[same_footprint [lindex $then 0] [lindex $now 0]]} {
@@ -241,6 +252,9 @@ if {$clean} {
   }
   puts "eco cells: $added added, $resized resized, $vt_swapped flavour swaps, $moved moved, $removed removed"
   if {$removed} { fail "the repair removed $removed cells, whose nets the reroute would not see" }
+  if {[llength $frozen_changed]} {
+    fail "the repair changed [llength $frozen_changed] frozen cells: [lrange $frozen_changed 0 9]"
+  }
 
   dict for {net_name net} $touched {
     set wire [$net getWire]

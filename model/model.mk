@@ -64,8 +64,13 @@ $(MODEL_BUILD)/%.m: FORCE
 	grep -q "^  VARIANT: $$variant;" $@.tmp || { echo "no VARIANT constant in model/murphi/$$name.m"; exit 1; }; \
 	if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
+# A variant's run must end on its own error. With several threads the search order varies,
+# and variant pipeline_v5 met a form of MC-11 first in about one run in three on two threads,
+# so the variants search on one thread, in a fixed order.
+model_threads = $(if $(filter %_v0,$(1)),$(MODEL_THREADS),1)
+
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
-	rumur --threads $(MODEL_THREADS) $(RUMUR_FLAGS_$(firstword $(subst _v, ,$*))) --output $@ $<
+	rumur --threads $(call model_threads,$*) $(RUMUR_FLAGS_$(firstword $(subst _v, ,$*))) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -o $@ $< -lpthread
