@@ -39,6 +39,8 @@ module rxm_command
   output logic [63:0]               ap_ignore,
   output logic [15:0]               ap_source,
   output logic                      ap_any,
+  output logic [79:0]               ap_list_care,
+  output logic [79:0]               ap_list_key,
   output logic                      ap_use_once,
   output logic [ADDR_W-1:0]         ap_addr,
   output logic [LEN_W-1:0]          ap_rem,
@@ -401,6 +403,18 @@ module rxm_command
       ap_ignore <= dec_ignore;
       ap_wild <= ~in_table;
       ap_loc <= in_table ? {dec_set, way_pick} : {6'd0, wild_pick};
+    end
+  end
+
+  // The unexpected list compares its entries against the append in a form of its own: the
+  // bits that count (source unless any, match bits not ignored) and their values there.
+  // These registers serve only that compare, so that it can sit at the list SRAM, whose
+  // read data arrives late, rather than beside the registers above, which the match unit
+  // also reads across the core.
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      ap_list_care <= {{16{~dec_any}}, ~dec_ignore};
+      ap_list_key <= {dec_source & {16{~dec_any}}, dec_match & ~dec_ignore};
     end
   end
 

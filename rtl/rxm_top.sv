@@ -192,6 +192,8 @@ module rxm_top
   logic [63:0]               ap_ignore;
   logic [15:0]               ap_source;
   logic                      ap_any;
+  logic [79:0]               ap_list_care;
+  logic [79:0]               ap_list_key;
   logic                      ap_use_once;
   logic [ADDR_W-1:0]         ap_addr;
   logic [LEN_W-1:0]          ap_rem;
@@ -348,6 +350,8 @@ module rxm_top
     .ap_ignore         (ap_ignore),
     .ap_source         (ap_source),
     .ap_any            (ap_any),
+    .ap_list_care      (ap_list_care),
+    .ap_list_key       (ap_list_key),
     .ap_use_once       (ap_use_once),
     .ap_addr           (ap_addr),
     .ap_rem            (ap_rem),
@@ -506,10 +510,8 @@ module rxm_top
     .srch_start      (srch_start),
     .srch_active     (srch_active),
     .srch_wait       (srch_wait),
-    .ap_match        (ap_match),
-    .ap_ignore       (ap_ignore),
-    .ap_source       (ap_source),
-    .ap_any          (ap_any),
+    .ap_list_care    (ap_list_care),
+    .ap_list_key     (ap_list_key),
     .ap_addr         (ap_addr),
     .ap_rem          (ap_rem),
     .srch_at_tail    (srch_at_tail),

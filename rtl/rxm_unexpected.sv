@@ -26,10 +26,8 @@ module rxm_unexpected
   input  logic                 srch_start,
   input  logic                 srch_active,
   input  logic                 srch_wait,
-  input  logic [63:0]          ap_match,
-  input  logic [63:0]          ap_ignore,
-  input  logic [15:0]          ap_source,
-  input  logic                 ap_any,
+  input  logic [79:0]          ap_list_care,
+  input  logic [79:0]          ap_list_key,
   input  logic [ADDR_W-1:0]    ap_addr,
   input  logic [LEN_W-1:0]     ap_rem,
   output logic                 srch_at_tail,
@@ -369,8 +367,7 @@ module rxm_unexpected
 
   assign scan_entry = scan_ptr;
   assign scan_skip = claimed[scan_entry] | dropped[scan_entry];
-  assign read_hit = (ap_any | (ap_source == uh_rdata_hi[15:0]))
-                  & (((uh_rdata_lo ^ ap_match) & ~ap_ignore) == 64'd0);
+  assign read_hit = (({uh_rdata_hi[15:0], uh_rdata_lo} & ap_list_care) ^ ap_list_key) == 80'd0;
   assign claim_limit = (found_length < ap_rem) ? found_length : ap_rem;
   // The held entry's state is taken a cycle old, which keeps the 256-way selects off the
   // claim and the tracker's clock gate enables. It cannot go stale: only an uncommitted
