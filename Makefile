@@ -423,10 +423,10 @@ check-eco:
 	ECO_START=$(FINAL) ECO_DB=$(B0_FINAL) ECO_REPORT=$(wildcard $(B0_REPORT)) $(OPENROAD) scripts/check_eco.tcl
 
 # Each spoilt copy of A0's final database must fail its own figure: 6% of the cells resized,
-# and hold buffers past 8% of the cell area.
+# hold buffers past 8% of the cell area, and one scan flop moved.
 check-eco-bad:
 	mkdir -p $(B0_BUILD)/bad
-	for case in resize:changed hold:hold; do \
+	for case in resize:changed hold:hold register:frozen; do \
 	  spoil=$${case%%:*}; figure=$${case#*:}; \
 	  IN=$(FINAL) OUT=$(B0_BUILD)/bad/eco_$$spoil.odb SPOIL=$$spoil $(OPENROAD) tests/cases/eco_spoil.tcl \
 	    > $(B0_BUILD)/bad/eco_$$spoil.log 2>&1 || exit 1; \

@@ -443,6 +443,25 @@ figures of the final database, on extracted parasitics, are given in the
 README with the run that made them, and the project's clock check holds the
 final database to this table.
 
+Setup slack kept for B0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the data
+transition limit from 150 ps to 110 ps, with the registers, clock gates, SRAMs
+and clock tree of A0 frozen. Its hold fixes are therefore delay cells on the
+data side of the failing endpoints, and each costs setup slack on the same
+endpoint. An endpoint that A0 leaves with less than 5 ps of hold slack at FF
+needs up to 5 ps more there. The smallest delay cell, HB1xp67 (LVT), gives
+17.8 ps at FF and costs 31.4 ps at SS at 20 ps input slew and 1.5 fF load (the
+kit's Liberty, read by OpenSTA), so one such cell covers any of these
+endpoints. A0 keeps at least 35 ps of setup slack at SS on every endpoint
+whose hold slack at FF is under 5 ps: the cell's 31 ps and a few ps for the
+B0 repair's own margin. Short hold and tight setup meet on the host-port
+paths (``host_wready`` and ``host_awready`` go straight into flops) and on the
+SRAM read paths, whose SRAMs are clocked at least 60 ps ahead of the
+registers. The figure is measured on A0's final database and given with B0's
+run record.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -14,6 +14,7 @@ proc cells_of {block} {
   set cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isBlock]} { dict set ::start_or_eco_srams [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]] }
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set area [expr {[$master getWidth] * [$master getHeight] / $square}]
     dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] $area]
@@ -63,12 +64,16 @@ if {[info exists ::env(ECO_REPORT)] && $::env(ECO_REPORT) ne ""} {
 # start database
 set start_db [odb::dbDatabase_create]
 if {[catch {odb::read_db $start_db $::env(ECO_START)} message]} { give_up "$::env(ECO_START) can't be read: $message" }
+set start_or_eco_srams {}
 set start_cells [cells_of [[$start_db getChip] getBlock]]
+set start_srams $start_or_eco_srams
 odb::dbDatabase_destroy $start_db
 
 # ECO database
 if {[catch {read_db $::env(ECO_DB)} message]} { give_up "$::env(ECO_DB) can't be read: $message" }
+set start_or_eco_srams {}
 set eco_cells [cells_of [ord::get_db_block]]
+set eco_srams $start_or_eco_srams
 if {[dict size $start_cells] == 0 || [dict size $eco_cells] == 0} {
   give_up "no standard cells in $::env(ECO_START) or $::env(ECO_DB)"
 }
@@ -93,6 +98,21 @@ dict for {name cell} $eco_cells {
 dict for {name cell} $start_cells {
   if {![dict exists $eco_cells $name]} { incr removed }
 }
+# B0 freezes the registers, the clock gates and the SRAMs: none may change size, place or
+# orientation (the clock buffers are judged by the sign-off's frozen clock tree)
+set frozen_kinds {^(SDF|DFF|DHL|DLL|ICG)}
+set frozen_changed {}
+dict for {name cell} $start_cells {
+  if {![regexp $frozen_kinds [lindex $cell 0]]} continue
+  if {![dict exists $eco_cells $name] || [lrange [dict get $eco_cells $name] 0 3] ne [lrange $cell 0 3]} {
+    lappend frozen_changed $name
+  }
+}
+dict for {name sram} $start_srams {
+  if {![dict exists $eco_srams $name] || [dict get $eco_srams $name] ne $sram} { lappend frozen_changed $name }
+}
+if {![dict size $start_srams]} { give_up "no SRAM in $::env(ECO_START)" }
+
 set start_count [dict size $start_cells]
 puts [format "note  start %d cells, ECO %d cells" $start_count [dict size $eco_cells]]
 puts [format "note  from the databases: %d added, %d removed, %d resized, %d moved" $added $removed $resized $moved]
@@ -105,6 +125,9 @@ if {[info exists recorded]} {
   set resized [dict get $recorded cells_resized value]
   set moved [dict get $recorded cells_moved value]
 }
+result [expr {[llength $frozen_changed] == 0}] \
+  [format "frozen registers, clock gates and SRAMs changed: %d %s" [llength $frozen_changed] [lrange $frozen_changed 0 4]]
+
 set changed [expr {$added + $resized + $moved}]
 set changed_share [expr {100.0 * $changed / $start_count}]
 puts [format "cells added %d, resized %d, moved %d (from %s)" $added $resized $moved $source]

@@ -46,8 +46,18 @@ switch $::env(SPOIL) {
     }
     puts [format "added %d hold buffers, %.1f um2 of hold buffers in %.1f um2" $added $hold_area $area]
   }
+  register {
+    # one scan flop moved by one site
+    foreach inst $cells {
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + [[[$inst getMaster] getSite] getWidth]}] $y
+      puts "moved [$inst getName] by one site"
+      break
+    }
+  }
   default {
-    error "SPOIL is resize or hold, not $::env(SPOIL)"
+    error "SPOIL is resize, hold or register, not $::env(SPOIL)"
   }
 }
 
