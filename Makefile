@@ -235,17 +235,15 @@ own-checks-bad:
 
 CTS := $(BUILD)/cts/rxm_cts.odb
 GROUTE := $(BUILD)/groute/rxm_groute.odb
-RHOLD := $(BUILD)/route_hold/rxm_route_hold.odb
 ROUTE := $(BUILD)/route/rxm_route.odb
 ECO := $(BUILD)/eco/rxm_eco.odb
 FINAL := $(BUILD)/final/rxm_final.odb
 GDS := $(BUILD)/final/rxm_final.gds
 
-.PHONY: cts groute route-hold droute route eco final gds signoff
+.PHONY: cts groute droute route eco final gds signoff
 
 cts: $(CTS)
 groute: $(GROUTE)
-route-hold: $(RHOLD)
 droute route: $(ROUTE)
 eco: $(ECO)
 final gds: $(GDS)
@@ -266,20 +264,12 @@ $(GROUTE): $(BUILD)/groute/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(CTS) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/global_route.tcl,groute)
 	@grep -E "^(timing|overflow|antenna|cells|stage)" $(@D)/groute.log
 
-# hold repair with the delay cells on a fresh global route
-$(BUILD)/route_hold/inputs.sha: $(GROUTE) FORCE
-	@$(STAMP) $@ $(GROUTE) flow/route_hold.tcl $(SDC_FILES) $(OPENROAD_COMMON)
-
-$(RHOLD): $(BUILD)/route_hold/inputs.sha
-	$(call run,BUILD=$(BUILD) IN=$(GROUTE) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/route_hold.tcl,route_hold)
-	@grep -E "^(timing|overflow|port|cells|stage)" $(@D)/route_hold.log
-
 # detailed routing
-$(BUILD)/route/inputs.sha: $(RHOLD) FORCE
-	@$(STAMP) $@ $(RHOLD) flow/detail_route.tcl $(OPENROAD_COMMON)
+$(BUILD)/route/inputs.sha: $(GROUTE) FORCE
+	@$(STAMP) $@ $(GROUTE) flow/detail_route.tcl $(OPENROAD_COMMON)
 
 $(ROUTE): $(BUILD)/route/inputs.sha
-	$(call run,BUILD=$(BUILD) IN=$(RHOLD) OUT=$@ $(OPENROAD) flow/detail_route.tcl,route)
+	$(call run,BUILD=$(BUILD) IN=$(GROUTE) OUT=$@ $(OPENROAD) flow/detail_route.tcl,route)
 	@grep -E "^(drc|antenna|routed|stage)" $(@D)/route.log
 
 # repair on extracted parasitics, and the touched nets routed again

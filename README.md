@@ -160,7 +160,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | command | result |
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
-| `make cts groute route-hold route eco final` | clock tree, global routing, hold repair with delay cells, detailed routing, ECO on extracted parasitics, final database, DEF, netlist and GDS |
+| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics, final database, DEF, netlist and GDS |
 | `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database, its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares, and both failing on spoilt copies |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, the floorplan check, the feed-point check and the four-state check |
