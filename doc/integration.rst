@@ -15,6 +15,42 @@ replaces them row by row. B0 is made from the routed A0 database by the ECO and
 keeps its ports, pins, outline and clock tree, and its rows are filled from its
 own run.
 
+Revision figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - figure
+     - A0
+     - B0
+   * - setup WNS at SS, sign-off
+     - -18.2 ps, 32 of 49,671 endpoints, run R8 (routed, without the ECO
+       stage); not closed
+     - not built
+   * - hold WNS at FF, sign-off
+     - met in both modes, run R8; +6.2 ps on the flow's extraction of the
+       same database
+     - not built
+   * - worst transition on data pins
+     - 334.9 ps at SS, 271 pins over 150 ps, run R8
+     - not built
+   * - worst transition on clock pins
+     - 59.1 ps at SS, 33.5 ps at FF, run R8
+     - not built
+   * - static IR drop
+     - VDD 1.45% (10.2 mV), VSS 1.11% (7.8 mV), static at TT on the workload,
+       estimate, run R8
+     - not built
+
+The IR drop and every path into or out of an SRAM are estimates: the SRAM
+views are typical only, their LEF obstructions stand in for their layout, and
+their power is the assumed 4 mW for each 256x256 SRAM and 2 mW for each other
+one. The rows below that name run R2 describe the A0 database before closure;
+pins, layers, straps and feed points are made by the same scripts in R8, but
+their positions were not read again from R8.
+
 Outline and pins
 ----------------
 

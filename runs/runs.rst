@@ -130,14 +130,54 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 20,264
      - 138,918
+   * - R5
+     - cc3e433, from an empty build folder
+     - global route, setup pass; stopped in the hold pass
+     - -46.1 (func, flow SDC)
+     -
+     -
+     - 0
+     - not run
+     -
+     - 144,978 after the tree
+   * - R6
+     - 5ef2acb, from an empty build folder
+     - global route, repaired
+     - -17.5 (flow SDC)
+     -
+     - +6.4
+     - 0
+     - not run
+     - 21,234
+     - 146,449
+   * - R7
+     - 777715d, from an empty build folder
+     - global route, repaired
+     - +6.2 (flow SDC)
+     - 0
+     - +8.3
+     - 0
+     - not run
+     - 21,352
+     - 147,245
+   * - R8
+     - e1ecf1e, R7's stages through global route reused
+     - sign-off run on the routed database (ECO stage not run)
+     - -18.2 (func), shift met
+     - -203 (func)
+     - met
+     - 0
+     - 0
+     - 21,352
+     - 147,245
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
-:doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`, :doc:`r4_gate_clusters`.
+:doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`, :doc:`r4_gate_clusters`,
+:doc:`r5_margins_port_buffers`, :doc:`r8_list_compare` (R6 to R8),
+:doc:`f1_unlink_writeback`, :doc:`f2_list_compare`, :doc:`b1_b0_trial_r2`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run R2); the record check compares later
+written by ``signoff run --record`` (run R8); the record check compares later
 runs with it.
 
-Run R5 (commit cc3e433, from an empty build folder) was stopped during the hold
-pass of its global route; see its record.

@@ -7,137 +7,155 @@ in SRAM and a wildcard list in flops), and writes the payload into the host
 buffer over a 256-bit AXI4 write port while the frame is still arriving.
 Messages that match nothing wait in an unexpected list and an overflow buffer
 until an append claims them. The block is one flat level in ASAP7 at 937.5 MHz
-with 12 SRAMs. Revision A0 is implemented first; revision B0 is to be a hold
-and transition ECO on the routed A0 database.
+with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
+A0 is implemented first; revision B0 is a hold and transition ECO on the routed
+A0 database.
 
-![routed layout of run R2: SRAMs by name, cell density shaded](runs/routed_r2_density_small.png)
+![routed layout of run R8: SRAMs by name, cell density shaded](runs/routed_r8_density_small.png)
 
-The block is **not signed off**. The last whole `signoff run` (run R2, at
-commit 05d58b4) ended SIGNOFF FAIL with 23 checks passing; its misses are in
-`signoff/pending` and below. Since then the flow buffers every port, repairs
-with margins taken from R2's extraction gap, repairs hold with the HB delay
-cells, and has an ECO stage on the routed database and the B0 stage with its
-constraints, sign-off configuration and share check. Run R5, the first A0
-closure run from an empty build folder, was stopped at its global route
-(`runs/r5_margins_port_buffers.rst`). The pipeline model, brought to the
-RTL's timing, found an unlink race in the RTL, and the bench a second fault
-(write-backs starved behind append writes). The RTL was changed for both
-after the freeze; no physical run carries that change yet. The figures below come from the runs they
-name, and the commit of each run is given under the table.
+The block is **not signed off**. The last whole `signoff run` (run R8, flow at
+commit e1ecf1e, RTL of commit 777715d) ended SIGNOFF FAIL: 23 checks passed, and rtl,
+slack, clocks and electrical failed. The rtl check and one item each of the
+other three failed only on pending rows for misses that R8 closed; those rows
+are gone, and the misses left are all listed. Against
+run R2 it closes hold, clock-pin slew, the port buffers and the RTL proof, and
+cuts data slew misses from 901 pins to 271; setup still misses by 18.2 ps on 32
+endpoints, and every worst path loses its time to the clock spread after
+routing (155.5 ps at SS against the 60 ps of the specification). The rows that
+stay open are in `signoff/pending` and below. R8 reused run R7's stages
+through global routing and was signed off on its routed database without the
+ECO stage, so `make signoff` from an empty build folder has still not run to
+its end (`runs/r8_list_compare.rst`). B0 has not been built; its stage was tried
+on R2's database up to its detailed route (`runs/b1_b0_trial_r2.rst`).
 
 ## Targets and results
 
+A0 is run R8 unless the row says otherwise. Sign-off figures are SS for setup
+and FF for hold, with 5% OCV, after extraction with the kit's rules.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | WNS -15.7 ps (func), +5,499 ps (shift); 90 endpoints miss | R2 |
-| hold at FF, sign-off | 5 ps uncertainty | WNS -9.2 ps in both modes; 117 endpoints miss | R2 |
-| placed setup and hold | as above | +4.8 ps, +4.9 ps | P6 |
-| clock tree, frozen RTL | as above | setup +3.1 ps, hold -0.6 ps | R2 |
-| global route, repaired | as above | setup -0.4 ps, hold +4.6 ps, no overflow | R2 |
-| detailed route | no DRC marker, every net routed | 0 markers, every net routed | R2 |
-| SRAM clock advance at FF | at least 60 ps | 63.6 to 74.0 ps | R2 (clock tree) |
-| clock spread (`clk_core`) | 30 ps planned | 108.3 ps SS, 81.0 ps FF; 51.1 and 43.5 ps with gates in tight groups | R2; R4 (clock tree) |
-| clock tree of the mended synthesis and gates | as above | setup 0.0 ps, hold +1.5 ps, 2,585 hold buffers | R4 (clock tree) |
-| global route of the mended synthesis and gates | as above | setup -3.0 ps, hold -1.6 ps, no overflow | R4 |
-| insertion delay (`clk_core`) | about 300 ps | 403.6 ps mean at SS, extracted | R2 |
-| port registers against the mean arrival | 5% of the period | 29.0 ps worst (53.3 ps allowed) | R2 |
-| clock-pin slew at TT | at most 60 ps | 242.4 ps; 1,906 of 22,668 pins over | R2 |
-| slew at SS | at most 150 ps | 901 pins over, worst 258.7 ps | R2 |
-| port buffers | a buffer at each port | 52 inputs without one | R2 |
-| IR drop | at most 3% | 1.28% VDD, 0.86% VSS | R2 |
-| power | | 105.6 mW at TT on the workload, 60.8 mW of it in SRAMs | R2 |
-| DRC, LVS | no violation | 0 judged markers; no short or open (no device extraction in the kit) | R2 |
-| signal layers | M2 to M7 | M2 to M7 | R2 |
-| scan shift | every chain | 8 of 8 chains on the final netlist | R2 |
-| cells | about 116,000 after synthesis | 115,890 after synthesis, 144,978 after R5's clock tree; R2: 133,538 placed | R5, R2 |
-| SLVT share | at most 32% | 3.55% of cells | R2 |
-| hold-buffer area | under 8% of cell area | 4.37% (11,457 buffers) | R2 |
-| utilisation, aspect | 52%, 1.6 | 52.1% before the tree, 58.9% final; 307.6 x 192.2 um (1.60) | P3, R2 |
-| bench runs | all pass | 9 of 9 runs (13 of 13 items) | R2 sign-off run |
-| headers per 1000 cycles | at least 500 | 500 | R2 sign-off run |
-| W beats per 1000 cycles | at least 1000 | 1000 | R2 sign-off run |
-| first write latency | at most 12 cycles | 9 | R2 sign-off run |
-| line and branch coverage | 90% | 100%, 100% | R2 sign-off run |
-| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R2 sign-off run |
-| protocol models | no error | messages 2,108,761 states, pipeline 652,308 states, no error | `make model` at 96a1a3b |
-| RTL proof of the final netlist | proved | fails on R2's netlist; passes on the synthesis of 8aa0fee | R2; own run |
-| B0 hold and transition ECO | see `doc/specification.rst` | not reached | |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | WNS -18.2 ps (func); 32 of 49,671 endpoints miss, -203 ps in all | R8 |
+| hold at FF, sign-off | 5 ps uncertainty | met in both modes (+6.2 ps on the flow's own extraction) | R8 |
+| global route, repaired (flow SDC) | as above | setup +6.2 ps, hold +8.3 ps, no overflow | R7 |
+| clock tree, repaired (estimate) | as above | setup +15.9 ps, hold -12.0 ps | R7 |
+| placed setup and hold | as above | +19.0 ps, +13.7 ps | R7 |
+| detailed route | no DRC marker, every net routed | 0 markers, every net routed, 0 antenna violations | R8 |
+| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 155.5 ps at SS, 129.4 ps at FF extracted; 49.7 and 43.7 ps at the tree stage | R8; R7 |
+| insertion delay (`clk_core`) | mean at most 450 ps at SS | 402.1 ps mean at SS (375.0 to 530.5), extracted | R8 |
+| SRAM clock advance at FF | at least 60 ps | 62.7 to 95.3 ps for 11 SRAMs; `u_match.u_tag1` 33.8 ps | R8 |
+| port registers against the mean arrival | at most 5% of the period (53.3 ps) | 60.8 ps worst, 82 of 1,076 over | R8 |
+| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.1 ps worst at SS, 33.5 ps at FF, 0 of 22,804 pins over 90 ps; sign-off's clock slew passes | R8 |
+| data slew | at most 150 ps | 271 pins over at SS (179 TT, 175 FF), worst 334.9 ps | R8 |
+| port buffers | a buffer at each port | 1,017 ports, each with a buffer; sign-off passes | R8 |
+| RTL proof of the final netlist | proved | passes (34 of 70,902 points on 20,000 random cycles) | R8 |
+| equivalence with synthesis | proved | passes | R8 |
+| IR drop | at most 3% per rail | VDD 1.45% (10.2 mV), VSS 1.11% (7.8 mV), static, estimate (SRAM power assumed) | R8 |
+| power | | 116.2 mW at TT on the workload (64.7 mW internal, 21.7 mW switching, 1.8 mW leakage), estimate (SRAM power assumed) | R8 |
+| DRC, LVS | no violation | 0 markers on 128 of 640 windows; no short or open (no device extraction in the kit) | R8 |
+| signal layers | M2 to M7 | M2 to M7 | R8 |
+| scan shift | every chain | 8 of 8 chains on the final netlist | R8 |
+| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,245 after the global route | R7 |
+| SLVT share | at most 32% | 3.36% of cells | R8 |
+| hold-buffer area | under 8% of cell area | 6.43% (13,702 buffers) | R8 |
+| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | R8 |
+| bench runs | all pass | 9 of 9 runs (13 of 13 items) | R8 sign-off run |
+| headers per 1000 cycles | at least 500 | 500 | R8 sign-off run |
+| W beats per 1000 cycles | at least 1000 | 1000 | R8 sign-off run |
+| first write latency | at most 12 cycles | 9 | R8 sign-off run |
+| line and branch coverage | 90% | 100%, 100% | R8 sign-off run |
+| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R8 sign-off run |
+| gate-level bench | passes | 18 of 18 items | R8 sign-off run |
+| protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c) | `make model` |
+| setup kept for B0 on short-hold endpoints | at least 35 ps at SS where hold at FF is under 5 ps | no endpoint under 5 ps of hold at FF | R8 routed, flow extraction |
 
-Runs are listed in `runs/runs.rst`. P3 was made at commit 96a1a3b and P6 at
-60ab29d with the synthesis of 20b01b1. R2 is the P6 placement taken through
-the back end of commits 690b704 (clock tree), 7374c9b (global route),
-4531769 (detailed route) and 05d58b4 (final stage), whose scripts for the
-earlier stages are the same; its sign-off run was `make signoff` at 05d58b4.
-The figures of R3 come from commit 132a0de, those of R4 from 579c930, those of R5 from cc3e433 (stages through the clock tree and the global route's setup pass). The RTL of every run
-since P6 is that of commit 60ab29d.
+B0 (not built):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, hold at FF | met, with 10 ps hold uncertainty | not built | |
+| data slew | at most 110 ps | not built; on R2's database 5,844 violations before repair, none left by repair on its estimate | B1 trial |
+| changed cells | at most 5% of A0's | 3.80% on R2's database, before routing | B1 trial |
+| hold-buffer area | under 8% | not measured | |
+| IR drop | at most 3% per rail | not built | |
+
+Runs are listed in `runs/runs.rst`. R6 and R7 ran from empty build folders at
+commits 5ef2acb and 777715d. R8 is a clean clone at e1ecf1e whose build folder
+held R7's stages through global routing (reused by content); its detailed
+route ran by `make signoff`, which was stopped at the ECO stage for time, and
+its final stage and `signoff run signoff/rxm.toml --record` were run by hand
+on the routed database. The figures above come from those runs; later commits
+change only documentation and scripts that the runs do not use.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 60ab29d: the bench passes all nine runs,
-line and branch coverage are 100% and both mutant bars are met. Later RTL
-changes need a reason from a report, a review or a failing test, and each is
-recorded in `runs/`.
+RTL freeze was declared at commit 60ab29d. Later RTL changes each have a
+reason and a record: F1 (`runs/f1_unlink_writeback.rst`, an unlink race and
+starved write-backs) and F2 (`runs/f2_list_compare.rst`, the unexpected list
+compare on registers of its own). After each, the bench, coverage, mutants
+and `make bench-faults` passed again.
 
 Closed:
-- Specification of every port, command, event and register, with the outcome
-  where requests meet (`doc/interface.rst`), the plan (`doc/specification.rst`)
-  and the integration notes (`doc/integration.rst`).
-- Design review table, including the second reading and the architecture
-  changes (`doc/design_review.rst`).
-- Murphi models of the message protocol and the match pipeline; both pass, and
-  each rule of the plan that the review replaced fails in its own variant
-  (`doc/protocol_models.rst`).
-- Reference model and self-checking testbench with nine runs, all passing,
-  with line and branch coverage of 100% and the mutant bars met
-  (`doc/verification.rst`).
-- Full RTL, one module per file, at full size. Appends are taken at one in two
-  cycles, so the workload reaches the header rate of 500 per 1000 cycles.
-- Constraints for the `func` and `shift` modes and a flow SDC; the flow
-  through detailed placement with timing met in both modes at SS and FF.
-- Clock tree with the SRAM clock pins at least 60 ps ahead of the register
-  leaves at FF.
-- Routing and GDS: R2 is routed on M2 to M7 with no DRC marker, filled, and
-  written as database, DEF, netlist and GDS. The whole `signoff run` passes
-  23 checks on it, among them DRC, LVS (wiring only), IR drop, power, the
-  sign-off constraints, crossings, equivalence with the synthesised netlist
-  and the gate-level bench (`runs/r2_frozen_rtl.rst`). The own checks pass
-  the scan shift on all eight chains of the final netlist.
-- Hand-off views (`make views`): abstract LEF, Liberty and SPEF for SS and
-  FF, netlist and SDC, each corner in a session of its own. The sessions of
-  that stage were run by hand on the R2 final database (at this commit the
-  make target would first rebuild from synthesis), and `scripts/check_views.tcl`
-  passed 10 of 10 items on the result: 1,021 pins and 1,462 timing arc sets in
-  each model.
+- Specification of every port, command, event and register
+  (`doc/interface.rst`), the plan with the measured size, the clock tree's
+  figures and the setup slack kept for B0 (`doc/specification.rst`), and the
+  integration notes (`doc/integration.rst`).
+- Design review table (`doc/design_review.rst`), Murphi models
+  (`doc/protocol_models.rst`), reference model and self-checking bench with
+  nine runs, coverage 100% and both mutant bars met (`doc/verification.rst`).
+- Full RTL, one module per file. On R8's final netlist sign-off passes the
+  bench, coverage, mutants, gate-level bench, equivalence with synthesis and
+  the RTL proof.
+- Hold at FF after extraction (R8), with the HB delay cells freed for every
+  hold repair.
+- Clock-pin slew: gate clones of at most 24 registers within 20 um, 59.1 ps
+  worst at SS on R8.
+- A buffer at every port, checked at placement and global route.
+- Routing on M2 to M7 with no DRC marker, DRC and LVS (wiring), IR drop,
+  power, crossings, the sign-off constraints, macros and grid pass on R8.
+- Hand-off views of R8's final database (`make views`, each corner in a
+  session of its own): abstract LEF, Liberty and SPEF at SS and FF, netlist and
+  SDC; `make check-views` passed 10 of 10 items (1,021 pins and 1,462 timing
+  arc sets in each model).
+- B0's constraints, sign-off configuration, ECO script and share check; the
+  share check also holds every register, clock gate and SRAM, and fails on
+  three spoilt databases (`make check-eco-bad`).
+- Test layout: the project's own test inputs in `tests/cases/`
+  (`tests/README.rst`); no file is taken from elsewhere, so there is no
+  `tests/fixtures/`.
 
-Open (each is listed in `signoff/pending`):
-- The RTL changed after the freeze for two faults that the pipeline model and
-  the bench found: an unlink race (MC-13) and write-backs starved behind
-  append writes (`runs/f1_unlink_writeback.rst`). Bench, coverage, the model
-  and `make bench-faults` pass on the fixed RTL; it has not been synthesised,
-  and every physical run so far carries the RTL of commit 60ab29d.
-- Setup at SS and hold at FF after extraction (R2: -15.7 ps on 90 endpoints,
-  -9.2 ps on 117). The ECO stage (`flow/eco.tcl`) was run on R2's routed
-  database: its extraction read exactly sign-off's figures, and its repair
-  added 537 cells and touched 1,134 nets; its detailed route is a full one
-  (over 41 GB), and its result is not reported here.
-- R5's repair did not reach its 16 ps setup margin (+0.9 ps at the clock tree,
-  -46.1 ps after the global route's setup pass). The worst paths are
-  `host_wready` into the 256 write data registers and the read data of the
-  unexpected list's SRAM into `dr_source`, which crosses the core.
-- Hold repair with BUFx2 alone stopped at -35.3 ps at R5's clock tree
-  (`RSZ-0064`) and did not converge at its global route. The HB cells cure it
-  (+13.7 ps on the same database), but the flow frees them only from the
-  route-hold stage on.
-- The write FIFO's write enable (`ovf_wr_valid` through `use_drain`) fans out
-  across the core; it is not fixed at its cause yet.
-- Slew and clock-pin slew after extraction, and the port buffers, on a signed
-  database: R2's figures stand until a new database is signed off. The flow
-  now buffers every port (1,017 in R5) and checks it.
+Open (each is listed in `signoff/pending`, with its best figure):
+- Clock spread after routing: 155.5 ps at SS and 129.4 ps at FF on R8,
+  against 60 and 50 ps. The tree is balanced on placement parasitics (49.7 ps
+  at SS there), and the routed clock nets do not keep that balance. It causes
+  the next two rows. A fix has to balance the tree on routed clock nets.
+- Setup at SS: -18.2 ps on 32 endpoints (R8), each with over 110 ps of skew
+  against it. The ECO stage would repair it on the routed database but was not
+  run on R8, since its detailed route (about 95 minutes, 46 GB) did not fit in
+  the session beside the sign-off run.
+- Port registers against the mean arrival: 60.8 ps, 82 of 1,076 over 53.3 ps.
+- SRAM advance: `u_match.u_tag1` is 33.8 ps ahead at FF, against 60 ps.
+- Data slew: 271 pins over 150 ps at SS, left for the ECO stage.
+- `make signoff` has not run to its end from an empty build folder: R8 reused
+  R7's stages and skipped the ECO stage.
+- B0 has not been built. No routed A0 database meets setup, and B0's ECO
+  needs a full detailed route that needs the machine to itself. Its stage was
+  tried on R2's database up to its detailed route: hold from -14.2 ps to +3.0
+  ps on the repair's estimate, 3.80% of the cells changed, no frozen cell
+  touched. On R8 no endpoint has less than 5 ps of hold at FF, so B0's extra
+  5 ps of uncertainty would need no delay cell there; its work would be the
+  110 ps slew limit.
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- `make signoff` has not been run to its end from an empty build folder.
-- The B0 ECO has not been run on an A0 database.
+- No release: `--release` needs every check to pass, so there is no tag
+  `v1.0`.
+- Weaknesses found and not yet answered: setup reads about 100 ps worse on
+  the global route's parasitics than on the tree stage's estimate in runs R5
+  to R7, much of it clock skew that the tree's estimate did not show; the
+  route-hold stage that routed afresh lost 40 ps of
+  setup and was taken out (`runs/r8_list_compare.rst`); the surviving mutant
+  holds the overflow bank 1 enable on, which adds reads that nothing samples.
 
 ## Tools
 
@@ -162,7 +180,8 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
 | `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics, final database, DEF, netlist and GDS |
 | `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database, its sign-off run with the share check, its views |
-| `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares, and both failing on spoilt copies |
+| `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
+| `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, the floorplan check, the feed-point check and the four-state check |
 | `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back |
 | `make timing` | placed timing in both modes |
@@ -174,7 +193,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | `scripts/xcheck.sh` | four-state check that no control output is unknown after reset |
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
-its inputs changes. Detailed routing peaks at 44 GB with 8 threads, so it
+its inputs changes. Detailed routing peaks at 46 GB with 8 threads (run R8), so it
 needs the machine to itself.
 
 The block is flat, so timing across a hierarchy does not apply to it.
