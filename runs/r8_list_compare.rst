@@ -226,3 +226,9 @@ advance all follow from it. The next run must measure and balance the tree on
 routed clock nets (for example by routing the clock nets before the data and
 balancing the gated branches on their global-route parasitics), and then take
 the ECO stage through its detailed route.
+
+With the pending rows as they now stand, ``signoff run signoff/rxm.toml --only
+slack,clocks,electrical`` on the same database gave OPEN for slack and for
+electrical, each failing only on its listed rows. Its clocks check had not
+ended when the session closed and was stopped, so the port-skew row is not
+yet shown to match.
