@@ -4,6 +4,8 @@ THREADS ?= 8
 PYTHON ?= python3
 WILDCARD_DEPTH ?=
 GLOBAL_TIMING ?= 1
+# the ECO stages add cells and route again only with 1 (see flow/eco.tcl)
+ECO_ADD_CELLS ?= 0
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
 TOP := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -237,7 +239,7 @@ CTS := $(BUILD)/cts/rxm_cts.odb
 GROUTE := $(BUILD)/groute/rxm_groute.odb
 ROUTE := $(BUILD)/route/rxm_route.odb
 ECO := $(BUILD)/eco/rxm_eco.odb
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl
 FINAL := $(BUILD)/final/rxm_final.odb
 GDS := $(BUILD)/final/rxm_final.gds
 
@@ -259,7 +261,7 @@ $(CTS): $(BUILD)/cts/inputs.sha
 
 # global routing and repair on its parasitics
 $(BUILD)/groute/inputs.sha: $(CTS) FORCE
-	@$(STAMP) $@ $(CTS) flow/global_route.tcl $(SDC_FILES) $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(CTS) flow/global_route.tcl flow/repair.tcl $(SDC_FILES) $(OPENROAD_COMMON)
 
 $(GROUTE): $(BUILD)/groute/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(CTS) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/global_route.tcl,groute)
@@ -275,12 +277,12 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 
 # repair on extracted parasitics, and the touched nets routed again
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	@$(STAMP) $@ $(ROUTE) $(ECO_SCRIPTS) $(SDC_FILES) $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(ROUTE) $(ECO_SCRIPTS) $(SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS)
 
 # The repair and the route run in sessions of their own, since the router alone needs most
 # of the machine's memory.
 $(ECO): $(BUILD)/eco/inputs.sha
-	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(BUILD) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
 
@@ -379,10 +381,10 @@ B0_VIEWS := $(B0_BUILD)/views
 b0: $(B0_GDS)
 
 $(B0_BUILD)/eco/inputs.sha: $(GDS) FORCE
-	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS)
 
 $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
 

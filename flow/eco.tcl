@@ -23,6 +23,8 @@ remove_fillers
 set eco_setup_margin_ps 4
 set eco_hold_margin_ps 3
 set eco_slew_margin_pct 5
+# a cell on a setup path takes SLVT only where its hold slack at FF is at least this
+set eco_swap_hold_guard_ps 15
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -34,30 +36,113 @@ report_electrical "routed, extracted"
 report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -scenes ff -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
 
-# Endpoints that repair_timing leaves short of its hold margin (RSZ-0064) get a delay cell
-# in front of the pin, in up to four rounds, where the setup slack pays for it at SS.
-proc mend_hold {hold_margin setup_margin} {
-  set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
-  set endpoints [concat [all_registers -data_pins] $sram_inputs]
-  set mended 0
-  set skipped {}
-  for {set round 0} {$round < 4} {incr round} {
-    set inserted 0
-    foreach pin $endpoints {
-      set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold >= $hold_margin} continue
-      if {[get_property $pin slack_max] < $setup_margin + 60} {
-        dict set skipped [get_full_name $pin] 1
-        continue
-      }
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
-        -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-      incr mended
-      incr inserted
-    }
-    if {!$inserted} break
+source [file join [file dirname [info script]] repair.tcl]
+
+# endpoints short of either hold margin
+proc count_hold_short {hold_margin port_gap} {
+  set short 0
+  set port_short [port_hold_short [expr {$hold_margin + $port_gap}]]
+  foreach pin [hold_endpoints] {
+    if {[hold_short $pin $hold_margin $port_short]} { incr short }
   }
-  puts "hold endpoints given delay cells: $mended, [dict size $skipped] left for want of setup slack"
+  puts "hold endpoints from input ports short of [expr {$hold_margin + $port_gap}] ps: [dict size $port_short]"
+  return $short
+}
+
+# pins over their slew limit at any corner, from the checker's report
+proc slew_violators {} {
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { fail "slew report names $name, which is neither a pin nor a port" }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# The cell that drives a pin's net, as a database instance, or "" for a port.
+proc driver_inst {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  }
+  return ""
+}
+
+# Drivers of slew misses in LVT take their SLVT twin, which keeps every pin and wire.
+proc swap_slew_drivers {} {
+  global frozen
+  set db [ord::get_db]
+  set swapped {}
+  foreach pin [slew_violators] {
+    set inst [driver_inst $pin]
+    if {$inst eq "" || [dict exists $swapped [$inst getName]]} continue
+    if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
+    if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> base]} continue
+    set twin [$db findMaster ${base}_SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    dict set swapped [$inst getName] 1
+  }
+  return [dict size $swapped]
+}
+
+# A clock wire whose far end misses the slew limit gets a repeater halfway along it.
+proc split_clock_wires {clock_nets} {
+  set split 0
+  set done {}
+  foreach pin [slew_violators] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[lsearch -exact $clock_nets $db_net] < 0 || [dict exists $done [$db_net getName]]} continue
+    dict set done [$db_net getName] 1
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    insert_midway_repeater $driver [sta::sta_to_db_pin $pin] eco_clock_repeater_$split
+    incr split
+  }
+  return $split
+}
+
+# Cells on the paths that still miss setup at SS take their SLVT twin where the hold slack
+# through them at FF is at least hold_guard, in rounds, starting with the worst endpoints.
+proc swap_setup_paths {setup_margin hold_guard rounds} {
+  global frozen
+  set db [ord::get_db]
+  set swapped 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin]
+    set changed 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
+        if {![regexp {^(.*)_L$} $master -> base]} continue
+        set twin [$db findMaster ${base}_SL]
+        if {$twin eq "NULL"} continue
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold < $hold_guard} continue
+        $inst swapMaster $twin
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {!$changed} break
+  }
+  return $swapped
 }
 
 # every cell as it stands, to find what the repair adds, resizes or moves
@@ -128,29 +213,63 @@ if {$revision eq "b0"} {
 }
 report_hold_paths "before the repair"
 
-# A full detailed route of this block takes over an hour and 44 GB, and an ECO's route is
-# no cheaper, so a database that meets every target after extraction is written unchanged.
-set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
-set slew_count [sta::max_slew_violation_count]
-set cap_count [sta::max_capacitance_violation_count]
-set clean [expr {$hold_wns >= 0 && $slew_count == 0 && $cap_count == 0 && ($revision eq "b0" || $setup_wns >= 0)}]
-set markers 0
-if {$clean} {
-  puts "eco cells: 0 added, 0 resized, 0 flavour swaps, 0 moved, 0 removed; nothing to repair"
-} else {
-  set before [snapshot]
-  global_route -start_incremental
+# A full detailed route of this block takes over an hour and 44 GB, so the repair starts
+# with what needs no routing: threshold flavours, which keep every pin and wire. Cells are
+# added or resized only for what the flavours leave.
+proc eco_clean {revision hold_margin port_gap} {
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set slew_count [sta::max_slew_violation_count]
+  set cap_count [sta::max_capacitance_violation_count]
+  set hold_short [count_hold_short $hold_margin $port_gap]
+  puts [format "eco state: setup WNS %.1f ps, %d hold endpoints short of their margin, %d slew, %d capacitance" \
+    $setup_wns $hold_short $slew_count $cap_count]
+  expr {$hold_short == 0 && $slew_count == 0 && $cap_count == 0 && ($revision eq "b0" || $setup_wns >= 0)}
+}
 
-  # Slew and capacitance, then setup at SS and hold at FF. Pin swaps and buffer removal
-  # rewire cells in place, which the comparison below would not see, so both are left out.
+set before [snapshot]
+set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
+set route 0
+
+# The router loads the whole block for an ECO, and rerouted all of it in iteration 0: in
+# run R10 it was killed at 46 and at 49 GB of the machine's 47 GB, 20% into that iteration,
+# with 8 threads and with 4. Cells are therefore added, and nets routed again, only with
+# ECO_ADD_CELLS=1. Otherwise the repair changes threshold flavours alone, which keep every
+# pin and wire, and what they leave is reported and left to sign-off.
+set add_cells [expr {[info exists ::env(ECO_ADD_CELLS)] && $::env(ECO_ADD_CELLS) eq "1"}]
+if {!$clean && !$add_cells} {
+  puts "eco flavours: [swap_slew_drivers] slew drivers to SLVT"
+  global_route -start_incremental
+  if {$revision eq "a0"} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_pin_swap -skip_buffer_removal
+    puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 4] cells on setup paths to SLVT"
+  }
+  timing_summary "flavours swapped"
+  set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
+  if {!$clean} {
+    puts "eco: misses left after the flavour swaps, no cells added (ECO_ADD_CELLS is not 1)"
+    report_check_types -max_slew -max_capacitance -violators
+    report_hold_paths "left"
+  }
+}
+if {!$clean && $add_cells} {
+  set route 1
+  global_route -start_incremental
+  # Clock nets are A0's alone to change, and repair_design leaves them to split_clock_wires.
+  # Pin swaps and buffer removal rewire cells in place, which the comparison below would
+  # not see, so both are left out.
+  if {$revision eq "a0"} {
+    lassign [clock_network] clock_cells clock_nets
+    puts "clock repeaters: [split_clock_wires $clock_nets]"
+  }
   repair_design -slew_margin $eco_slew_margin_pct
   if {$revision eq "a0"} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
   }
   free_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
-  mend_hold $eco_hold_margin_ps $eco_setup_margin_ps
+  mend_hold $eco_hold_margin_ps $eco_setup_margin_ps $port_hold_gap_ps eco
+  timing_summary "repaired"
+  eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps
 
   # Only added and resized cells are legalised; every other cell is held in place.
   set held {}
@@ -168,47 +287,50 @@ if {$clean} {
   foreach inst $held { $inst setPlacementStatus PLACED }
   global_connect
   check_placement -verbose
+}
 
-  # nets of every added, resized or moved cell lose their wires and are routed again
-  set added 0
-  set resized 0
-  set moved 0
-  set vt_swapped 0
-  set touched {}
-  set frozen_changed {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
-    if {![dict exists $before $cell]} {
-      incr added
+# nets of every added, resized or moved cell lose their wires and are routed again; a
+# flavour swap keeps its pins, and its nets keep their wires
+set added 0
+set resized 0
+set moved 0
+set vt_swapped 0
+set touched {}
+set frozen_changed {}
+foreach inst [$block getInsts] {
+  set cell [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  if {![dict exists $before $cell]} {
+    incr added
+  } else {
+    set then [dict get $before $cell]
+    if {$then eq $now} continue
+    if {[dict exists $frozen $cell]} { lappend frozen_changed "$cell ($then to $now)" }
+    if {[lrange $then 1 end] ne [lrange $now 1 end]} {
+      incr moved
+    } elseif {[same_footprint [lindex $then 0] [lindex $now 0]]} {
+      incr vt_swapped
+      continue
     } else {
-      set then [dict get $before $cell]
-      if {$then eq $now} continue
-      if {[dict exists $frozen $cell]} { lappend frozen_changed "$cell ($then to $now)" }
-      if {[lrange $then 1 end] ne [lrange $now 1 end]} {
-        incr moved
-      } elseif {[same_footprint [lindex $then 0] [lindex $now 0]]} {
-        incr vt_swapped
-        continue
-      } else {
-        incr resized
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+      incr resized
     }
   }
-  set removed 0
-  dict for {cell record} $before {
-    if {[$block findInst $cell] eq "NULL"} { incr removed }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
-  puts "eco cells: $added added, $resized resized, $vt_swapped flavour swaps, $moved moved, $removed removed"
-  if {$removed} { fail "the repair removed $removed cells, whose nets the reroute would not see" }
-  if {[llength $frozen_changed]} {
-    fail "the repair changed [llength $frozen_changed] frozen cells: [lrange $frozen_changed 0 9]"
-  }
+}
+set removed 0
+dict for {cell record} $before {
+  if {[$block findInst $cell] eq "NULL"} { incr removed }
+}
+puts "eco cells: $added added, $resized resized, $vt_swapped flavour swaps, $moved moved, $removed removed"
+if {$removed} { fail "the repair removed $removed cells, whose nets the reroute would not see" }
+if {[llength $frozen_changed]} {
+  fail "the repair changed [llength $frozen_changed] frozen cells: [lrange $frozen_changed 0 9]"
+}
 
+if {$route} {
   dict for {net_name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -216,7 +338,6 @@ if {$clean} {
   puts "eco nets: [dict size $touched] to route again"
   tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
   puts "overflow eco: [count_overflow $route_log [file join $folder congestion_eco.rpt]]"
-
 }
 
 # The router of an ECO loads the whole block, and beside this session's timing data and
@@ -224,7 +345,7 @@ if {$clean} {
 # database is therefore written with its new guides, and flow/eco_route.tcl routes it in a
 # session of its own, extracts it again and reports.
 set handle [open [file rootname $::env(OUT)]_route.txt w]
-puts $handle [expr {$clean ? 0 : 1}]
+puts $handle $route
 close $handle
 write_db [file rootname $::env(OUT)]_repaired.odb
 stage_report eco_repair
