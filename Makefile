@@ -239,7 +239,7 @@ CTS := $(BUILD)/cts/rxm_cts.odb
 GROUTE := $(BUILD)/groute/rxm_groute.odb
 ROUTE := $(BUILD)/route/rxm_route.odb
 ECO := $(BUILD)/eco/rxm_eco.odb
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl flow/flavours.tcl
 FINAL := $(BUILD)/final/rxm_final.odb
 GDS := $(BUILD)/final/rxm_final.gds
 
@@ -288,7 +288,7 @@ $(ECO): $(BUILD)/eco/inputs.sha
 
 # fill, database, DEF, netlist and GDS
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
-	@$(STAMP) $@ $(ECO) flow/finish.tcl $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(ECO) flow/finish.tcl flow/flavours.tcl $(OPENROAD_COMMON)
 
 $(GDS): $(BUILD)/final/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(ECO) OUT=$(FINAL) GDS=$@ TOP=$(TOP) $(OPENROAD) flow/finish.tcl,final)
@@ -318,7 +318,7 @@ view_files = $(1)/$(TOP).lef $(1)/$(TOP).v \
 # $(1) views folder, $(2) final database, $(3) its GDS, $(4) constraints prefix
 define view_rules
 $(1)/inputs.sha: $(3) FORCE
-	@$$(STAMP) $$@ $(2) flow/views.tcl constraints/$(4)_func.sdc $$(OPENROAD_COMMON)
+	@$$(STAMP) $$@ $(2) flow/views.tcl flow/flavours.tcl constraints/$(4)_func.sdc $$(OPENROAD_COMMON)
 
 $(1)/$$(TOP).lef: $(1)/inputs.sha
 	$$(call run,BUILD=$$(BUILD) IN=$(2) VIEW=abstract LEF=$$@ $$(OPENROAD) flow/views.tcl,abstract)
@@ -389,7 +389,7 @@ $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
 	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
 
 $(B0_BUILD)/final/inputs.sha: $(B0_ECO) FORCE
-	@$(STAMP) $@ $(B0_ECO) flow/finish.tcl $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(B0_ECO) flow/finish.tcl flow/flavours.tcl $(OPENROAD_COMMON)
 
 $(B0_GDS): $(B0_BUILD)/final/inputs.sha
 	$(call run,BUILD=$(B0_BUILD) IN=$(B0_ECO) OUT=$(B0_FINAL) GDS=$@ TOP=$(TOP) $(OPENROAD) flow/finish.tcl,final)

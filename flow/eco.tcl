@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] flavours.tcl]
 
 read_db $::env(IN)
+read_slow_lef
 read_corners
+read_slow_liberty
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_wire_parasitics
@@ -25,6 +28,9 @@ set eco_hold_margin_ps 3
 set eco_slew_margin_pct 5
 # a cell on a setup path takes SLVT only where its hold slack at FF is at least this
 set eco_swap_hold_guard_ps 15
+# and a cell on a hold path takes a slower flavour only where its setup slack at SS is at
+# least this above the setup margin
+set eco_swap_setup_guard_ps 20
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -73,22 +79,41 @@ proc driver_inst {pin} {
   return ""
 }
 
-# Drivers of slew misses in LVT take their SLVT twin, which keeps every pin and wire.
-proc swap_slew_drivers {} {
+# Drivers of slew misses in LVT take their SLVT twin, which keeps every pin and wire. Where
+# the driver is SLVT already, the cells that drive its inputs take theirs, for a sharper
+# input edge.
+proc swap_to_fast {inst} {
   global frozen
-  set db [ord::get_db]
-  set swapped {}
+  if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} { return 0 }
+  if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> base]} { return 0 }
+  set twin [[ord::get_db] findMaster ${base}_SL]
+  if {$twin eq "NULL"} { return 0 }
+  $inst swapMaster $twin
+  return 1
+}
+
+proc swap_slew_drivers {} {
+  set swapped 0
+  set seen {}
   foreach pin [slew_violators] {
     set inst [driver_inst $pin]
-    if {$inst eq "" || [dict exists $swapped [$inst getName]]} continue
-    if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
-    if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> base]} continue
-    set twin [$db findMaster ${base}_SL]
-    if {$twin eq "NULL"} continue
-    $inst swapMaster $twin
-    dict set swapped [$inst getName] 1
+    if {$inst eq "" || [dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[swap_to_fast $inst]} {
+      incr swapped
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && ![dict exists $seen [[$other getInst] getName]]} {
+          dict set seen [[$other getInst] getName] 1
+          incr swapped [swap_to_fast [$other getInst]]
+        }
+      }
+    }
   }
-  return [dict size $swapped]
+  return $swapped
 }
 
 # A clock wire whose far end misses the slew limit gets a repeater halfway along it.
@@ -112,8 +137,9 @@ proc split_clock_wires {clock_nets} {
   return $split
 }
 
-# Cells on the paths that still miss setup at SS take their SLVT twin where the hold slack
-# through them at FF is at least hold_guard, in rounds, starting with the worst endpoints.
+# Cells on the paths that still miss setup at SS, launching registers among them, take their
+# SLVT twin where the hold slack through them at FF is at least hold_guard, in rounds.
+# Clock gates, SRAMs and the clock nets' drivers keep theirs.
 proc swap_setup_paths {setup_margin hold_guard rounds} {
   global frozen
   set db [ord::get_db]
@@ -129,7 +155,9 @@ proc swap_setup_paths {setup_margin hold_guard rounds} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set master [[$inst getMaster] getName]
         if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
-        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
+        if {[regexp {^(ICG|fakeram)} $master]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         if {![regexp {^(.*)_L$} $master -> base]} continue
         set twin [$db findMaster ${base}_SL]
         if {$twin eq "NULL"} continue
@@ -145,6 +173,54 @@ proc swap_setup_paths {setup_margin hold_guard rounds} {
   return $swapped
 }
 
+# Hold endpoints short of their margin: cells on the worst hold path take the next slower
+# flavour (SLVT to LVT, LVT to RVT), from the endpoint back, where the setup slack through
+# them at SS keeps setup_guard, until the endpoint reaches its margin. Registers, clock gates,
+# SRAMs, held cells and the clock nets' drivers keep theirs.
+proc swap_hold_paths {hold_margin port_gap setup_guard} {
+  global frozen
+  set db [ord::get_db]
+  set swapped 0
+  set short 0
+  set port_short [port_hold_short [expr {$hold_margin + $port_gap}]]
+  foreach pin [hold_endpoints] {
+    if {![hold_short $pin $hold_margin $port_short]} continue
+    incr short
+    set target $hold_margin
+    if {[dict exists $port_short [get_full_name $pin]]} { set target [expr {$hold_margin + $port_gap}] }
+    set ends [find_timing_paths -to $pin -path_delay min -scenes ff -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    foreach point [lreverse [get_property [lindex $ends 0] points]] {
+      if {[get_property $pin slack_min] >= $target} break
+      set out [get_property $point pin]
+      if {[get_property $out direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $out]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
+      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
+      set net [[sta::sta_to_db_pin $out] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {[regexp {^(.*)_SL$} $master -> base]} {
+        set slower ${base}_L
+      } elseif {[regexp {^(.*)_L$} $master -> base]} {
+        set slower ${base}_R
+      } else {
+        continue
+      }
+      set twin [$db findMaster $slower]
+      if {$twin eq "NULL"} continue
+      set setup [get_property $out slack_max]
+      if {$setup eq "" || $setup < $setup_guard} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  puts "eco flavours: $short hold endpoints short, $swapped cells on their paths to a slower flavour"
+  return $swapped
+}
+
 # every cell as it stands, to find what the repair adds, resizes or moves
 proc snapshot {} {
   set cells {}
@@ -156,7 +232,7 @@ proc snapshot {} {
 
 # the same cell in another threshold flavour keeps its pins, and its wires
 proc same_footprint {first second} {
-  expr {[regsub {_(L|SL)$} $first ""] eq [regsub {_(L|SL)$} $second ""]}
+  expr {[regsub {_(R|L|SL)$} $first ""] eq [regsub {_(R|L|SL)$} $second ""]}
 }
 
 # cells and nets of the clock trees, from the clock ports down to the sinks
@@ -237,13 +313,19 @@ set route 0
 # pin and wire, and what they leave is reported and left to sign-off.
 set add_cells [expr {[info exists ::env(ECO_ADD_CELLS)] && $::env(ECO_ADD_CELLS) eq "1"}]
 if {!$clean && !$add_cells} {
-  puts "eco flavours: [swap_slew_drivers] slew drivers to SLVT"
+  for {set round 0} {$round < 3} {incr round} {
+    set swaps [swap_slew_drivers]
+    puts "eco flavours: $swaps slew drivers or their drivers to SLVT"
+    if {!$swaps} break
+  }
   global_route -start_incremental
   if {$revision eq "a0"} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_pin_swap -skip_buffer_removal
     puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 4] cells on setup paths to SLVT"
   }
+  swap_hold_paths $eco_hold_margin_ps $port_hold_gap_ps [expr {$eco_setup_margin_ps + $eco_swap_setup_guard_ps}]
   timing_summary "flavours swapped"
+  report_checks -scenes ss -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
   set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
   if {!$clean} {
     puts "eco: misses left after the flavour swaps, no cells added (ECO_ADD_CELLS is not 1)"

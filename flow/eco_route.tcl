@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] flavours.tcl]
 
 # The second session of the ECO stage: the nets that flow/eco.tcl touched are routed with
 # the router alone in memory, and the database is extracted again and reported.
@@ -27,6 +28,7 @@ if {$route} {
 }
 
 read_corners
+read_slow_liberty
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_wire_parasitics

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] flavours.tcl]
 
 read_db $::env(IN)
 set block [ord::get_db_block]
@@ -19,6 +20,7 @@ if {$view eq "abstract"} {
   foreach lib [concat [cell_libs $corner_lib($corner) $vt_main] [cell_libs $corner_lib($corner) $vt_fast] $macro_libs] {
     read_liberty $lib
   }
+  read_slow_liberty $corner_lib($corner)
 
   # The constraints are read with every set_driving_cell skipped. write_timing_model
   # counts a port's driving cell into every arc from that port, about 25 ps from a clock

@@ -5,6 +5,7 @@
 # and the kind of its startpoint. It is a report and judges nothing: the specification's
 # 35 ps is compared with its figures in B0's run record.
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow flavours.tcl]
 
 foreach name {RESERVE_DB RESERVE_SPEF RESERVE_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -16,6 +17,7 @@ set limit [expr {[info exists ::env(RESERVE_HOLD_PS)] ? $::env(RESERVE_HOLD_PS) 
 
 read_db $::env(RESERVE_DB)
 read_corners
+read_slow_liberty
 set ::clock_tree_built 1
 read_constraints $::env(RESERVE_SDC)
 foreach corner $corners {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. flow flavours.tcl]
 
 source [file join [file dirname [info script]] results.tcl]
 
@@ -24,6 +25,7 @@ read_db $::env(CLOCK_DB)
 foreach lib [concat [cell_libs $corner_lib($corner) $vt_main] [cell_libs $corner_lib($corner) $vt_fast] $macro_libs] {
   read_liberty $lib
 }
+read_slow_liberty $corner_lib($corner)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
