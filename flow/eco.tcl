@@ -55,26 +55,32 @@ proc count_hold_short {hold_margin port_gap} {
   return $short
 }
 
-# pins over their slew limit at any corner, from the checker's report
+# loads over their slew limit at any corner, from the checker's report, each as its database
+# net and its instance pin, or "" for a port
 proc slew_violators {} {
   tee -variable report -quiet {report_check_types -max_slew -violators}
-  set pins {}
+  set block [ord::get_db_block]
+  set found {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    if {$pin eq ""} { fail "slew report names $name, which is neither a pin nor a port" }
-    lappend pins $pin
+    if {$pin ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend found [list [$iterm getNet] $iterm]
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { fail "slew report names $name, which is neither a pin nor a port" }
+    lappend found [list [$bterm getNet] ""]
   }
-  return $pins
+  return $found
 }
 
-# The cell that drives a pin's net, as a database instance, or "" for a port.
-proc driver_inst {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} { return "" }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    return [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+# the cell that drives a net, or "" where a port drives it
+proc net_driver_inst {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
@@ -95,8 +101,8 @@ proc swap_to_fast {inst} {
 proc swap_slew_drivers {} {
   set swapped 0
   set seen {}
-  foreach pin [slew_violators] {
-    set inst [driver_inst $pin]
+  foreach violator [slew_violators] {
+    set inst [net_driver_inst [lindex $violator 0]]
     if {$inst eq "" || [dict exists $seen [$inst getName]]} continue
     dict set seen [$inst getName] 1
     if {[swap_to_fast $inst]} {
@@ -120,10 +126,9 @@ proc swap_slew_drivers {} {
 proc split_clock_wires {clock_nets} {
   set split 0
   set done {}
-  foreach pin [slew_violators] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [sta::sta_to_db_net $net]
+  foreach violator [slew_violators] {
+    lassign $violator db_net load
+    if {$db_net eq "NULL" || $load eq ""} continue
     if {[lsearch -exact $clock_nets $db_net] < 0 || [dict exists $done [$db_net getName]]} continue
     dict set done [$db_net getName] 1
     set driver ""
@@ -131,7 +136,7 @@ proc split_clock_wires {clock_nets} {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
-    insert_midway_repeater $driver [sta::sta_to_db_pin $pin] eco_clock_repeater_$split
+    insert_midway_repeater $driver $load eco_clock_repeater_$split
     incr split
   }
   return $split
