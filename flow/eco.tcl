@@ -240,6 +240,23 @@ proc same_footprint {first second} {
   expr {[regsub {_(R|L|SL)$} $first ""] eq [regsub {_(R|L|SL)$} $second ""]}
 }
 
+# repair_timing's vt_swap sequence also moves a cell to an equivalent cell of another size
+# (in run R11, 16 of them: BUFx5 to BUFx12f, HB4xp67 to BUFx4), whose pins and outline
+# differ from the routed ones. Each such cell takes its first master again.
+proc restore_footprints {before} {
+  set db [ord::get_db]
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    set first [lindex [dict get $before [$inst getName]] 0]
+    set now [[$inst getMaster] getName]
+    if {$first eq $now || [same_footprint $first $now]} continue
+    $inst swapMaster [$db findMaster $first]
+    incr restored
+  }
+  return $restored
+}
+
 # cells and nets of the clock trees, from the clock ports down to the sinks
 proc clock_network {} {
   set cells {}
@@ -326,6 +343,7 @@ if {!$clean && !$add_cells} {
   global_route -start_incremental
   if {$revision eq "a0"} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_pin_swap -skip_buffer_removal
+    puts "eco flavours: [restore_footprints $before] cells that vt_swap gave another footprint set back"
     puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 4] cells on setup paths to SLVT"
   }
   swap_hold_paths $eco_hold_margin_ps $port_hold_gap_ps [expr {$eco_setup_margin_ps + $eco_swap_setup_guard_ps}]
@@ -413,6 +431,9 @@ dict for {cell record} $before {
 }
 puts "eco cells: $added added, $resized resized, $vt_swapped flavour swaps, $moved moved, $removed removed"
 if {$removed} { fail "the repair removed $removed cells, whose nets the reroute would not see" }
+if {!$route && $added + $resized + $moved > 0} {
+  fail "a repair without routing added, resized or moved [expr {$added + $resized + $moved}] cells"
+}
 if {[llength $frozen_changed]} {
   fail "the repair changed [llength $frozen_changed] frozen cells: [lrange $frozen_changed 0 9]"
 }
