@@ -14,14 +14,27 @@ proc read_slow_lef {} {
   }
 }
 
+# The flavour's Liberty files at one library corner. The kit holds two SIMPLE files for RVT
+# at FF (nldm_211120 and nldm_250407), and sign-off reads the first; so does the flow, which
+# in run R11 read both.
+proc slow_libs {library_corner} {
+  global vt_slow
+  set chosen {}
+  foreach file [lsort [cell_libs $library_corner $vt_slow]] {
+    regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $file] -> group
+    if {![dict exists $chosen $group]} { dict set chosen $group $file }
+  }
+  return [dict values $chosen]
+}
+
 # the flavour's timing for each corner of the session, or for one library corner
 proc read_slow_liberty {{library_corner ""}} {
-  global corners corner_lib vt_slow
+  global corners corner_lib
   if {$library_corner ne ""} {
-    foreach lib [cell_libs $library_corner $vt_slow] { read_liberty $lib }
+    foreach lib [slow_libs $library_corner] { read_liberty $lib }
     return
   }
   foreach corner $corners {
-    foreach lib [cell_libs $corner_lib($corner) $vt_slow] { read_liberty -corner $corner $lib }
+    foreach lib [slow_libs $corner_lib($corner)] { read_liberty -corner $corner $lib }
   }
 }

@@ -100,7 +100,10 @@ estimate_parasitics -global_routing
 free_hold_cells
 repair_timing -setup -setup_margin $groute_setup_margin_ps
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
-mend_hold $hold_margin_ps $setup_margin_ps $port_hold_gap_ps groute
+# Run R11 gave the input-port endpoints 8 ps more hold margin here, with a delay cell where
+# the setup slack was at least 76 ps (mend_hold of flow/repair.tcl). The 80 HB4xp67 cells
+# took 80 ps each at SS and left those paths at -21.5 ps. The ECO stage now takes port paths
+# to their margin by slower threshold flavours, which cost far less setup.
 reroute_moved timing
 
 # Run R8 ended this stage with 252 pins over the slew limit, most behind hold repair's delay

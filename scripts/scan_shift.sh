@@ -45,7 +45,7 @@ foreach master [concat {*}[lmap library [[ord::get_db] getLibs] { \$library getM
 }
 write_verilog -remove_cells \$physical netlist.v
 set handle [open libraries.txt w]
-puts \$handle [join [concat [cell_libs SS \$vt_main] [cell_libs SS \$vt_fast] [cell_libs SS \$vt_slow] \$macro_libs] "\n"]
+puts \$handle [join [concat [cell_libs SS \$vt_main] [cell_libs SS \$vt_fast] [slow_libs SS] \$macro_libs] "\n"]
 close \$handle
 EOF
 openroad -no_init -no_splash -threads 1 -exit netlist.tcl > netlist.log 2>&1 || { tail -n 20 netlist.log; fail "could not write the netlist"; }
