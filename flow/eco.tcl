@@ -240,21 +240,17 @@ proc same_footprint {first second} {
   expr {[regsub {_(R|L|SL)$} $first ""] eq [regsub {_(R|L|SL)$} $second ""]}
 }
 
-# repair_timing's vt_swap sequence also moves a cell to an equivalent cell of another size
-# (in run R11, 16 of them: BUFx5 to BUFx12f, HB4xp67 to BUFx4), whose pins and outline
-# differ from the routed ones. Each such cell takes its first master again.
-proc restore_footprints {before} {
-  set db [ord::get_db]
-  set restored 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} continue
-    set first [lindex [dict get $before [$inst getName]] 0]
-    set now [[$inst getMaster] getName]
-    if {$first eq $now || [same_footprint $first $now]} continue
-    $inst swapMaster [$db findMaster $first]
-    incr restored
+# repair_timing is not used for the flavours. In run R11 its vt_swap sequence also moved 16
+# cells to another size (BUFx5 to BUFx12f, HB4xp67 to BUFx4), and 610 nets of the cells that
+# it touched lost their wires, which the stage's own timing did not show and sign-off's
+# parasitics check did. A plain swap of the master keeps every wire.
+proc routed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { dict set nets [$net getName] 1 }
   }
-  return $restored
+  return $nets
 }
 
 # cells and nets of the clock trees, from the clock ports down to the sinks
@@ -325,6 +321,7 @@ proc eco_clean {revision hold_margin port_gap} {
 }
 
 set before [snapshot]
+set wired_before [routed_nets]
 set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
 set route 0
 
@@ -340,11 +337,8 @@ if {!$clean && !$add_cells} {
     puts "eco flavours: $swaps slew drivers or their drivers to SLVT"
     if {!$swaps} break
   }
-  global_route -start_incremental
   if {$revision eq "a0"} {
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -skip_pin_swap -skip_buffer_removal
-    puts "eco flavours: [restore_footprints $before] cells that vt_swap gave another footprint set back"
-    puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 4] cells on setup paths to SLVT"
+    puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 8] cells on setup paths to SLVT"
   }
   swap_hold_paths $eco_hold_margin_ps $port_hold_gap_ps [expr {$eco_setup_margin_ps + $eco_swap_setup_guard_ps}]
   timing_summary "flavours swapped"
@@ -433,6 +427,15 @@ puts "eco cells: $added added, $resized resized, $vt_swapped flavour swaps, $mov
 if {$removed} { fail "the repair removed $removed cells, whose nets the reroute would not see" }
 if {!$route && $added + $resized + $moved > 0} {
   fail "a repair without routing added, resized or moved [expr {$added + $resized + $moved}] cells"
+}
+if {!$route} {
+  set lost {}
+  set wired_after [routed_nets]
+  dict for {net_name flag} $wired_before {
+    if {![dict exists $wired_after $net_name]} { lappend lost $net_name }
+  }
+  if {[llength $lost]} { fail "[llength $lost] nets lost their wires in a repair without routing: [lrange $lost 0 9]" }
+  puts "eco wires: every one of [dict size $wired_before] routed nets keeps its wire"
 }
 if {[llength $frozen_changed]} {
   fail "the repair changed [llength $frozen_changed] frozen cells: [lrange $frozen_changed 0 9]"
