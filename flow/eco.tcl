@@ -150,14 +150,17 @@ proc swap_setup_paths {setup_margin hold_guard rounds} {
   set db [ord::get_db]
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
+    # The cells are gathered first and swapped after: a swap updates the timing graph, and
+    # the points of the paths found before it can no longer be read (a crash in R12's ECO).
     set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $setup_margin]
-    set changed 0
+    set chosen {}
     foreach end $ends {
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $chosen [$inst getName]]} continue
         set master [[$inst getMaster] getName]
         if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
         if {[regexp {^(ICG|fakeram)} $master]} continue
@@ -168,12 +171,15 @@ proc swap_setup_paths {setup_margin hold_guard rounds} {
         if {$twin eq "NULL"} continue
         set hold [get_property $pin slack_min]
         if {$hold eq "" || $hold < $hold_guard} continue
-        $inst swapMaster $twin
-        incr changed
+        dict set chosen [$inst getName] [list $inst $twin]
       }
     }
-    incr swapped $changed
-    if {!$changed} break
+    dict for {name pair} $chosen {
+      lassign $pair inst twin
+      $inst swapMaster $twin
+    }
+    incr swapped [dict size $chosen]
+    if {![dict size $chosen]} break
   }
   return $swapped
 }
@@ -188,23 +194,32 @@ proc swap_hold_paths {hold_margin port_gap setup_guard} {
   set swapped 0
   set short 0
   set port_short [port_hold_short [expr {$hold_margin + $port_gap}]]
+  set endpoints {}
   foreach pin [hold_endpoints] {
-    if {![hold_short $pin $hold_margin $port_short]} continue
+    if {[hold_short $pin $hold_margin $port_short]} { lappend endpoints $pin }
+  }
+  foreach pin $endpoints {
     incr short
     set target $hold_margin
     if {[dict exists $port_short [get_full_name $pin]]} { set target [expr {$hold_margin + $port_gap}] }
     set ends [find_timing_paths -to $pin -path_delay min -scenes ff -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} continue
+    # the path's cells, gathered before any swap, from the endpoint back
+    set cells {}
     foreach point [lreverse [get_property [lindex $ends 0] points]] {
-      if {[get_property $pin slack_min] >= $target} break
       set out [get_property $point pin]
       if {[get_property $out direction] ne "output"} continue
       set cell [get_cells -quiet -of_objects $out]
       if {$cell eq ""} continue
-      set inst [sta::sta_to_db_inst $cell]
+      lappend cells [list [sta::sta_to_db_inst $cell] [get_full_name $out]]
+    }
+    foreach entry $cells {
+      lassign $entry inst out_name
+      if {[get_property $pin slack_min] >= $target} break
       set master [[$inst getMaster] getName]
       if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
       if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
+      set out [get_pins $out_name]
       set net [[sta::sta_to_db_pin $out] getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
       if {[regexp {^(.*)_SL$} $master -> base]} {
