@@ -152,27 +152,32 @@ proc swap_setup_paths {setup_margin hold_guard rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     # The cells are gathered first and swapped after: a swap updates the timing graph, and
     # the points of the paths found before it can no longer be read (a crash in R12's ECO).
+    # Likewise a slack query between two paths' points spoils the paths still to be read
+    # (R12's next ECO stopped in Path::prevArc), so the pins are read first.
     set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max $setup_margin]
-    set chosen {}
+    set pins {}
     foreach end $ends {
       foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[dict exists $chosen [$inst getName]]} continue
-        set master [[$inst getMaster] getName]
-        if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
-        if {[regexp {^(ICG|fakeram)} $master]} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        if {![regexp {^(.*)_L$} $master -> base]} continue
-        set twin [$db findMaster ${base}_SL]
-        if {$twin eq "NULL"} continue
-        set hold [get_property $pin slack_min]
-        if {$hold eq "" || $hold < $hold_guard} continue
-        dict set chosen [$inst getName] [list $inst $twin]
+        lappend pins [get_property $point pin]
       }
+    }
+    set chosen {}
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[dict exists $chosen [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
+      if {[regexp {^(ICG|fakeram)} $master]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      if {![regexp {^(.*)_L$} $master -> base]} continue
+      set twin [$db findMaster ${base}_SL]
+      if {$twin eq "NULL"} continue
+      set hold [get_property $pin slack_min]
+      if {$hold eq "" || $hold < $hold_guard} continue
+      dict set chosen [$inst getName] [list $inst $twin]
     }
     dict for {name pair} $chosen {
       lassign $pair inst twin
