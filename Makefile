@@ -239,7 +239,7 @@ CTS := $(BUILD)/cts/rxm_cts.odb
 GROUTE := $(BUILD)/groute/rxm_groute.odb
 ROUTE := $(BUILD)/route/rxm_route.odb
 ECO := $(BUILD)/eco/rxm_eco.odb
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl flow/flavours.tcl
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl flow/flavours.tcl
 FINAL := $(BUILD)/final/rxm_final.odb
 GDS := $(BUILD)/final/rxm_final.gds
 
@@ -282,6 +282,7 @@ $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 # The repair and the route run in sessions of their own, since the router alone needs most
 # of the machine's memory.
 $(ECO): $(BUILD)/eco/inputs.sha
+	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
 	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(BUILD) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
@@ -384,6 +385,7 @@ $(B0_BUILD)/eco/inputs.sha: $(GDS) FORCE
 	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS)
 
 $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
+	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
 	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log

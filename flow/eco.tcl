@@ -34,9 +34,10 @@ set eco_swap_setup_guard_ps 20
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
-set_via_resistances
-define_process_corner -ext_model_index 0 X
-extract routed
+# parasitics of the routed database, extracted in a session of its own (flow/eco_extract.tcl)
+set spef [file join $folder ${name}_routed.spef]
+if {![file exists $spef]} { fail "$spef is missing: the extraction session did not end" }
+foreach corner $corners { read_spef -corner $corner $spef }
 timing_summary "routed, extracted"
 report_electrical "routed, extracted"
 report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1

@@ -27,6 +27,11 @@ if {$route} {
   puts "drc violations: $markers"
 }
 
+# The extractor below puts every wire in order, which spoils the GDS (flow/eco_extract.tcl),
+# so the database is written as it stands now and takes its name once the checks pass.
+set written [file rootname $::env(OUT)]_written.odb
+write_db $written
+
 read_corners
 read_slow_liberty
 set ::clock_tree_built 1
@@ -56,6 +61,6 @@ lassign [count_cells] cells slvt
 if {$slvt > $slvt_share_max * $cells} {
   fail [format "SLVT is %.1f%% of cells" [expr {100.0 * $slvt / $cells}]]
 }
-write_db $::env(OUT)
+file rename -force $written $::env(OUT)
 if {$markers} { fail "$markers DRC markers after the ECO route" }
 stage_report eco
