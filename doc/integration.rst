@@ -26,23 +26,28 @@ Revision figures
      - A0
      - B0
    * - setup WNS at SS, sign-off
-     - -18.2 ps, 32 of 49,671 endpoints, run R8 (routed, without the ECO
-       stage); not closed
+     - +16.4 ps (func), run R12 (R10's routed database after the ECO by
+       threshold flavours); met
      - not built
    * - hold WNS at FF, sign-off
-     - met in both modes, run R8; +6.2 ps on the flow's extraction of the
-       same database
+     - +5.9 ps in both modes, run R12; met
      - not built
    * - worst transition on data pins
-     - 334.9 ps at SS, 271 pins over 150 ps, run R8
+     - 268.5 ps at SS at the SRAM clock tap wire of ``u_match.u_tag1``, 4
+       pins over 150 ps, run R12
      - not built
    * - worst transition on clock pins
-     - 59.1 ps at SS, 33.5 ps at FF, run R8
+     - within sign-off's limits (its clocks check passes), run R12; 59.6 ps
+       at SS and 34.9 ps at FF on the same clock tree, run R10
      - not built
    * - static IR drop
-     - VDD 1.45% (10.2 mV), VSS 1.11% (7.8 mV), static at TT on the workload,
-       estimate, run R8
+     - VDD 1.42% (9.95 mV), VSS 1.04% (7.26 mV), static at TT on the workload, estimate, run R12
      - not built
+
+R12's GDS fails DRC, LVS and the router-rule check, since its ECO stage wrote its database after an
+extraction, which put the wires in order; the same ECO with the extraction in
+a session of its own passed both on R10's routed database (record R11 and
+R12). No A0 database is signed off, so every A0 figure here is provisional.
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and

@@ -192,15 +192,36 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 21,379
      - 147,308
 
+   * - R11
+     - d6ea2f6 to 2c097d9 (R10's folder, stages to the clock tree reused by content)
+     - ``make signoff`` to the ECO stage; the routed database was lost and rebuilt, and its final database has 610 nets without wires
+     - -35.9 (flow extraction, before the ECO)
+     - -1,491.7 (flow extraction)
+     - +1.0 (flow extraction)
+     - 0
+     - 0
+     - 21,467
+     - 148,184
+   * - R12
+     - 431bdc8, by hand on R10's routed database
+     - ECO stage, final stage and sign-off run
+     - +16.4 (func), shift met
+     - 0
+     - +5.9 (both modes)
+     - 0
+     - 0 in the router; sign-off DRC and LVS fail on the GDS (ordered wires)
+     - 21,379
+     - 147,308
+
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
 :doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`, :doc:`r4_gate_clusters`,
 :doc:`r5_margins_port_buffers`, :doc:`r8_list_compare` (R6 to R8),
 :doc:`f1_unlink_writeback`, :doc:`f2_list_compare`, :doc:`b1_b0_trial_r2`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
-:doc:`r10_column_loads` (R10).
+:doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11 and R12).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run R10); the record check compares later
+written by ``signoff run --record`` (run R12); the record check compares later
 runs with it.
 

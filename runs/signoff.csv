@@ -7,11 +7,11 @@ rxm,core_area_um2,59129.9
 rxm,die_area_um2,61307.9
 rxm,excepted_endpoints,316
 rxm,exceptions,20
-rxm,hold_slack_ns,-0.003283
+rxm,hold_slack_ns,0.005895
 rxm,max_delays_ns,15.0666
 rxm,period_ns,1.0666
-rxm,power_mw,116.133
-rxm,setup_slack_ns,-0.001551
+rxm,power_mw,116.138
+rxm,setup_slack_ns,0.016373
 rxm,synth_cells,116324
 rxm,timed_endpoints,100330
 rxm,wire_length_um,1.13356e+06
