@@ -310,7 +310,7 @@ signoff: $(GDS) $(STITCH)
 	exit $$status
 
 # hand-off views of a final database, one set for each revision
-VIEW_CORNERS := ss ff
+VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 view_files = $(1)/$(TOP).lef $(1)/$(TOP).v \
   $(foreach corner,$(VIEW_CORNERS),$(1)/$(TOP)_$(corner).lib $(1)/$(TOP)_$(corner).spef) \

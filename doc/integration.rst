@@ -3,7 +3,7 @@ Integration notes
 
 ``rxm_top`` is delivered as one flat hard block with its 12 SRAMs inside. The
 chip top places it from its abstract (LEF), times it from its Liberty views at
-SS and FF, feeds its supply from M8 and balances its clock tree to the block's
+SS, TT and FF, feeds its supply from M8 and balances its clock tree to the block's
 insertion delay. The ports and their behaviour are specified in
 :doc:`interface`. ``make views`` writes the hand-off views of a final database:
 the abstract, a Liberty view and a SPEF for each corner, the netlist and the

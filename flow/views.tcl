@@ -15,12 +15,17 @@ if {$view eq "abstract"} {
 } elseif {$view eq "timing"} {
   # one corner in this session, since with both loaded every model takes the slow
   # clock-to-output
+  # The models cover sign-off's three corners; the flow itself times only SS and FF.
+  set view_corner_lib [dict create ss SS tt TT ff FF]
   set corner $::env(CORNER)
-  if {$corner ni $corners} { error "corner '$corner' is none of $corners" }
-  foreach lib [concat [cell_libs $corner_lib($corner) $vt_main] [cell_libs $corner_lib($corner) $vt_fast] $macro_libs] {
+  if {![dict exists $view_corner_lib $corner]} {
+    error "corner '$corner' is none of [dict keys $view_corner_lib]"
+  }
+  set library_corner [dict get $view_corner_lib $corner]
+  foreach lib [concat [cell_libs $library_corner $vt_main] [cell_libs $library_corner $vt_fast] $macro_libs] {
     read_liberty $lib
   }
-  read_slow_liberty $corner_lib($corner)
+  read_slow_liberty $library_corner
 
   # The constraints are read with every set_driving_cell skipped. write_timing_model
   # counts a port's driving cell into every arc from that port, about 25 ps from a clock
