@@ -261,7 +261,7 @@ $(CTS): $(BUILD)/cts/inputs.sha
 
 # global routing and repair on its parasitics
 $(BUILD)/groute/inputs.sha: $(CTS) FORCE
-	@$(STAMP) $@ $(CTS) flow/global_route.tcl flow/repair.tcl $(SDC_FILES) $(OPENROAD_COMMON)
+	@$(STAMP) $@ $(CTS) flow/global_route.tcl $(SDC_FILES) $(OPENROAD_COMMON)
 
 $(GROUTE): $(BUILD)/groute/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(CTS) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/global_route.tcl,groute)

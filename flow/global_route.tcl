@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] repair.tcl]
 
 read_db $::env(IN)
 read_corners
@@ -34,30 +33,11 @@ foreach inst [$block getInsts] {
 puts "SRAM tap buffers sized up: $taps"
 if {!$sram_count || $taps != $sram_count} { fail "found $taps SRAM tap buffers for $sram_count SRAMs" }
 
-# The global route's estimate read every tap wire of run R10 within the slew limit, but
-# u_match.u_tag1's, 143 um from its tap by an L and routed round its column with 42.7 fF and
-# 3.8 kOhm, left 272.7 ps at its SRAM buffer at sign-off, and that SRAM only 19.0 ps ahead of
-# the registers at FF. Each tap wire longer than 120 um by an L gets a repeater of the tap's
-# size halfway along it, which halves both the resistance and the capacitance that each
-# buffer drives.
-set tap_repeater_length_um 120
-set repeaters 0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match sram_clock_tap_* [$inst getName]]} continue
-  set driver [$inst findITerm Y]
-  set loads {}
-  foreach iterm [[$driver getNet] getITerms] {
-    if {$iterm ne $driver} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} { fail "[$inst getName] drives [llength $loads] pins, not its SRAM buffer alone" }
-  lassign [$driver getAvgXY] ok x1 y1
-  lassign [[lindex $loads 0] getAvgXY] ok x2 y2
-  if {abs($x2 - $x1) + abs($y2 - $y1) <= $tap_repeater_length_um * $dbu} continue
-  insert_midway_repeater $driver [lindex $loads 0] sram_clock_repeater_[regsub {^sram_clock_tap_} [$inst getName] ""]
-  incr repeaters
-}
-puts "SRAM tap wires given a repeater: $repeaters"
+# Runs R11 and R13 put a repeater halfway along each SRAM tap wire longer than 120 um by an
+# L. It took the slew miss of u_match.u_tag1's tap wire away, but the tree stage had chosen
+# that tap without a repeater, so the SRAM was clocked late (368.1 ps at SS, the latest of
+# the twelve) and setup before repair fell from -90.9 to -151.1 ps. The repeaters are taken
+# out again until the tree stage chooses its taps with them.
 detailed_placement
 
 set report_folder [file dirname $::env(OUT)]
@@ -108,11 +88,12 @@ reroute_moved timing
 
 # Run R8 ended this stage with 252 pins over the slew limit, most behind hold repair's delay
 # cells, and signed off with 271. Slew is therefore repaired once more after timing.
-# R10's routed extraction then found 22 pins over the limit where this stage had left one,
-# most of them within 12% of it, so this last pass repairs to 70% of the limit.
-set last_slew_margin_pct 30
+# R11 and R13 repaired to 70% of the limit here: 1,073 buffers in 602 nets, setup from
+# +5.6 ps after its setup repair to -11.5 ps at this stage and -37.6 ps after routing, against
+# -4.5 ps in R10, while the routed extraction still found 14 pins over the limit (R10: 22).
+# The pass is back at the margin of the first slew repair, and the ECO stage takes the rest.
 estimate_parasitics -global_routing
-repair_design -slew_margin $last_slew_margin_pct -cap_margin $cap_margin_pct
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 reroute_moved slew
 
 # The kit's LEF has no antenna rules, so a violation here would mean a changed kit. It has
