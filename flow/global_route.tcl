@@ -34,10 +34,13 @@ puts "SRAM tap buffers sized up: $taps"
 if {!$sram_count || $taps != $sram_count} { fail "found $taps SRAM tap buffers for $sram_count SRAMs" }
 
 # Runs R11 and R13 put a repeater halfway along each SRAM tap wire longer than 120 um by an
-# L. It took the slew miss of u_match.u_tag1's tap wire away, but the tree stage had chosen
-# that tap without a repeater, so the SRAM was clocked late (368.1 ps at SS, the latest of
-# the twelve) and setup before repair fell from -90.9 to -151.1 ps. The repeaters are taken
-# out again until the tree stage chooses its taps with them.
+# L. In R13 it took the slew miss of u_match.u_tag1's tap wire away and, after routing, put
+# that SRAM 68.2 ps ahead of the registers at FF (R10: 19.0 ps). But this stage's estimate
+# then clocked it late (368.1 ps at SS, the latest of the twelve), setup before repair fell
+# from -90.9 to -151.1 ps, and with the last slew pass at 70% (below) the routed setup fell
+# from R10's -4.5 to -37.6 ps. R13 does not tell the two changes' costs apart, so both are
+# taken out: the stage is again R10's, whose routed database the ECO took to sign-off with
+# only slew open (T13).
 detailed_placement
 
 set report_folder [file dirname $::env(OUT)]
