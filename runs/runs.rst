@@ -212,6 +212,36 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0 in the router; sign-off DRC and LVS fail on the GDS (ordered wires)
      - 21,379
      - 147,308
+   * - T13
+     - 08843ba, by hand on R10's routed database
+     - ECO stage, final stage and sign-off run
+     - +16.4 (func), shift met
+     - 0
+     - +5.9 (both modes)
+     - 0
+     - 0; sign-off DRC, LVS and router rules pass
+     - 21,379
+     - 147,308
+   * - R13
+     - 5e27072, ``make signoff`` from an empty build folder
+     - sign-off run and own checks
+     - -1.8 (func, 1 endpoint), shift met
+     - -1.8
+     - +2.6 (both modes)
+     - 0
+     - 0; sign-off DRC, LVS and router rules pass
+     - 21,459
+     - 148,103
+   * - B2
+     - 5e27072, B0's stage by hand on T13
+     - B0 ECO and final stage; sign-off stopped at 1,568 s
+     - +16.4 (func)
+     - 0
+     - +2.6 (B0's 10 ps uncertainty)
+     - 0
+     - not run
+     - 21,379
+     - 147,308
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -219,9 +249,11 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`r5_margins_port_buffers`, :doc:`r8_list_compare` (R6 to R8),
 :doc:`f1_unlink_writeback`, :doc:`f2_list_compare`, :doc:`b1_b0_trial_r2`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
-:doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11 and R12).
+:doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
+ECO), :doc:`r13_clean_build` (R13 and T13's sign-off), :doc:`b2_b0_trial_t13`
+(B2).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run R12); the record check compares later
+written by ``signoff run --record`` (run R13); the record check compares later
 runs with it.
 
