@@ -237,3 +237,35 @@ What failed or went unchecked
   passes.
 - T13 is not a ``make signoff`` from an empty folder; its routed database
   comes from R10's folder.
+
+G14: the global route of commit ce8f6e4
+---------------------------------------
+
+To see whether the flow of commit ce8f6e4 gives R10's global route again, its
+global route stage was run by hand, with ``make``'s command and 8 threads, on
+R13's clock tree database (the same as R10's up to that stage)::
+
+  timing global route: setup WNS -90.9 ps, TNS -34700.2 ps at ss; hold WNS -33.5 ps, TNS -620.2 ps at ff
+  timing repaired: setup WNS 21.7 ps, TNS 0.0 ps at ss; hold WNS -1.3 ps, TNS -1.3 ps at ff
+  cells 147308, area 21379.2 um2, SLVT 5873 (4.0%)
+  stage global_route: 2149 s, peak memory 5898 MB
+
+These are R10's figures (before repair -90.9 ps; repaired +21.7 and -1.3 ps;
+147,308 cells of 21,379.2 um2). The detailed route, the ECO and sign-off after
+it were not run, so that ``make signoff`` at ce8f6e4 gives T13's database is
+expected from R10's and T13's runs but not shown.
+
+Next
+----
+
+- ``make signoff`` from an empty build folder at commit ce8f6e4 or later,
+  whose stages up to the routed database are R10's; from R10's routed
+  database this ECO stage gave T13.
+- New cells in an ECO with a full detailed route: destroy every wire, keep or
+  rebuild the guides, and route the whole block, which the route stage does
+  in about 86 minutes at 45.4 GB, where the router's incremental ECO route
+  outgrew the machine. That would give B0 the buffers that its 110 ps needs
+  and A0 the repeater on ``u_match.u_tag1``'s tap wire, at the price of
+  timing the whole block again after the route.
+- The tree stage's tap choice, counting a repeater and the detour round the
+  column, so that the repeater can come back without costing setup.

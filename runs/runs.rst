@@ -250,7 +250,7 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`f1_unlink_writeback`, :doc:`f2_list_compare`, :doc:`b1_b0_trial_r2`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
-ECO), :doc:`r13_clean_build` (R13 and T13's sign-off), :doc:`b2_b0_trial_t13`
+ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`b2_b0_trial_t13`
 (B2).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as

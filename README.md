@@ -29,7 +29,8 @@ stage, by hand. Its whole sign-off run ended SIGNOFF OPEN, 27 passed, with
 setup +16.4 ps and hold +5.9 ps met and only slew open (4 pins, worst 268.5 ps
 on the SRAM clock tap wire of `u_match.u_tag1`). A `make signoff` from an
 empty folder at commit ce8f6e4 or later, which should rebuild T13, has not
-been run. The ECO's detailed route cannot run on this machine (the router
+been run; that commit's global route stage, tried on R13's clock tree (G14),
+gave R10's figures exactly (+21.7 / -1.3 ps, 147,308 cells). The ECO's detailed route cannot run on this machine (the router
 takes the whole block, over 46 GB, for any ECO), so the ECO repairs by
 threshold flavour alone. B0 was tried on T13 the same way (trial B2): setup
 and hold met under B0's constraints, 1,776 pins over B0's 110 ps, which need
@@ -94,7 +95,8 @@ Runs are listed in `runs/runs.rst`: R13 in `runs/r13_clean_build.rst`, B2 in
 `runs/b2_b0_trial_t13.rst`, T13's ECO and R12 in `runs/r11_flavour_eco.rst`.
 `runs/signoff.csv` holds R13's figures, as `--record` wrote them. The flow at
 this commit is R13's (5e27072) with the global route of R10 (ce8f6e4) and the
-views at SS, TT and FF (2043183); later commits change only the records.
+views at SS, TT and FF (2043183); later commits change only comments and
+records.
 
 ## What is closed and what is open
 
