@@ -6,6 +6,7 @@ WILDCARD_DEPTH ?=
 GLOBAL_TIMING ?= 1
 # the ECO stages add cells and route again only with 1 (see flow/eco.tcl)
 ECO_ADD_CELLS ?= 0
+ECO_REROUTE ?= touched
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
 TOP := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -277,13 +278,13 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 
 # repair on extracted parasitics, and the touched nets routed again
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
-	@$(STAMP) $@ $(ROUTE) $(ECO_SCRIPTS) $(SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS)
+	@$(STAMP) $@ $(ROUTE) $(ECO_SCRIPTS) $(SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS) $(ECO_REROUTE)
 
 # The repair and the route run in sessions of their own, since the router alone needs most
 # of the machine's memory.
 $(ECO): $(BUILD)/eco/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
-	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(BUILD) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
 
@@ -382,11 +383,11 @@ B0_VIEWS := $(B0_BUILD)/views
 b0: $(B0_GDS)
 
 $(B0_BUILD)/eco/inputs.sha: $(GDS) FORCE
-	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS)
+	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS) $(ECO_REROUTE)
 
 $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
 	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
 	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
 

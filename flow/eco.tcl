@@ -352,6 +352,13 @@ set route 0
 # ECO_ADD_CELLS=1. Otherwise the repair changes threshold flavours alone, which keep every
 # pin and wire, and what they leave is reported and left to sign-off.
 set add_cells [expr {[info exists ::env(ECO_ADD_CELLS)] && $::env(ECO_ADD_CELLS) eq "1"}]
+# With the existing wires loaded the router's first iteration grows about 1.4 times as fast
+# as in a route from scratch (trial B3: 33 GB at 20%), since it keeps every worker of a chunk
+# of the block until the chunk ends. ECO_REROUTE=all therefore takes the wires off every
+# signal net, B0's held clock nets apart, and keeps the guides, so that flow/eco_route.tcl
+# routes the block as the route stage does (45.4 GB at most in run R13).
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
+if {$reroute ni {touched all}} { fail "ECO_REROUTE is '$reroute', not touched or all" }
 if {!$clean && !$add_cells} {
   for {set round 0} {$round < 3} {incr round} {
     set swaps [swap_slew_drivers]
@@ -468,6 +475,22 @@ if {$route} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts "eco nets: [dict size $touched] to route again"
+  if {$reroute eq "all"} {
+    set cleared 0
+    set kept 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      if {$revision eq "b0" && [$net isDoNotTouch]} {
+        incr kept
+        continue
+      }
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+    puts "eco nets: every other wire taken off as well ($cleared nets), $kept held clock nets keep theirs"
+  }
   tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
   puts "overflow eco: [count_overflow $route_log [file join $folder congestion_eco.rpt]]"
 }

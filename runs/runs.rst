@@ -242,6 +242,16 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 21,379
      - 147,308
+   * - B3
+     - cc4cc22, B0's stage with ``ECO_ADD_CELLS=1`` by hand on T13
+     - B0 repair; its route stopped by memory in the first iteration
+     - -7.2 (func, the repair's estimate)
+     - -44.1
+     - +3.5 (B0's 10 ps uncertainty)
+     - 0
+     - not run
+     -
+     - 148,651
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -251,7 +261,7 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
 ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`b2_b0_trial_t13`
-(B2).
+(B2), :doc:`b3_b0_added_cells` (B3).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run R13); the record check compares later
