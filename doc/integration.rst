@@ -26,31 +26,31 @@ Revision figures
      - A0
      - B0
    * - setup WNS at SS, sign-off
-     - +16.4 ps (func), T13 (R10's routed database after the ECO by
-       threshold flavours); met. R13 (``make signoff`` from an empty build
-       folder): -1.8 ps on one endpoint
+     - +16.4 ps (func), R14 (``make signoff`` from an empty build folder,
+       commit cc4cc22); met. R13 (commit 5e27072): -1.8 ps on one endpoint
      - +16.4 ps (func), trial B2 (B0's ECO on T13); met
    * - hold WNS at FF, sign-off
-     - +5.9 ps in both modes, T13; met. R13: +2.6 ps
+     - +5.9 ps in both modes, R14; met. R13: +2.6 ps
      - +2.6 ps with 10 ps of hold uncertainty, B2; met
    * - worst transition on data pins
      - 268.5 ps at SS at the SRAM clock tap wire of ``u_match.u_tag1``, 4
-       pins over 150 ps, T13. R13: 187.8 ps, 14 pins
+       pins over 150 ps, R14. R13: 187.8 ps, 14 pins
      - 268.5 ps at SS, 1,776 pins over 110 ps, B2
    * - worst transition on clock pins
-     - within sign-off's limits (its clocks check passes), T13; 59.6 ps at SS
-       and 34.9 ps at FF on the same clock tree, run R10. R13: 64.5 ps at SS
-       and 38.6 ps at FF
+     - within sign-off's limits (its clocks check passes), R14; 59.6 ps at SS
+       and 34.9 ps at FF (R14's own checks). R13: 64.5 ps at SS and 38.6 ps
+       at FF
      - B0 keeps A0's clock tree; sign-off's clocks check was not reached in B2
    * - static IR drop
-     - VDD 1.40% (9.77 mV), VSS 1.02% (7.12 mV), static at TT on the
-       workload, estimate, run R13; T13 passes (R12, the same cells: 1.42%
-       and 1.04%)
+     - VDD 1.42% (9.95 mV), VSS 1.04% (7.26 mV), static at TT on the
+       workload, estimate, run R14
      - not run (B2's sign-off run was stopped)
 
-No A0 database is signed off, so every A0 figure here is provisional. T13 is
-the best: its sign-off run is open on slew alone (record R13). R13's GDS and
-T13's pass DRC, LVS and the router-rule check.
+No A0 database is signed off, so every A0 figure here is provisional. R14,
+the ``make signoff`` of commit cc4cc22 from an empty build folder, is the best:
+its sign-off run is open on slew alone (record R14), and its GDS passes DRC,
+LVS and the router-rule check. Its database is the one that T13 had been made
+by hand.
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and
@@ -251,23 +251,27 @@ views and is measured on the same database and parasitics.
      - A0
      - B0
    * - ``clk_core``, earliest sink (``min_clock_tree_path``)
-     - 245.4 ps at SS, 153.8 ps at FF, at the clock pin of ``u_match.u_tag0``,
-       estimate since the SRAM's load is from its typical view, run R2 (A0
-       before closure)
+     - 189.2 ps at SS, 123.7 ps at FF (rising), R14's views; estimate, since
+       the earliest sinks are SRAM clock pins, whose load is from their
+       typical view. R2 (A0 before closure): 245.4 and 153.8 ps
      - not built
    * - ``clk_core``, latest sink (``max_clock_tree_path``)
-     - 482.5 ps at SS, 305.8 ps at FF, run R2 (A0 before closure)
+     - 465.4 ps at SS, 303.2 ps at FF (rising), R14's views. R2: 482.5 and
+       305.8 ps
      - not built
-   * - ``clk_core``, mean arrival at its 22,584 registers
-     - 384.2 ps at SS, 242.9 ps at FF, run R2 (A0 before closure)
+   * - ``clk_core``, mean arrival at its registers
+     - 402.2 ps at SS, 248.5 ps at FF over 22,709 registers, with the BUFx4
+       that sign-off assumes at the clock input, R14's sign-off run and own
+       checks. R2: 384.2 and 242.9 ps from an ideal edge at the pin (403.2 ps
+       at SS with the BUFx4)
      - not built
    * - ``clk_core``, registers at the ports
      - 368.7 to 409.0 ps at SS, 232.0 to 271.8 ps at FF, run R2 (A0 before
        closure)
      - not built
    * - ``clk_reg``, earliest and latest sink
-     - 59.9 and 74.3 ps at SS, 37.7 and 50.1 ps at FF, run R2 (A0 before
-       closure)
+     - 53.3 and 59.2 ps at SS, 32.8 and 37.0 ps at FF (rising), R14's views.
+       R2: 59.9 and 74.3 ps at SS, 37.7 and 50.1 ps at FF
      - not built
    * - ``clk_reg``, mean arrival at its 84 registers
      - 67.2 ps at SS, 43.9 ps at FF, run R2 (A0 before closure)

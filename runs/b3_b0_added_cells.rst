@@ -127,6 +127,10 @@ What B3 shows
   the guides of the incremental global route, and route the block as the
   route stage does (45.4 GB peak, 86 minutes in R13), with nothing else
   running.
+- The stage's ``ECO_REROUTE=all`` does that. It was run on B3's repair up to
+  the written database: 138,044 signal nets lost their wires, the 8,993 held
+  clock nets kept theirs, and 149,720 of 149,743 signal nets carry guides (the
+  23 without had no wire on T13 either). Its route was not run.
 - The clock tap wire of ``u_tag1`` must be mended in A0, since B0 holds every
   clock net.
 - The repair's own estimate leaves setup at -7.2 ps (-5.6 ps with a setup

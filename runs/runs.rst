@@ -232,6 +232,16 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0; sign-off DRC, LVS and router rules pass
      - 21,459
      - 148,103
+   * - R14
+     - cc4cc22, ``make signoff`` from an empty build folder
+     - sign-off run (SIGNOFF OPEN, slew pending) and own checks
+     - +16.4 (func), +5458 (shift)
+     - 0
+     - +5.9 (both modes)
+     - 0
+     - 0; sign-off DRC, LVS and router rules pass
+     - 21,379
+     - 147,308
    * - B2
      - 5e27072, B0's stage by hand on T13
      - B0 ECO and final stage; sign-off stopped at 1,568 s
@@ -260,10 +270,10 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`f1_unlink_writeback`, :doc:`f2_list_compare`, :doc:`b1_b0_trial_r2`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
-ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`b2_b0_trial_t13`
+ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_build` (R14), :doc:`b2_b0_trial_t13`
 (B2), :doc:`b3_b0_added_cells` (B3).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run R13); the record check compares later
+written by ``signoff run --record`` (run R14); the record check compares later
 runs with it.
 
