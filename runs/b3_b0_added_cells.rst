@@ -117,6 +117,39 @@ which agrees with R10 (killed at 46 and 49 GB with 8 threads and with 4) and
 R11 (22 GB at 10% with 118 nets to route). No command option sets the batch
 size.
 
+The whole reroute
+-----------------
+
+After the commits of this record, the third command (``flow/eco_route.tcl``)
+ran with 8 threads on the repair written with ``ECO_REROUTE=all``, with
+nothing else on the machine but a CI run in its first ten minutes::
+
+  routed: every net
+  drc violations: 0
+  timing repaired, extracted: setup WNS -23.8 ps, TNS -55.4 ps at ss; hold WNS -2.1 ps, TNS -2.1 ps at ff
+  electrical repaired, extracted: 288 slew and 0 capacitance violations
+  cells 148651, area 21501.1 um2, SLVT 6282 (4.2%)
+  stage eco: 5793 s, peak memory 45817 MB
+
+The route fits: 52,135 violations after the first iteration, 6,306 after the
+second, 0 at the end, 45.8 GB at most, 96.5 minutes with the extraction and
+reports. The result misses B0 on the flow's extraction:
+
+- Setup -23.8 ps at SS (``hdr_length[4]`` to ``pay_last``, whose last two
+  buffers drive 14.2 fF and arrive at 99.0 ps of slew), then -5.9 ps and
+  less on four more endpoints.
+- Hold -2.1 ps at FF on one scan path (``drn_addr[1]`` to
+  ``u_tracker.g_slot[4].use_once_q`` ``SI``, with 882.9 ps of setup slack).
+- 288 slew misses, led by the held clock tap wire (211.5 ps at SS after the
+  reroute) and by new hold buffers driving long wires (``hold48887/Y``
+  204.5 ps, ``hold48891/Y`` 187.8 ps).
+
+The repair read its new nets with wire-load models and so placed buffers and
+hold cells that the routed wires undo; a second repair round on the extracted
+parasitics, with parasitics estimated from the global route before the first,
+is what the stage needs next. The B0 database was not taken through the
+final stage or sign-off.
+
 What B3 shows
 -------------
 
@@ -127,10 +160,12 @@ What B3 shows
   the guides of the incremental global route, and route the block as the
   route stage does (45.4 GB peak, 86 minutes in R13), with nothing else
   running.
-- The stage's ``ECO_REROUTE=all`` does that. It was run on B3's repair up to
-  the written database: 138,044 signal nets lost their wires, the 8,993 held
-  clock nets kept theirs, and 149,720 of 149,743 signal nets carry guides (the
-  23 without had no wire on T13 either). Its route was not run.
+- The stage's ``ECO_REROUTE=all`` does that. On B3's repair, 138,044 signal
+  nets lost their wires, the 8,993 held clock nets kept theirs, and 149,720
+  of 149,743 signal nets carry guides (the 23 without had no wire on T13
+  either). Its route ended with every net routed and no DRC marker, at a
+  peak of 45.8 GB, but with setup -23.8 ps, hold -2.1 ps and 288 slew misses
+  on the flow's extraction.
 - The clock tap wire of ``u_tag1`` must be mended in A0, since B0 holds every
   clock net.
 - The repair's own estimate leaves setup at -7.2 ps (-5.6 ps with a setup
@@ -141,8 +176,10 @@ What B3 shows
 What failed or went unchecked
 -----------------------------
 
-- Neither route reached its end, so there is no B0 database with new cells,
-  no extraction, no sign-off run and no share check on it.
+- The two routes of the touched nets alone were stopped. The whole reroute
+  ended, and its database misses setup, hold and slew on the flow's
+  extraction; it was not taken through the final stage, sign-off or the
+  share check.
 - The variant V2 and the allocator settings are not committed; the stage's
   committed default is still the flavours alone (``ECO_ADD_CELLS=0``).
 - The batch size was read in the router's source, not measured by changing

@@ -254,12 +254,12 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 147,308
    * - B3
      - cc4cc22, B0's stage with ``ECO_ADD_CELLS=1`` by hand on T13
-     - B0 repair; its route stopped by memory in the first iteration
-     - -7.2 (func, the repair's estimate)
-     - -44.1
-     - +3.5 (B0's 10 ps uncertainty)
+     - B0 repair; whole reroute (``ECO_REROUTE=all``), extracted
+     - -23.8 (func, flow extraction)
+     - -55.4
+     - -2.1 (B0's 10 ps uncertainty)
      - 0
-     - not run
+     - 0 (router)
      -
      - 148,651
 

@@ -29,8 +29,8 @@ A0's last slew pins and B0's 110 ps need new cells after routing, and the
 router's ECO route does not fit the machine with the existing wires loaded
 (trial B3: 41.8 GB at 20% of its first iteration). The ECO stage therefore
 repairs by threshold flavour alone unless `ECO_ADD_CELLS=1`, and
-`ECO_REROUTE=all` (commit c1936a0) makes its route a whole one, which fits;
-that route has not been run yet. B0 has met setup and hold by flavours (trial
+`ECO_REROUTE=all` (commit c1936a0) makes its route a whole one, which fits
+(B3: every net routed, no DRC marker, 45.8 GB, 97 min). B0 has met setup and hold by flavours (trial
 B2) and has no database with new cells. There is no release.
 
 ## Targets and results
@@ -80,11 +80,11 @@ B0 (trials on T13, R14's database made by hand; `make b0`'s commands by hand):
 
 | target | specification | B2 (threshold flavours) | B3 (new cells) |
 |---|---|---|---|
-| setup at SS, hold at FF | met, with 10 ps hold uncertainty | setup +16.4 ps, hold +2.6 ps (`cmd_data[15]`); sign-off's slack passes 36 of 36 | -7.2 / +3.5 ps on the repair's estimate; not routed |
-| data slew | at most 110 ps | 1,776 pins over at SS (414 at TT, 493 at FF), worst 268.5 ps | 223 misses left on the estimate, among them the held clock tap wire (268.5 ps), frozen registers' outputs and output ports |
+| setup at SS, hold at FF | met, with 10 ps hold uncertainty | setup +16.4 ps, hold +2.6 ps (`cmd_data[15]`); sign-off's slack passes 36 of 36 | after the whole reroute, flow extraction: -23.8 / -2.1 ps; missed |
+| data slew | at most 110 ps | 1,776 pins over at SS (414 at TT, 493 at FF), worst 268.5 ps | 288 misses after the reroute (all corners), worst the held clock tap wire (211.5 ps), then new hold buffers on long wires (204.5 ps) |
 | changed cells | at most 5% of A0's | 997 flavour swaps (0.68%); sign-off's frozen check passes 6 of 6 | 1,343 added, 107 resized, 93 moved (1.05%) |
 | hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | not measured |
-| DRC, router rules, IR drop | | not run (the sign-off run was stopped) | not run |
+| DRC, router rules, IR drop | | not run (the sign-off run was stopped) | the router's 0 DRC markers, every net routed; sign-off not run |
 
 Runs are listed in `runs/runs.rst`: R14 in `runs/r14_clean_build.rst`, R13 in
 `runs/r13_clean_build.rst`, B2 in `runs/b2_b0_trial_t13.rst`, B3 in
@@ -150,8 +150,10 @@ Open (each is listed in `signoff/pending`, with its best figure):
   taken out with the 70% slew pass. The tree stage chooses the tap without
   counting a repeater or the detour round the column.
 - B0: setup and hold met under B0's constraints by threshold flavours (B2);
-  its slew needs about 1,500 new or resized cells (B3), whose route needs
-  the whole reroute; the clock tap wire is held in B0 and must be mended in
+  its slew needs about 1,500 new or resized cells (B3), whose whole reroute
+  routed clean but missed setup (-23.8 ps), hold (-2.1 ps) and slew (288) on
+  the flow's extraction, since the repair read its new nets with wire-load
+  models; the clock tap wire is held in B0 and must be mended in
   A0. B0 has no database built by `make` from a signed-off A0.
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
