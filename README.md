@@ -30,8 +30,9 @@ router's ECO route does not fit the machine with the existing wires loaded
 (trial B3: 41.8 GB at 20% of its first iteration). The ECO stage therefore
 repairs by threshold flavour alone unless `ECO_ADD_CELLS=1`, and
 `ECO_REROUTE=all` (commit c1936a0) makes its route a whole one, which fits
-(B3: every net routed, no DRC marker, 45.8 GB, 97 min). B0 has met setup and hold by flavours (trial
-B2) and has no database with new cells. There is no release.
+(B3: every net routed, no DRC marker, 45.8 GB, 97 min). B0 has met setup
+and hold by flavours (trial B2); its database with new cells (B3) misses
+setup, hold and slew after that reroute. There is no release.
 
 ## Targets and results
 
