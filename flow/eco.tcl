@@ -25,7 +25,7 @@ remove_fillers
 # repair targets on extracted parasitics, in ps and percent
 set eco_setup_margin_ps 4
 set eco_hold_margin_ps 3
-set eco_slew_margin_pct 5
+set eco_slew_margin_pct 10
 # a cell on a setup path takes SLVT only where its hold slack at FF is at least this
 set eco_swap_hold_guard_ps 15
 # and a cell on a hold path takes a slower flavour only where its setup slack at SS is at
@@ -34,7 +34,14 @@ set eco_swap_setup_guard_ps 20
 
 source [file join [file dirname [info script]] eco_common.tcl]
 
-# parasitics of the routed database, extracted in a session of its own (flow/eco_extract.tcl)
+# parasitics of the routed database, extracted in a session of its own (flow/eco_extract.tcl).
+# Placement estimates come first, so that the nets which the repair adds or changes are
+# estimated from placement: without them the resizer read those nets with the library's
+# wire-load models (EST-0027), which saw no wire, and trial B3's new hold buffers drove long
+# wires past the slew limit once routed. The extracted parasitics then replace the estimates
+# of every net that the routed database has (a test on run R14's database read the same
+# setup WNS, -4.5 ps, as the extraction alone).
+estimate_parasitics -placement
 set spef [file join $folder ${name}_routed.spef]
 if {![file exists $spef]} { fail "$spef is missing: the extraction session did not end" }
 foreach corner $corners { read_spef -corner $corner $spef }
@@ -338,7 +345,7 @@ proc eco_clean {revision hold_margin port_gap} {
   set hold_short [count_hold_short $hold_margin $port_gap]
   puts [format "eco state: setup WNS %.1f ps, %d hold endpoints short of their margin, %d slew, %d capacitance" \
     $setup_wns $hold_short $slew_count $cap_count]
-  expr {$hold_short == 0 && $slew_count == 0 && $cap_count == 0 && ($revision eq "b0" || $setup_wns >= 0)}
+  expr {$hold_short == 0 && $slew_count == 0 && $cap_count == 0 && $setup_wns >= 0}
 }
 
 set before [snapshot]
@@ -359,20 +366,20 @@ set add_cells [expr {[info exists ::env(ECO_ADD_CELLS)] && $::env(ECO_ADD_CELLS)
 # routes the block as the route stage does (45.4 GB at most in run R13).
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "touched"}]
 if {$reroute ni {touched all}} { fail "ECO_REROUTE is '$reroute', not touched or all" }
-if {!$clean && !$add_cells} {
+# The flavour swaps come first in either case, and cells are added only for what they leave.
+if {!$clean} {
   for {set round 0} {$round < 3} {incr round} {
     set swaps [swap_slew_drivers]
     puts "eco flavours: $swaps slew drivers or their drivers to SLVT"
     if {!$swaps} break
   }
-  if {$revision eq "a0"} {
-    puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 8] cells on setup paths to SLVT"
-  }
+  # B0 must still meet setup at SS, so both revisions mend it
+  puts "eco flavours: [swap_setup_paths $eco_setup_margin_ps $eco_swap_hold_guard_ps 8] cells on setup paths to SLVT"
   swap_hold_paths $eco_hold_margin_ps $port_hold_gap_ps [expr {$eco_setup_margin_ps + $eco_swap_setup_guard_ps}]
   timing_summary "flavours swapped"
   report_checks -scenes ss -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
   set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
-  if {!$clean} {
+  if {!$clean && !$add_cells} {
     puts "eco: misses left after the flavour swaps, no cells added (ECO_ADD_CELLS is not 1)"
     report_check_types -max_slew -max_capacitance -violators
     report_hold_paths "left"
@@ -380,6 +387,12 @@ if {!$clean && !$add_cells} {
 }
 if {!$clean && $add_cells} {
   set route 1
+  # The flavour swaps went through the database, which leaves their nets' parasitics marked
+  # stale, and the resizer then refused to start (EST-0104). The swaps keep every pin and
+  # wire, so the estimates and the extracted parasitics are simply read again.
+  estimate_parasitics -placement
+  foreach corner $corners { read_spef -corner $corner $spef }
+  timing_summary "parasitics read again"
   global_route -start_incremental
   # Clock nets are A0's alone to change, and repair_design leaves them to split_clock_wires.
   # Pin swaps and buffer removal rewire cells in place, which the comparison below would
@@ -389,13 +402,20 @@ if {!$clean && $add_cells} {
     puts "clock repeaters: [split_clock_wires $clock_nets]"
   }
   repair_design -slew_margin $eco_slew_margin_pct
-  if {$revision eq "a0"} {
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
-  }
+  timing_summary "slew repaired"
+  # In B0 the frozen cells cannot change here: clock buffers are held, and the dont-use
+  # list leaves registers, clock gates and SRAMs no other size (trial B3: setup -7.2 ps
+  # after the slew repair without this, -5.6 ps with it).
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
   free_hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_buffer_removal
   mend_hold $eco_hold_margin_ps $eco_setup_margin_ps $port_hold_gap_ps eco
+  # the hold cells drive wires of their own, which a second pass keeps under the slew limit
+  timing_summary "hold repaired"
+  report_electrical "hold repaired"
+  repair_design -slew_margin $eco_slew_margin_pct
   timing_summary "repaired"
+  report_electrical "repaired"
   eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps
 
   # Only added and resized cells are legalised; every other cell is held in place.
@@ -476,20 +496,25 @@ if {$route} {
   }
   puts "eco nets: [dict size $touched] to route again"
   if {$reroute eq "all"} {
+    # The clock nets that the repair left alone keep their wires in either revision, so
+    # that the tree's arrivals, and the port budgets that follow them, stay as signed off.
+    lassign [clock_network] clock_cells clock_nets
+    set clock_kept {}
+    foreach net $clock_nets { dict set clock_kept [$net getName] 1 }
     set cleared 0
     set kept 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} continue
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      if {$revision eq "b0" && [$net isDoNotTouch]} {
+      if {[dict exists $clock_kept [$net getName]] || ($revision eq "b0" && [$net isDoNotTouch])} {
         incr kept
         continue
       }
       odb::dbWire_destroy $wire
       incr cleared
     }
-    puts "eco nets: every other wire taken off as well ($cleared nets), $kept held clock nets keep theirs"
+    puts "eco nets: every other wire taken off as well ($cleared nets), $kept untouched clock nets keep theirs"
   }
   tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
   puts "overflow eco: [count_overflow $route_log [file join $folder congestion_eco.rpt]]"

@@ -47,7 +47,7 @@ proc mend_hold {hold_margin setup_margin port_gap prefix} {
         dict set skipped [get_full_name $pin] 1
         continue
       }
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+      set made [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
         -buffer_name ${prefix}_hold_$mended -net_name ${prefix}_hold_net_$mended
       incr mended
       incr inserted
@@ -74,23 +74,26 @@ proc insert_midway_repeater {driver load name} {
     set rest [expr {$half - abs($x2 - $x1)}]
     set y [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]
   }
-  set repeater [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
-  $repeater setPlacementStatus PLACED
-  set output [odb::dbNet_create $block ${name}_clk]
-  $output setSigType CLOCK
+  set dbu [$block getDbUnitsPerMicron]
   set loads {}
   foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} { lappend loads $iterm }
+    if {$iterm eq $driver} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} { fail "no timing pin for a load of [$net getName]" }
+    lappend loads $pin
   }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "clock repeater %s on %s at (%.1f, %.1f), %.1f um from its driver" $name [$net getName] \
+  # The resizer's own command makes the repeater, so that the parasitics estimator follows
+  # the edit: after edits made through the database alone, repair_design stopped at once
+  # with EST-0104 (inconsistent parasitics state) in the first ECO on run R14's database.
+  set made [insert_buffer -buffer_cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_clk]
+  # insert_buffer appends a number to both names, so the repeater is the cell that it returns
+  if {$made eq "" || $made eq "NULL"} { fail "insert_buffer made no repeater on [$net getName]" }
+  set repeater [sta::sta_to_db_inst $made]
+  set output [[$repeater findITerm Y] getNet]
+  if {$output eq "NULL"} { fail "repeater [$repeater getName] drives no net" }
+  $output setSigType CLOCK
+  puts [format "clock repeater %s on %s at (%.1f, %.1f), %.1f um from its driver" [$repeater getName] [$net getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$half / double($dbu)}]]
   return $repeater
 }
