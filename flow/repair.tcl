@@ -47,7 +47,7 @@ proc mend_hold {hold_margin setup_margin port_gap prefix} {
         dict set skipped [get_full_name $pin] 1
         continue
       }
-      set made [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
         -buffer_name ${prefix}_hold_$mended -net_name ${prefix}_hold_net_$mended
       incr mended
       incr inserted
