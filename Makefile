@@ -4,9 +4,12 @@ THREADS ?= 8
 PYTHON ?= python3
 WILDCARD_DEPTH ?=
 GLOBAL_TIMING ?= 1
-# the ECO stages add cells and route again only with 1 (see flow/eco.tcl)
-ECO_ADD_CELLS ?= 0
-ECO_REROUTE ?= touched
+# The ECO stages mend what threshold flavours leave with new cells, then route every signal
+# net again but the clock nets that they left alone (run E1: 45.7 GB, 87 minutes, so the
+# machine to itself). ECO_ADD_CELLS=0 keeps to flavour swaps, which keep every wire, and
+# ECO_REROUTE=touched routes only the changed nets, which did not fit this machine (B3).
+ECO_ADD_CELLS ?= 1
+ECO_REROUTE ?= all
 
 design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
 TOP := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
@@ -155,10 +158,11 @@ $(BUILD)/place/rxm_place.png: $(PLACE) scripts/layout_picture.py
 # layout pictures of the routed design: SRAMs by name and cell density, without wires
 picture-final: $(BUILD)/final/rxm_final.png $(BUILD)/final/rxm_final_small.png
 
-$(BUILD)/final/rxm_final.png: $(GDS) scripts/layout_picture.py
+# GDS is set further down, so the file is named here: with $(GDS) the picture never followed the database
+$(BUILD)/final/rxm_final.png: $(BUILD)/final/rxm_final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final/rxm_final.def -rd png=$@ -rd width=1000 -rd mode=density
 
-$(BUILD)/final/rxm_final_small.png: $(GDS) scripts/layout_picture.py
+$(BUILD)/final/rxm_final_small.png: $(BUILD)/final/rxm_final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$(BUILD)/final/rxm_final.def -rd png=$@ -rd width=500 -rd mode=density
 
 clean:

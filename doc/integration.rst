@@ -26,31 +26,30 @@ Revision figures
      - A0
      - B0
    * - setup WNS at SS, sign-off
-     - +16.4 ps (func), R14 (``make signoff`` from an empty build folder,
-       commit cc4cc22); met. R13 (commit 5e27072): -1.8 ps on one endpoint
-     - +16.4 ps (func), trial B2 (B0's ECO on T13); met
+     - +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps, run E1 (A0's ECO with new cells and a whole reroute on
+       R14's routed database). R14 (``make signoff`` from an empty build
+       folder, commit cc4cc22): +16.4 ps
+     - +14.5 ps (`u_payload.aw_entry[4]` to `u_payload.slot_owed[8][3]`), sign-off; shift met, run B4 (``make b0`` on E1)
    * - hold WNS at FF, sign-off
-     - +5.9 ps in both modes, R14; met. R13: +2.6 ps
-     - +2.6 ps with 10 ps of hold uncertainty, B2; met
+     - +6.0 ps in both modes (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`), E1. R14: +5.9 ps
+     - -0.2 ps on 1 of 49,667 endpoints (`u_match.m2_length[10]` to `res_length[10]`, 775.5 ps of setup slack on the flow's extraction); missed with 10 ps of hold uncertainty, B4
    * - worst transition on data pins
-     - 268.5 ps at SS at the SRAM clock tap wire of ``u_match.u_tag1``, 4
-       pins over 150 ps, R14. R13: 187.8 ps, 14 pins
-     - 268.5 ps at SS, 1,776 pins over 110 ps, B2
+     - 0 pins over; worst 144.9 ps at SS (`place28134/A`), 135.6 ps at TT, 136.7 ps at FF, E1. R14: 268.5 ps at the SRAM clock tap wire of
+       ``u_match.u_tag1``, 4 pins over 150 ps
+     - 80 pins over at SS (10 at TT, 17 at FF), worst 133.6 ps (`_137579_/A`), then `sram_clock_buffer_4/A` 127.5 ps on a held clock net; missed, B4
    * - worst transition on clock pins
-     - within sign-off's limits (its clocks check passes), R14; 59.6 ps at SS
-       and 34.9 ps at FF (R14's own checks). R13: 64.5 ps at SS and 38.6 ps
-       at FF
-     - B0 keeps A0's clock tree; sign-off's clocks check was not reached in B2
+     - 59.3 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks), E1
+     - B0 keeps A0's clock tree; sign-off's clocks check on B4 had not ended when this was written
    * - static IR drop
-     - VDD 1.42% (9.95 mV), VSS 1.04% (7.26 mV), static at TT on the
-       workload, estimate, run R14
-     - not run (B2's sign-off run was stopped)
+     - VDD 1.42% (9.95 mV), VSS 1.04% (7.25 mV), static at TT on the workload, estimate, run E1
+     - not run on B4
 
-No A0 database is signed off, so every A0 figure here is provisional. R14,
-the ``make signoff`` of commit cc4cc22 from an empty build folder, is the best:
-its sign-off run is open on slew alone (record R14), and its GDS passes DRC,
-LVS and the router-rule check. Its database is the one that T13 had been made
-by hand.
+No A0 database is signed off. E1, A0's ECO with new cells and a whole
+reroute on R14's routed database, is the best: its sign-off run passes every
+check but the port skew of ``clk_core``, which one port register misses by
+0.015 ps (record E1), and its GDS passes DRC and LVS. B4, B0's ECO on E1,
+misses B0's 110 ps data transition on 80 pins and its hold by 0.2 ps on one
+endpoint (record B4).
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and
@@ -251,14 +250,16 @@ views and is measured on the same database and parasitics.
      - A0
      - B0
    * - ``clk_core``, earliest sink (``min_clock_tree_path``)
-     - 189.2 ps at SS, 123.7 ps at FF (rising), R14's views; estimate, since
+     - 190.1 ps at SS, 124.4 ps at FF (rising), E1's views; estimate, since
        the earliest sinks are SRAM clock pins, whose load is from their
-       typical view. R2 (A0 before closure): 245.4 and 153.8 ps
-     - not built
+       typical view. R14: 189.2 and 123.7 ps; R2 (A0 before closure): 245.4
+       and 153.8 ps
+     - 190.2 ps at SS, 124.4 ps at FF (rising), B4's views; estimate, as for
+       A0
    * - ``clk_core``, latest sink (``max_clock_tree_path``)
-     - 465.4 ps at SS, 303.2 ps at FF (rising), R14's views. R2: 482.5 and
-       305.8 ps
-     - not built
+     - 468.2 ps at SS, 305.2 ps at FF (rising), E1's views. R14: 465.4 and
+       303.2 ps; R2: 482.5 and 305.8 ps
+     - 470.7 ps at SS, 307.2 ps at FF (rising), B4's views
    * - ``clk_core``, mean arrival at its registers
      - 402.2 ps at SS, 248.5 ps at FF over 22,709 registers, with the BUFx4
        that sign-off assumes at the clock input, R14's sign-off run and own
@@ -270,7 +271,8 @@ views and is measured on the same database and parasitics.
        closure)
      - not built
    * - ``clk_reg``, earliest and latest sink
-     - 53.3 and 59.2 ps at SS, 32.8 and 37.0 ps at FF (rising), R14's views.
+     - 53.3 and 59.2 ps at SS, 32.8 and 37.0 ps at FF (rising), E1's views
+       (R14's the same).
        R2: 59.9 and 74.3 ps at SS, 37.7 and 50.1 ps at FF
      - not built
    * - ``clk_reg``, mean arrival at its 84 registers

@@ -262,6 +262,27 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0 (router)
      -
      - 148,651
+   * - E1
+     - 886958e, ``make eco`` and ``make final`` with new cells and a whole
+       reroute, in a copy of R14's build folder
+     - A0 ECO, final and sign-off run (SIGNOFF FAIL on the port skew alone, 0.015 ps over)
+     - +16.1 (func), +5461 (shift)
+     - 0
+     - +6.0 (both modes)
+     - 0
+     - 0; sign-off DRC and LVS pass
+     - 21,386
+     - 147,351
+   * - B4
+     - 1c907c9, ``make b0`` with new cells and a whole reroute on E1
+     - B0 ECO, final and sign-off run (SIGNOFF FAIL on slack (hold) and electrical, ``--only slack,electrical,clocks``)
+     - +14.5 (func)
+     - 0
+     - -0.2 (B0's 10 ps uncertainty)
+     - 0
+     - 0; sign-off DRC not run
+     - 21,610
+     - 149,266
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -271,7 +292,8 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`c1_clock_detours` (trials on R8's clock tree, and R9),
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
 ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_build` (R14), :doc:`b2_b0_trial_t13`
-(B2), :doc:`b3_b0_added_cells` (B3).
+(B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
+:doc:`b4_b0_on_e1` (B4).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run R14); the record check compares later

@@ -11,88 +11,95 @@ with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
-![routed layout of run R14: SRAMs by name, cell density shaded](runs/routed_r14_density_small.png)
+![routed layout of run E1: SRAMs by name, cell density shaded](runs/routed_e1_density_small.png)
 
-The block is **not signed off**. Run R14, `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit cc4cc22 with an empty build folder (3 h 32
-min), ended **SIGNOFF OPEN**, 26 checks passed: setup at SS (+16.4 ps), hold
-at FF (+5.9 ps), the port skew (52.8 ps against 53.3), DRC, LVS, the router
-rules, IR drop and the rest pass, and only slew is open, under its pending
-row: 4 pins over 150 ps at SS, the worst (268.5 ps) on the SRAM clock tap
-wire of `u_match.u_tag1`. The project's own checks miss the register spread
-and that SRAM's clock advance, also under pending rows. Each open row has had
-three or more attempts, with its best figure and what limits it in
-`signoff/pending`. R14 rebuilt the database that T13 had been made by hand
-(R10's route, the ECO by threshold flavours), figure for figure.
+Revision A0 is **not signed off** on run E1. E1 is the ECO stage with new
+cells and a whole reroute (`make eco`, then the final stage, at commit
+886958e) on the routed database of run R14, which `make signoff` had built
+from a clean checkout of commit cc4cc22 with an empty build folder. The
+ECO put a repeater on the SRAM clock tap wire of `u_match.u_tag1` and 42
+buffers on long nets, kept R14's 72 threshold-flavour swaps, and routed every
+signal net again but the untouched clock nets (0 DRC markers, 45.7 GB, 87
+minutes). Its sign-off run (`make signoff SIGNOFF_ARGS=--record`) gave **FAIL on one
+item**: the port skew of `clk_core` at SS, 53.345 ps against at most 53.33 ps
+(`u_command.buffer[0][45]` at 456.4 ps against a mean of 403.1 ps), 1 of
+1,076 port registers. 25 checks passed, among them slack (setup +16.1 ps,
+hold +6.0 ps), electrical (no slew pin over 150 ps), DRC, LVS, IR drop and
+the RTL proof; the routing check had not ended when this was written. The
+project's own checks now meet the SRAM clock advance (`u_match.u_tag1` 73.5 ps
+ahead at FF, every SRAM at least 69.7 ps) and still miss the register spread
+(99.1 ps at SS, 74.3 ps at FF), under its pending row.
 
-A0's last slew pins and B0's 110 ps need new cells after routing, and the
-router's ECO route does not fit the machine with the existing wires loaded
-(trial B3: 41.8 GB at 20% of its first iteration). The ECO stage therefore
-repairs by threshold flavour alone unless `ECO_ADD_CELLS=1`, and
-`ECO_REROUTE=all` (commit c1936a0) makes its route a whole one, which fits
-(B3: every net routed, no DRC marker, 45.8 GB, 97 min). B0 has met setup
-and hold by flavours (trial B2); its database with new cells (B3) misses
-setup, hold and slew after that reroute. There is no release.
+Revision B0 is **not signed off**. Run B4, `make b0` on E1's final database
+(commit 1c907c9), meets setup at sign-off (+14.5 ps) and its share limits
+(1.92% of cells changed, hold buffers 6.32% of cell area), but leaves 80 pins
+over B0's 110 ps at SS and one hold endpoint at -0.2 ps after its whole
+reroute (sign-off with `--only slack,electrical,clocks`: FAIL). Its whole
+sign-off run was stopped when the machine ran out of memory beside A0's.
+There is no release: `--release` needs both revisions signed off on
+databases that `make signoff` builds from an empty build folder, and E1 was
+built in a copy of R14's folder.
 
 ## Targets and results
 
-A0 figures come from R14 (`make signoff`, commit cc4cc22), with R13 (the same
-command at commit 5e27072, whose global route had SRAM tap repeaters and a
-last slew pass at 70%) beside it. Sign-off figures are SS for setup and FF for
-hold, with 5% OCV, after extraction with the kit's rules. Own checks are
-those of the same `make signoff`.
+A0 figures come from E1 (sign-off run and own checks of `make signoff` on
+E1's final database), with R14 beside it (`make signoff` from an empty
+build folder, commit cc4cc22). Sign-off figures are SS for setup and FF for
+hold, with 5% OCV, after extraction with the kit's rules.
 
-| target | specification | R14 | R13 |
+| target | specification | E1 | R14 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | OPEN: electrical (pending row); 26 passed | FAIL: slack, clocks; electrical open |
-| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.4 ps (`host_wready` to `host_wstrb[3]`); shift +5458 ps | -1.8 ps, 1 endpoint (the same path); shift +5472 ps |
-| hold at FF, sign-off | 5 ps uncertainty | +5.9 ps (`u_unexpected.buf_data[1][255]` to `u_payload.dr_data[255]`) | +2.6 ps (`cmd_data[64]` to `u_command.buffer[1][64]`) |
-| ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; after 72 swaps +13.5 / +5.9 ps, 4 slew | routed -37.6 / -0.8 ps, 14 slew; after 578 swaps -20.7 / +3.4 ps, 14 slew |
-| global route, repaired (flow SDC) | | +21.7 / -1.3 ps, no overflow, 147,308 cells | -11.5 / -0.6 ps, no overflow, 148,103 cells |
-| placed setup and hold | | +19.0 / +13.7 ps | the same |
-| detailed route | no DRC marker, every net routed | 0 markers, every net, 4,467 s, 45.3 GB | 0 markers, every net, 5,186 s, 45.4 GB |
-| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 97.7 / 73.1 ps; 59.1 ps at SS at the tree stage | 92.2 / 70.6 ps |
-| insertion delay (`clk_core`) | mean at most 450 ps at SS | 402.2 ps (376.4 to 474.1) | 406.4 ps |
-| SRAM clock advance at FF | at least 60 ps | `u_match.u_tag1` 22.0 ps, the other eleven 69.4 to 117.2 ps | 68.2 ps and more, all 12 SRAMs |
-| port registers against the mean arrival | at most 5% of the period (53.3 ps) | 52.8 ps at SS, 0 of 1,076 over; passes | 61.6 ps at SS, 9 over; fails |
-| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.6 ps at SS, 34.9 ps at FF, 0 of 22,804 over 90; sign-off's clock slew passes | 64.5 ps at SS; passes |
-| data slew | at most 150 ps | 4 pins over at SS, worst 268.5 ps (`sram_clock_buffer_5/A`), then 151.6 ps; 1 at TT and FF | 14 pins over at SS, worst 187.8 ps |
-| port buffers | a buffer at each port | 1,017 ports, each with one; passes | passes |
-| RTL proof, equivalence with synthesis | proved | both pass | both pass |
-| IR drop | at most 3% per rail | VDD 1.42% (9.95 mV), VSS 1.04% (7.26 mV), static, estimate | 1.40%, 1.02% |
-| power | | 116.1 mW at TT on the workload, estimate | 116.2 mW |
-| DRC, LVS, router rules | no violation | pass | pass |
+| sign-off verdict | SIGNOFF PASS | FAIL on the port skew alone (0.015 ps over); 25 passed; routing not ended when written | OPEN: electrical (slew, pending row); 26 passed |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps | +16.4 ps (`host_wready` to `host_wstrb[3]`); shift +5458 ps |
+| hold at FF, sign-off | 5 ps uncertainty | +6.0 ps in both modes (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`) | +5.9 ps (`u_unexpected.buf_data[1][255]` to `u_payload.dr_data[255]`) |
+| ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +14.8 / +6.0 ps, 0 slew | routed -4.5 / +3.0 ps, 22 slew; after 72 swaps +13.5 / +5.9 ps, 4 slew |
+| ECO cells | | 43 added, 3 resized, 1 moved, 72 flavour swaps | 72 flavour swaps |
+| detailed route | no DRC marker, every net routed | 0 markers, every net, ECO's whole reroute 4,530 s, 45.7 GB | 0 markers, every net, 4,467 s, 45.3 GB |
+| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.1 / 74.3 ps | 97.7 / 73.1 ps |
+| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.1 ps (377.9 to 477.0) | 402.2 ps (376.4 to 474.1) |
+| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.7 ps; `u_match.u_tag1` 73.5 ps (128.0 ps at SS) | `u_match.u_tag1` 22.0 ps, the other eleven 69.4 to 117.2 ps |
+| port registers against the mean arrival | at most 5% of the period (53.3 ps) | 53.345 ps at SS (`u_command.buffer[0][45]`), 1 of 1,076 over; fails by 0.015 ps | 52.8 ps at SS, 0 of 1,076 over; passes |
+| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.3 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks) | 59.6 ps at SS, 34.9 ps at FF; passes |
+| data slew | at most 150 ps | 0 pins over; worst 144.9 ps at SS (`place28134/A`), 135.6 ps at TT, 136.7 ps at FF | 4 pins over at SS, worst 268.5 ps (`sram_clock_buffer_5/A`) |
+| IR drop | at most 3% per rail | VDD 1.42% (9.95 mV), VSS 1.04% (7.25 mV) | VDD 1.42%, VSS 1.04%, static, estimate |
+| power | | sign-off's power check passes; figure not read from E1's report | 116.1 mW at TT on the workload, estimate |
+| DRC, LVS, router rules | no violation | DRC and LVS pass; the router-rule (routing) check had not ended when this was written | pass |
 | signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
-| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 |
-| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,308 final | 116,324, 148,103 |
-| SLVT share | at most 32% | 4.03% | 3.96% |
-| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | 6.33% |
+| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 chains |
+| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,351 final | 116,324, 147,308 |
+| SLVT share | at most 32% | 4.04% | 4.03% |
+| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | 6.38% (13,631 buffers) |
 | die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | the same |
+| RTL proof, equivalence with synthesis | proved | both pass | both pass |
 | bench runs | all pass | 9 of 9 runs (13 of 13 items) | the same |
 | headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 | the same |
 | first write latency | at most 12 cycles | 9 | the same |
 | line and branch coverage | 90% | 100%, 100% | the same |
-| mutants (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | the same |
+| mutants (all, control) | 26 of 30, 14 of 20 | passes (2 of 2 items) | 29 of 30, 20 of 20 |
 | gate-level bench | passes | 18 of 18 items | 18 of 18 |
 | protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) | |
-| setup kept for B0 on short-hold endpoints | at least 35 ps at SS where hold at FF is under 5 ps | no endpoint under 5 ps of hold (sign-off's hold WNS +5.9 ps); met | 7 endpoints, setup 59.1 ps at least; met |
 
-B0 (trials on T13, R14's database made by hand; `make b0`'s commands by hand):
+B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on E1 (B4),
+beside trial B2 (threshold flavours only, by hand on T13, R14's database):
 
-| target | specification | B2 (threshold flavours) | B3 (new cells) |
+| target | specification | B4 (new cells, whole reroute) | B2 (threshold flavours) |
 |---|---|---|---|
-| setup at SS, hold at FF | met, with 10 ps hold uncertainty | setup +16.4 ps, hold +2.6 ps (`cmd_data[15]`); sign-off's slack passes 36 of 36 | after the whole reroute, flow extraction: -23.8 / -2.1 ps; missed |
-| data slew | at most 110 ps | 1,776 pins over at SS (414 at TT, 493 at FF), worst 268.5 ps | 288 misses after the reroute (all corners), worst the held clock tap wire (211.5 ps), then new hold buffers on long wires (204.5 ps) |
-| changed cells | at most 5% of A0's | 997 flavour swaps (0.68%); sign-off's frozen check passes 6 of 6 | 1,343 added, 107 resized, 93 moved (1.05%) |
-| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | not measured |
-| DRC, router rules, IR drop | | not run (the sign-off run was stopped) | the router's 0 DRC markers, every net routed; sign-off not run |
+| sign-off verdict | SIGNOFF PASS | not reached: the whole run was stopped by the machine running out of memory, beside E1's; `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) | not reached (stopped) |
+| setup at SS | met | +14.5 ps (`u_payload.aw_entry[4]` to `u_payload.slot_owed[8][3]`), sign-off; shift met | +16.4 ps |
+| hold at FF | met, 10 ps uncertainty | -0.2 ps on 1 of 49,667 endpoints (`u_match.m2_length[10]` to `res_length[10]`, 775.5 ps of setup slack on the flow's extraction); missed | +2.6 ps (`cmd_data[15]`) |
+| data slew | at most 110 ps | 80 pins over at SS (10 at TT, 17 at FF), worst 133.6 ps (`_137579_/A`), then `sram_clock_buffer_4/A` 127.5 ps on a held clock net; missed | 1,776 pins over at SS, worst 268.5 ps |
+| changed cells | at most 5% of A0's | 1,915 added and 912 resized or swapped, 0 moved by the share check: 2,827 cells, 1.92% of E1's 147,351; no frozen register, clock gate or SRAM changed | 997 flavour swaps (0.68%) |
+| hold-buffer area | under 8% of cell area | 6.32% (13,644 buffers) | 6.38% |
+| DRC, LVS, router rules, IR drop | | the router's 0 DRC markers, every net routed; sign-off's DRC, LVS, router rules and IR drop not run on B4 | not run |
 
-Runs are listed in `runs/runs.rst`: R14 in `runs/r14_clean_build.rst`, R13 in
-`runs/r13_clean_build.rst`, B2 in `runs/b2_b0_trial_t13.rst`, B3 in
-`runs/b3_b0_added_cells.rst`. `runs/signoff.csv` holds R14's figures, as
-`--record` wrote them. Later commits than cc4cc22 add the ECO's
-`ECO_REROUTE` option, whose default leaves the stage as R14 ran it, and
-records.
+Runs are listed in `runs/runs.rst`: E1 in `runs/e1_a0_eco_new_cells.rst`, B4
+in `runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, B2 and B3 in
+`runs/b2_b0_trial_t13.rst` and `runs/b3_b0_added_cells.rst`.
+`runs/signoff.csv` still holds R14's figures, as `--record` wrote them: E1's
+recording run had not ended when this was written, and B4's was stopped.
+The figures of E1 and B4 come from commits 886958e and 1c907c9; later commits
+change the records, the README, the pending list, the ECO options' defaults
+(to what E1 and B4 ran) and the picture rule of the Makefile.
 
 ## What is closed and what is open
 
@@ -110,19 +117,18 @@ Closed:
 - Design review table (`doc/design_review.rst`), Murphi models
   (`doc/protocol_models.rst`), reference model and self-checking bench with
   nine runs, coverage 100% and both mutant bars met (`doc/verification.rst`).
-- Full RTL, one module per file. On R14's final netlist sign-off passes the
+- Full RTL, one module per file. On E1's final netlist sign-off passes the
   bench, coverage, mutants, gate-level bench, equivalence with synthesis and
   the RTL proof.
 - `make signoff` from a clean checkout with an empty build folder runs to a
-  sign-off verdict in one command (R14, 3 h 32 min; R13, 4 h 8 min).
-- A0 closure at sign-off on R14, except the pending rows: setup at SS
-  (+16.4 ps), hold at FF (+5.9 ps), the port skew, clock-pin slew, port
-  buffers, routing on M2 to M7, DRC, LVS, the router rules, IR drop, power,
-  crossings, parasitics, the sign-off constraints, macros and grid.
-- Hand-off views of R14's final database by `make views` (each corner in a
-  session of its own): abstract LEF, Liberty and SPEF at SS, TT and FF,
-  netlist and SDC; `make check-views` reads them back. They are not handed
-  off, since R14 is not signed off.
+  sign-off verdict in one command (R14, 3 h 32 min, with the ECO of that
+  commit, which swapped threshold flavours only; the ECO with new cells and a
+  whole reroute, now the default, adds about 95 minutes, run E1).
+- A0 closure at sign-off on E1: setup at SS (+16.1 ps), hold at FF (+6.0 ps), data and clock-pin slew, port buffers, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. Not the port skew (below).
+- Hand-off views of E1's final database by `make views` (each corner in a
+  session of its own, from constraints without driving cells): abstract LEF,
+  Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views` read
+  them back, 13 of 13. The same for B4's final database by `make views-b0`, read back by `make check-views-b0`, 13 of 13. Neither set is handed off, since neither revision is signed off.
 - B0's constraints, sign-off configuration, ECO script and share check; the
   share check also holds every register, clock gate and SRAM, and fails on
   three spoilt databases (`make check-eco-bad`).
@@ -131,54 +137,36 @@ Closed:
   `tests/fixtures/`.
 
 Open (each is listed in `signoff/pending`, with its best figure):
-- Data slew: 4 pins over 150 ps at SS on R14, worst 268.5 ps at the SRAM
-  clock tap wire of `u_match.u_tag1`, the other three within 1.1% of the
-  limit. Attempts: slew margins ahead of routing (R5 to R8), R10's loads off
-  the SRAM columns, R13's tap repeaters with a last slew pass at 70% (met the
-  tap wire, cost 33 ps of setup, left 14 pins), and the ECO's flavour swaps.
-  Limited by the ECO stage, which adds no cell by default because the
-  router's ECO route does not fit the machine with the wires loaded; the
-  whole reroute of `ECO_REROUTE=all` is the next attempt.
-- Clock spread after routing: 97.7 ps at SS and 73.1 ps at FF on R14, 92.2
-  and 70.6 ps on R13 (R8: 155.5 and 129.4), against 60 and 50 ps. Three
-  attempts: R8's stock tree, R9's wider wires on the nets across the SRAM
-  columns (not routable at that width), and R10's loads moved off the
-  columns. What limits it now is long branches through the channels and
-  along the columns' ends, which the tree stage's straight-wire estimate does
-  not see.
-- SRAM advance: `u_match.u_tag1` is 22.0 ps ahead at FF on R14, against 60
-  ps; R13's repeater halfway along the tap wire met it (68.2 ps) but was
-  taken out with the 70% slew pass. The tree stage chooses the tap without
-  counting a repeater or the detour round the column.
-- B0: setup and hold met under B0's constraints by threshold flavours (B2);
-  its slew needs about 1,500 new or resized cells (B3), whose whole reroute
-  routed clean but missed setup (-23.8 ps), hold (-2.1 ps) and slew (288) on
-  the flow's extraction, since the repair read its new nets with wire-load
-  models; the clock tap wire is held in B0 and must be mended in
-  A0. B0 has no database built by `make` from a signed-off A0.
+- Clock spread after routing: 99.1 ps at SS and 74.3 ps at FF on E1, 97.7 and 73.1 ps on R14 (R8: 155.5 and 129.4), against 60 and 50 ps. Attempts: R8's stock tree, R9's
+  wider wires on the nets across the SRAM columns (not routable at that
+  width), and R10's loads moved off the columns. What limits it now is long
+  branches through the channels and along the columns' ends, which the tree
+  stage's straight-wire estimate does not see.
+- A0 port skew (no pending row, so A0's verdict is FAIL): on E1 one port register, `u_command.buffer[0][45]`, is clocked 53.345 ps after the mean register arrival at SS, against at most 53.33 ps (5% of the period). R14 passed at 52.8 ps, with the 0.5 ps margin listed as a weakness. E1 kept every untouched clock wire, so the 0.5 ps came from the extraction of the clock nets beside the rerouted signal wires. The next attempt is a faster threshold flavour on the clock buffer that drives that register, which keeps every wire and needs only the final stage again.
+- B0 (run B4): setup met at sign-off (+14.5 ps), but 80 pins over 110 ps at SS (worst 133.6 ps) and one hold endpoint at -0.2 ps remain after the whole reroute, each under a pending row for `rxm_b0`; the share check passes (1.92% changed, hold buffers 6.32%, no frozen cell changed). B0's whole sign-off run was stopped by the machine running out of memory beside A0's, so only slack, electrical and clocks were run on B4 (`--only`), and a second ECO round on B4 is the next attempt.
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- No release: `--release` needs every check to pass, so there is no tag
-  `v1.0`.
-- Weaknesses found and not yet answered: the port skew passes by 0.5 ps on
-  R14; setup repair at the global route stage stops short of its 40 ps aim
-  (R9: +3.7 ps; R10 and R14: +25.3 ps before hold repair; R11 and R13:
-  +5.6 ps); the flow picks the port budgets' reference register for both
-  corners at once where sign-off picks one a corner, which put the flow's
-  hold on port paths 6.3 ps above sign-off's on R10 and R13's worst setup
-  18.9 ps below sign-off's; the tree stage's own figures count straight
-  wires, so its spread (57.8 ps on R10) says little about the routed one;
-  the route-hold stage that routed afresh lost 40 ps of setup and was taken
-  out (`runs/r8_list_compare.rst`); the surviving mutant holds the overflow
+- No release and no tag `v1.0`: B0 is not signed off, and neither revision's
+  database has been built by `make signoff` from an empty build folder with
+  the ECO that E1 and B4 ran.
+- Weaknesses found and not yet answered: setup repair at the
+  global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
+  +25.3 ps before hold repair); the flow picks the port budgets' reference
+  register for both corners at once where sign-off picks one a corner, which
+  put the flow's hold on port paths 6.3 ps above sign-off's on R10; the tree
+  stage's own figures count straight wires, so its spread (57.8 ps on R10)
+  says little about the routed one; the surviving mutant holds the overflow
   bank 1 enable on, which adds reads that nothing samples; `repair_timing` on
   a routed database took the wires off 610 nets without a message (R11), so
-  the ECO no longer uses it without routing; the ECO's own setup reading
-  after many swaps in one session is wrong (-2,339.6 ps after B2's 997
-  swaps, +13.5 ps when the same swaps are applied at once in a new session),
-  and its hold swaps' setup guard reads slack in that session; with new
-  cells, the ECO's repair reads the new nets with wire-load models (EST-0027,
-  B3).
+  the ECO uses it only where it routes again; the ECO's timing after its
+  flavour swaps is stale until it reads the parasitics again (-2,334.1 ps
+  after B4's 795 slew swaps, +14.8 ps once read again), and its setup and
+  hold swaps are decided in that window; a whole reroute moves slew on nets
+  that the repair did not touch (B4: 46 misses on the repair's estimate, 82
+  after the route); E1's ECO stage was not run again after commit 1c907c9,
+  which mends a line that E1 never reached, and its stamp was renewed by hand
+  (record E1).
 
 ## Tools
 
@@ -201,7 +189,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | command | result |
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
-| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics by threshold flavour (new cells and routing only with `ECO_ADD_CELLS=1`; `ECO_REROUTE=all` routes every signal net again), final database, DEF, netlist and GDS |
+| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, and every signal net routed again but the clock nets it left alone; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
 | `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database, its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
@@ -220,9 +208,11 @@ its inputs changes. Detailed routing peaks at 46 GB with 8 threads (runs R8,
 R10 and R11), so it needs the machine to itself, and nothing else may run
 `make` in the same build folder meanwhile: a second `make` finds the routed
 database older than its inputs and routes again (R11). The ECO stage's route
-of the touched nets needs more than the machine's 47 GB, so the stage adds no
-cell by default; with `ECO_ADD_CELLS=1 ECO_REROUTE=all` it takes every signal
-wire off (B0's clock nets apart) and routes the block as the route stage
-does, which needs the machine to itself (see above).
+of the touched nets alone, with the other wires loaded, needs more than the
+machine's 47 GB (trial B3). By default (`ECO_ADD_CELLS=1 ECO_REROUTE=all`)
+the stage therefore takes off every signal wire but those of the clock nets
+that it left alone, and routes the block as the route stage does: 45.7 GB and
+87 minutes in run E1, 46.0 GB and 90 minutes in B4, so it needs the machine to
+itself.
 
 The block is flat, so timing across a hierarchy does not apply to it.
