@@ -46,8 +46,9 @@ Revision figures
 
 No A0 database is signed off. E1, A0's ECO with new cells and a whole
 reroute on R14's routed database, is the best: its sign-off run passes every
-check but the port skew of ``clk_core``, which one port register misses by
-0.015 ps (record E1), and its GDS passes DRC and LVS. B4, B0's ECO on E1,
+check but two: the port skew of ``clk_core``, which one port register misses
+by 0.015 ps, and the router rules, with one M3 corner-spacing marker beside a
+clock wire that the ECO kept (record E1). Its GDS passes DRC and LVS. B4, B0's ECO on E1,
 misses B0's 110 ps data transition on 80 pins and its hold by 0.2 ps on one
 endpoint (record B4).
 

@@ -95,6 +95,7 @@ under which nothing failed any more ("remove the row"). It was stopped, the
 row was taken out of ``signoff/pending``, and the command was run again. The
 second run's results:
 
+- The verdict: SIGNOFF FAIL, 26 passed; failed: routing, clocks.
 - 26 checks passed, among them slack (36 of 36), electrical (13 of 13: no
   pin over 150 ps), DRC, LVS, IR drop, power, the RTL proof, equivalence,
   the bench, coverage, mutants and the gate-level bench.
@@ -103,9 +104,12 @@ second run's results:
   against a mean of 403.1 ps; 1 of 1,076 port registers over. R14 passed it at
   52.8 ps. E1 kept the wires of every clock net it did not touch, so the change
   comes from the extraction of those nets beside the rerouted signal wires.
-- The routing check (the router rules), the last and longest, had not ended
-  when this record was written, and the run's ``--record`` had not renewed
-  ``runs/signoff.csv``.
+- routing failed on one item: ``rules/Corner_Spacing/M3``, one marker between
+  ``net5154`` and ``u_payload.u_delay.s1_clk_1472`` at (107.775, 81.781) um,
+  a rerouted net beside a clock wire that the ECO kept. The router's own
+  check reported 0 markers.
+- ``--record`` wrote 16 figures to ``runs/signoff.csv`` (power 116.1 mW at TT,
+  wire length 1,129,300 um).
 
 .. list-table::
    :header-rows: 1

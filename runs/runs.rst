@@ -265,12 +265,12 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
    * - E1
      - 886958e, ``make eco`` and ``make final`` with new cells and a whole
        reroute, in a copy of R14's build folder
-     - A0 ECO, final and sign-off run (SIGNOFF FAIL on the port skew alone, 0.015 ps over)
+     - A0 ECO, final and sign-off run (SIGNOFF FAIL: routing, 1 M3 corner-spacing marker; clocks, port skew 0.015 ps over)
      - +16.1 (func), +5461 (shift)
      - 0
      - +6.0 (both modes)
      - 0
-     - 0; sign-off DRC and LVS pass
+     - 0 (router); sign-off DRC and LVS pass, router rules 1 marker
      - 21,386
      - 147,351
    * - B4
@@ -296,6 +296,6 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 :doc:`b4_b0_on_e1` (B4).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run R14); the record check compares later
+written by ``signoff run --record`` (run E1); the record check compares later
 runs with it.
 

@@ -20,12 +20,15 @@ from a clean checkout of commit cc4cc22 with an empty build folder. The
 ECO put a repeater on the SRAM clock tap wire of `u_match.u_tag1` and 42
 buffers on long nets, kept R14's 72 threshold-flavour swaps, and routed every
 signal net again but the untouched clock nets (0 DRC markers, 45.7 GB, 87
-minutes). Its sign-off run (`make signoff SIGNOFF_ARGS=--record`) gave **FAIL on one
-item**: the port skew of `clk_core` at SS, 53.345 ps against at most 53.33 ps
+minutes). Its sign-off run (`make signoff SIGNOFF_ARGS=--record`) ended **SIGNOFF
+FAIL** on two items. The router-rule (routing) check found one M3
+corner-spacing marker between a rerouted net (`net5154`) and a clock wire
+that the ECO kept (`u_payload.u_delay.s1_clk_1472`, at 107.775, 81.781 um),
+which the router's own check had not reported. The clocks check failed on the port skew of `clk_core` at SS, 53.345 ps against at most 53.33 ps
 (`u_command.buffer[0][45]` at 456.4 ps against a mean of 403.1 ps), 1 of
-1,076 port registers. 25 checks passed, among them slack (setup +16.1 ps,
-hold +6.0 ps), electrical (no slew pin over 150 ps), DRC, LVS, IR drop and
-the RTL proof; the routing check had not ended when this was written. The
+1,076 port registers. 26 checks passed, among them slack (setup +16.1 ps,
+hold +6.0 ps), electrical (no slew pin over 150 ps), DRC, LVS, IR drop, power
+(116.1 mW at TT, estimate) and the RTL proof. The
 project's own checks now meet the SRAM clock advance (`u_match.u_tag1` 73.5 ps
 ahead at FF, every SRAM at least 69.7 ps) and still miss the register spread
 (99.1 ps at SS, 74.3 ps at FF), under its pending row.
@@ -49,7 +52,7 @@ hold, with 5% OCV, after extraction with the kit's rules.
 
 | target | specification | E1 | R14 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on the port skew alone (0.015 ps over); 25 passed; routing not ended when written | OPEN: electrical (slew, pending row); 26 passed |
+| sign-off verdict | SIGNOFF PASS | FAIL: routing (1 M3 corner-spacing marker at a kept clock wire), clocks (port skew 0.015 ps over); 26 passed | OPEN: electrical (slew, pending row); 26 passed |
 | setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps | +16.4 ps (`host_wready` to `host_wstrb[3]`); shift +5458 ps |
 | hold at FF, sign-off | 5 ps uncertainty | +6.0 ps in both modes (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`) | +5.9 ps (`u_unexpected.buf_data[1][255]` to `u_payload.dr_data[255]`) |
 | ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +14.8 / +6.0 ps, 0 slew | routed -4.5 / +3.0 ps, 22 slew; after 72 swaps +13.5 / +5.9 ps, 4 slew |
@@ -62,8 +65,8 @@ hold, with 5% OCV, after extraction with the kit's rules.
 | clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.3 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks) | 59.6 ps at SS, 34.9 ps at FF; passes |
 | data slew | at most 150 ps | 0 pins over; worst 144.9 ps at SS (`place28134/A`), 135.6 ps at TT, 136.7 ps at FF | 4 pins over at SS, worst 268.5 ps (`sram_clock_buffer_5/A`) |
 | IR drop | at most 3% per rail | VDD 1.42% (9.95 mV), VSS 1.04% (7.25 mV) | VDD 1.42%, VSS 1.04%, static, estimate |
-| power | | sign-off's power check passes; figure not read from E1's report | 116.1 mW at TT on the workload, estimate |
-| DRC, LVS, router rules | no violation | DRC and LVS pass; the router-rule (routing) check had not ended when this was written | pass |
+| power | | 116.1 mW at TT on the workload, estimate | 116.1 mW at TT on the workload, estimate |
+| DRC, LVS, router rules | no violation | DRC and LVS pass; router rules: 1 M3 corner-spacing marker (`net5154` beside the kept clock wire `u_payload.u_delay.s1_clk_1472`); fails | pass |
 | signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
 | scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 chains |
 | cells | about 116,000 after synthesis | 116,324 after synthesis, 147,351 final | 116,324, 147,308 |
@@ -95,8 +98,8 @@ beside trial B2 (threshold flavours only, by hand on T13, R14's database):
 Runs are listed in `runs/runs.rst`: E1 in `runs/e1_a0_eco_new_cells.rst`, B4
 in `runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, B2 and B3 in
 `runs/b2_b0_trial_t13.rst` and `runs/b3_b0_added_cells.rst`.
-`runs/signoff.csv` still holds R14's figures, as `--record` wrote them: E1's
-recording run had not ended when this was written, and B4's was stopped.
+`runs/signoff.csv` holds E1's figures, as `--record` wrote them; B4's
+recording run was stopped.
 The figures of E1 and B4 come from commits 886958e and 1c907c9; later commits
 change the records, the README, the pending list, the ECO options' defaults
 (to what E1 and B4 ran) and the picture rule of the Makefile.
@@ -124,7 +127,8 @@ Closed:
   sign-off verdict in one command (R14, 3 h 32 min, with the ECO of that
   commit, which swapped threshold flavours only; the ECO with new cells and a
   whole reroute, now the default, adds about 95 minutes, run E1).
-- A0 closure at sign-off on E1: setup at SS (+16.1 ps), hold at FF (+6.0 ps), data and clock-pin slew, port buffers, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. Not the port skew (below).
+- A0 closure at sign-off on E1, but for the router rules and the port skew
+  (below): setup at SS (+16.1 ps), hold at FF (+6.0 ps), data and clock-pin slew, port buffers, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. Not the port skew (below).
 - Hand-off views of E1's final database by `make views` (each corner in a
   session of its own, from constraints without driving cells): abstract LEF,
   Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views` read
@@ -142,6 +146,11 @@ Open (each is listed in `signoff/pending`, with its best figure):
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
   stage's straight-wire estimate does not see.
+- A0 router rules (no pending row): E1's sign-off routing check found one M3
+  corner-spacing marker between `net5154`, rerouted, and the clock wire of
+  `u_payload.u_delay.s1_clk_1472`, which the ECO kept; the router reported 0
+  markers. The next attempt is to take that clock net's wire off as well and
+  route it with the rest, or to reroute the one net in a scripted step.
 - A0 port skew (no pending row, so A0's verdict is FAIL): on E1 one port register, `u_command.buffer[0][45]`, is clocked 53.345 ps after the mean register arrival at SS, against at most 53.33 ps (5% of the period). R14 passed at 52.8 ps, with the 0.5 ps margin listed as a weakness. E1 kept every untouched clock wire, so the 0.5 ps came from the extraction of the clock nets beside the rerouted signal wires. The next attempt is a faster threshold flavour on the clock buffer that drives that register, which keeps every wire and needs only the final stage again.
 - B0 (run B4): setup met at sign-off (+14.5 ps), but 80 pins over 110 ps at SS (worst 133.6 ps) and one hold endpoint at -0.2 ps remain after the whole reroute, each under a pending row for `rxm_b0`; the share check passes (1.92% changed, hold buffers 6.32%, no frozen cell changed). B0's whole sign-off run was stopped by the machine running out of memory beside A0's, so only slack, electrical and clocks were run on B4 (`--only`), and a second ECO round on B4 is the next attempt.
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
