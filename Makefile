@@ -6,8 +6,9 @@ WILDCARD_DEPTH ?=
 GLOBAL_TIMING ?= 1
 # The ECO stages mend what threshold flavours leave with new cells, then route every signal
 # net again but the clock nets that they left alone (run E1: 45.7 GB, 87 minutes, so the
-# machine to itself). ECO_ADD_CELLS=0 keeps to flavour swaps, which keep every wire, and
-# ECO_REROUTE=touched routes only the changed nets, which did not fit this machine (B3).
+# machine to itself), and mend what the route leaves with flavours alone. ECO_ADD_CELLS=0
+# keeps to flavour swaps, which keep every wire, and ECO_REROUTE=touched routes only the
+# changed nets, which did not fit this machine (B3).
 ECO_ADD_CELLS ?= 1
 ECO_REROUTE ?= all
 
@@ -244,7 +245,7 @@ CTS := $(BUILD)/cts/rxm_cts.odb
 GROUTE := $(BUILD)/groute/rxm_groute.odb
 ROUTE := $(BUILD)/route/rxm_route.odb
 ECO := $(BUILD)/eco/rxm_eco.odb
-ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/repair.tcl flow/flavours.tcl
+ECO_SCRIPTS := flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_mend.tcl flow/eco_swaps.tcl flow/eco_common.tcl flow/repair.tcl flow/flavours.tcl
 FINAL := $(BUILD)/final/rxm_final.odb
 GDS := $(BUILD)/final/rxm_final.gds
 
@@ -290,7 +291,8 @@ $(ECO): $(BUILD)/eco/inputs.sha
 	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
 	$(call run,BUILD=$(BUILD) IN=$(ROUTE) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(BUILD) OUT=$@ SDC=$(FLOW_SDC) $(OPENROAD) flow/eco_route.tcl,eco_route)
-	@grep -h -E "^(timing|electrical|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
+	$(call run,BUILD=$(BUILD) OUT=$@ SDC=$(FLOW_SDC) REVISION=a0 $(OPENROAD) flow/eco_mend.tcl,eco_mend)
+	@grep -h -E "^(timing|electrical|eco|overflow|drc|routed|cells|port skew:|stage)" $(@D)/eco.log $(@D)/eco_route.log $(@D)/eco_mend.log
 
 # fill, database, DEF, netlist and GDS
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
@@ -393,7 +395,8 @@ $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
 	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
 	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
-	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log
+	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 $(OPENROAD) flow/eco_mend.tcl,eco_mend)
+	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log $(@D)/eco_mend.log
 
 $(B0_BUILD)/final/inputs.sha: $(B0_ECO) FORCE
 	@$(STAMP) $@ $(B0_ECO) flow/finish.tcl flow/flavours.tcl $(OPENROAD_COMMON)

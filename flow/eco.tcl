@@ -22,17 +22,11 @@ set revision $::env(REVISION)
 if {$revision ni {a0 b0}} { fail "unknown revision $revision" }
 remove_fillers
 
-# repair targets on extracted parasitics, in ps and percent
-set eco_setup_margin_ps 4
-set eco_hold_margin_ps 3
-set eco_slew_margin_pct 10
-# a cell on a setup path takes SLVT only where its hold slack at FF is at least this
-set eco_swap_hold_guard_ps 15
-# and a cell on a hold path takes a slower flavour only where its setup slack at SS is at
-# least this above the setup margin
-set eco_swap_setup_guard_ps 20
-
 source [file join [file dirname [info script]] eco_common.tcl]
+# B0's repair aims further under its 110 ps limit: the whole reroute drew untouched data nets
+# longer than the repair's estimate, and run B4 ended with 82 slew misses after the route
+# where the repair had left 46.
+if {$revision eq "b0"} { set eco_slew_margin_pct 15 }
 
 # parasitics of the routed database, extracted in a session of its own (flow/eco_extract.tcl).
 # Placement estimates come first, so that the nets which the repair adds or changes are
@@ -52,206 +46,50 @@ report_checks -scenes ff -path_delay min -group_path_count 5 -endpoint_path_coun
 
 source [file join [file dirname [info script]] repair.tcl]
 
-# endpoints short of either hold margin
-proc count_hold_short {hold_margin port_gap} {
-  set short 0
-  set port_short [port_hold_short [expr {$hold_margin + $port_gap}]]
-  foreach pin [hold_endpoints] {
-    if {[hold_short $pin $hold_margin $port_short]} { incr short }
-  }
-  puts "hold endpoints from input ports short of [expr {$hold_margin + $port_gap}] ps: [dict size $port_short]"
-  return $short
-}
+source [file join [file dirname [info script]] eco_swaps.tcl]
 
-# loads over their slew limit at any corner, from the checker's report, each as its database
-# net and its instance pin, or "" for a port
-proc slew_violators {} {
-  tee -variable report -quiet {report_check_types -max_slew -violators}
-  set block [ord::get_db_block]
+# Clock nets with one load slower than limit_ps at any corner, each as its net, its load and
+# the slew, the slowest first. These are the SRAMs' tap wires. A branch of the tree with
+# several loads is left alone, since a repeater delays all of them: a trial of this stage on
+# run R14's database split four branches at 101 to 109 ps, and setup fell to -47.8 ps.
+proc slow_clock_loads {clock_nets limit_ps} {
   set found {}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set iterm [sta::sta_to_db_pin $pin]
-      lappend found [list [$iterm getNet] $iterm]
-      continue
-    }
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { fail "slew report names $name, which is neither a pin nor a port" }
-    lappend found [list [$bterm getNet] ""]
-  }
-  return $found
-}
-
-# the cell that drives a net, or "" where a port drives it
-proc net_driver_inst {net} {
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-# Drivers of slew misses in LVT take their SLVT twin, which keeps every pin and wire. Where
-# the driver is SLVT already, the cells that drive its inputs take theirs, for a sharper
-# input edge.
-proc swap_to_fast {inst} {
-  global frozen
-  if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} { return 0 }
-  if {![regexp {^(.*)_L$} [[$inst getMaster] getName] -> base]} { return 0 }
-  set twin [[ord::get_db] findMaster ${base}_SL]
-  if {$twin eq "NULL"} { return 0 }
-  $inst swapMaster $twin
-  return 1
-}
-
-proc swap_slew_drivers {} {
-  set swapped 0
-  set seen {}
-  foreach violator [slew_violators] {
-    set inst [net_driver_inst [lindex $violator 0]]
-    if {$inst eq "" || [dict exists $seen [$inst getName]]} continue
-    dict set seen [$inst getName] 1
-    if {[swap_to_fast $inst]} {
-      incr swapped
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal] && ![dict exists $seen [[$other getInst] getName]]} {
-          dict set seen [[$other getInst] getName] 1
-          incr swapped [swap_to_fast [$other getInst]]
-        }
+  foreach db_net $clock_nets {
+    set worst ""
+    set worst_slew $limit_ps
+    set loads [lsearch -all [lmap iterm [$db_net getITerms] { $iterm isInputSignal }] 1]
+    if {[llength $loads] != 1} continue
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst_slew} {
+        set worst $iterm
+        set worst_slew $slew
       }
     }
+    if {$worst ne ""} { lappend found [list $db_net $worst $worst_slew] }
   }
-  return $swapped
+  return [lsort -real -decreasing -index 2 $found]
 }
 
-# A clock wire whose far end misses the slew limit gets a repeater halfway along it.
-proc split_clock_wires {clock_nets} {
+# A clock wire whose slowest load is over limit_ps gets a repeater halfway along it, toward
+# that load.
+proc split_clock_wires {clock_nets limit_ps} {
   set split 0
-  set done {}
-  foreach violator [slew_violators] {
-    lassign $violator db_net load
-    if {$db_net eq "NULL" || $load eq ""} continue
-    if {[lsearch -exact $clock_nets $db_net] < 0 || [dict exists $done [$db_net getName]]} continue
-    dict set done [$db_net getName] 1
+  foreach entry [slow_clock_loads $clock_nets $limit_ps] {
+    lassign $entry db_net load slew
     set driver ""
     foreach iterm [$db_net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} continue
+    puts [format "clock wire %s: %.1f ps at %s/%s" [$db_net getName] $slew [[$load getInst] getName] [[$load getMTerm] getName]]
     insert_midway_repeater $driver $load eco_clock_repeater_$split
     incr split
   }
   return $split
-}
-
-# Cells on the paths that still miss setup at SS, launching registers among them, take their
-# SLVT twin where the hold slack through them at FF is at least hold_guard, in rounds.
-# Clock gates, SRAMs and the clock nets' drivers keep theirs.
-proc swap_setup_paths {setup_margin hold_guard rounds} {
-  global frozen
-  set db [ord::get_db]
-  set swapped 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    # The cells are gathered first and swapped after: a swap updates the timing graph, and
-    # the points of the paths found before it can no longer be read (a crash in R12's ECO).
-    # Likewise a slack query between two paths' points spoils the paths still to be read
-    # (R12's next ECO stopped in Path::prevArc), so the pins are read first.
-    set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $setup_margin]
-    set pins {}
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        lappend pins [get_property $point pin]
-      }
-    }
-    set chosen {}
-    foreach pin $pins {
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[dict exists $chosen [$inst getName]]} continue
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
-      if {[regexp {^(ICG|fakeram)} $master]} continue
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      if {![regexp {^(.*)_L$} $master -> base]} continue
-      set twin [$db findMaster ${base}_SL]
-      if {$twin eq "NULL"} continue
-      set hold [get_property $pin slack_min]
-      if {$hold eq "" || $hold < $hold_guard} continue
-      dict set chosen [$inst getName] [list $inst $twin]
-    }
-    dict for {name pair} $chosen {
-      lassign $pair inst twin
-      $inst swapMaster $twin
-    }
-    incr swapped [dict size $chosen]
-    if {![dict size $chosen]} break
-  }
-  return $swapped
-}
-
-# Hold endpoints short of their margin: cells on the worst hold path take the next slower
-# flavour (SLVT to LVT, LVT to RVT), from the endpoint back, where the setup slack through
-# them at SS keeps setup_guard, until the endpoint reaches its margin. Registers, clock gates,
-# SRAMs, held cells and the clock nets' drivers keep theirs.
-proc swap_hold_paths {hold_margin port_gap setup_guard} {
-  global frozen
-  set db [ord::get_db]
-  set swapped 0
-  set short 0
-  set port_short [port_hold_short [expr {$hold_margin + $port_gap}]]
-  set endpoints {}
-  foreach pin [hold_endpoints] {
-    if {[hold_short $pin $hold_margin $port_short]} { lappend endpoints $pin }
-  }
-  foreach pin $endpoints {
-    incr short
-    set target $hold_margin
-    if {[dict exists $port_short [get_full_name $pin]]} { set target [expr {$hold_margin + $port_gap}] }
-    set ends [find_timing_paths -to $pin -path_delay min -scenes ff -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} continue
-    # the path's cells, gathered before any swap, from the endpoint back
-    set cells {}
-    foreach point [lreverse [get_property [lindex $ends 0] points]] {
-      set out [get_property $point pin]
-      if {[get_property $out direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $out]
-      if {$cell eq ""} continue
-      lappend cells [list [sta::sta_to_db_inst $cell] [get_full_name $out]]
-    }
-    foreach entry $cells {
-      lassign $entry inst out_name
-      if {[get_property $pin slack_min] >= $target} break
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [dict exists $frozen [$inst getName]]} continue
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL|fakeram)} $master]} continue
-      set out [get_pins $out_name]
-      set net [[sta::sta_to_db_pin $out] getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      if {[regexp {^(.*)_SL$} $master -> base]} {
-        set slower ${base}_L
-      } elseif {[regexp {^(.*)_L$} $master -> base]} {
-        set slower ${base}_R
-      } else {
-        continue
-      }
-      set twin [$db findMaster $slower]
-      if {$twin eq "NULL"} continue
-      set setup [get_property $out slack_max]
-      if {$setup eq "" || $setup < $setup_guard} continue
-      $inst swapMaster $twin
-      incr swapped
-    }
-  }
-  puts "eco flavours: $short hold endpoints short, $swapped cells on their paths to a slower flavour"
-  return $swapped
 }
 
 # every cell as it stands, to find what the repair adds, resizes or moves
@@ -268,89 +106,19 @@ proc same_footprint {first second} {
   expr {[regsub {_(R|L|SL)$} $first ""] eq [regsub {_(R|L|SL)$} $second ""]}
 }
 
-# repair_timing is not used for the flavours. In run R11 its vt_swap sequence also moved 16
-# cells to another size (BUFx5 to BUFx12f, HB4xp67 to BUFx4), and 610 nets of the cells that
-# it touched lost their wires, which the stage's own timing did not show and sign-off's
-# parasitics check did. A plain swap of the master keeps every wire.
-proc routed_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { dict set nets [$net getName] 1 }
-  }
-  return $nets
-}
-
-# cells and nets of the clock trees, from the clock ports down to the sinks
-proc clock_network {} {
-  set cells {}
-  set nets {}
-  set block [ord::get_db_block]
-  set front [list [$block findNet clk_core] [$block findNet clk_reg]]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      dict set nets [$net getName] $net
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![string match BUF* $master] && ![string match INV* $master] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
-        dict set cells [$inst getName] $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-    set front $next
-  }
-  return [list [dict values $cells] [dict values $nets]]
-}
-
-# B0 holds the clock buffers and clock nets with dont_touch. Registers, clock gates and SRAMs
-# are not held so, since dont_touch bars a delay cell in front of their data pins (RSZ-3006
-# in the first B0 trial, on R2's database). No new size can reach them: the dont-use list
-# bars every scan flop and clock gate, and an SRAM has no other size. Every cell that the
-# repair neither adds nor resizes is locked during legalisation, and the stage fails below
-# if any of them has changed all the same.
 set frozen {}
-if {$revision eq "b0"} {
-  lassign [clock_network] clock_cells clock_nets
-  foreach cell [all_registers -cells] {
-    dict set frozen [[sta::sta_to_db_inst $cell] getName] 1
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
-      dict set frozen [$inst getName] 1
-    }
-  }
-  set held 0
-  foreach inst $clock_cells {
-    if {[string match ICG* [[$inst getMaster] getName]]} continue
-    $inst setDoNotTouch 1
-    incr held
-  }
-  foreach net $clock_nets { $net setDoNotTouch 1 }
-  puts "frozen: [dict size $frozen] SRAMs, registers and clock gates; held: $held clock buffers, [llength $clock_nets] clock nets"
-}
+if {$revision eq "b0"} { set frozen [freeze_b0] }
 report_hold_paths "before the repair"
-
-# A full detailed route of this block takes over an hour and 44 GB, so the repair starts
-# with what needs no routing: threshold flavours, which keep every pin and wire. Cells are
-# added or resized only for what the flavours leave.
-proc eco_clean {revision hold_margin port_gap} {
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-  set slew_count [sta::max_slew_violation_count]
-  set cap_count [sta::max_capacitance_violation_count]
-  set hold_short [count_hold_short $hold_margin $port_gap]
-  puts [format "eco state: setup WNS %.1f ps, %d hold endpoints short of their margin, %d slew, %d capacitance" \
-    $setup_wns $hold_short $slew_count $cap_count]
-  expr {$hold_short == 0 && $slew_count == 0 && $cap_count == 0 && $setup_wns >= 0}
-}
 
 set before [snapshot]
 set wired_before [routed_nets]
 set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
+if {$revision eq "a0"} {
+  lassign [clock_network] clock_cells clock_nets
+  set slow_clocks [slow_clock_loads $clock_nets $eco_clock_wire_slew_ps]
+  puts "eco state: [llength $slow_clocks] clock nets with a load over $eco_clock_wire_slew_ps ps"
+  if {[llength $slow_clocks]} { set clean 0 }
+}
 set route 0
 
 # The router loads the whole block for an ECO, and rerouted all of it in iteration 0: in
@@ -399,7 +167,7 @@ if {!$clean && $add_cells} {
   # not see, so both are left out.
   if {$revision eq "a0"} {
     lassign [clock_network] clock_cells clock_nets
-    puts "clock repeaters: [split_clock_wires $clock_nets]"
+    puts "clock repeaters: [split_clock_wires $clock_nets $eco_clock_wire_slew_ps]"
   }
   repair_design -slew_margin $eco_slew_margin_pct
   timing_summary "slew repaired"
@@ -498,6 +266,9 @@ if {$route} {
   if {$reroute eq "all"} {
     # The clock nets that the repair left alone keep their wires in either revision, so
     # that the tree's arrivals, and the port budgets that follow them, stay as signed off.
+    # Run E1's sign-off found one M3 corner-spacing marker between such a kept clock wire
+    # and a new signal wire, which the router had not reported; run B4, which kept B0's held
+    # clock wires the same way, had none (listed as a weakness).
     lassign [clock_network] clock_cells clock_nets
     set clock_kept {}
     foreach net $clock_nets { dict set clock_kept [$net getName] 1 }

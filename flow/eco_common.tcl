@@ -1,5 +1,20 @@
-# Procedures shared by the ECO's repair session (flow/eco.tcl) and its routing session
-# (flow/eco_route.tcl). Both set folder and name from OUT.
+# Settings and procedures shared by the ECO's repair session (flow/eco.tcl), its routing
+# session (flow/eco_route.tcl) and its mending session (flow/eco_mend.tcl). Each sets folder
+# and name from OUT.
+
+# repair targets on extracted parasitics, in ps and percent
+set eco_setup_margin_ps 4
+set eco_hold_margin_ps 3
+set eco_slew_margin_pct 10
+# B0 may not change a clock net, and its data limit is 110 ps. A0 therefore holds every clock
+# wire to that limit less the slew margin above: in run B4 the tap wires of two SRAMs, which
+# A0's 150 ps let stand, were at 127.5 and 119.4 ps at SS, over B0's limit.
+set eco_clock_wire_slew_ps 99
+# a cell on a setup path takes SLVT only where its hold slack at FF is at least this
+set eco_swap_hold_guard_ps 15
+# and a cell on a hold path takes a slower flavour only where its setup slack at SS is at
+# least this above the setup margin
+set eco_swap_setup_guard_ps 20
 
 # The kit has one set of extraction rules, so one extraction serves both corners. Cut
 # layers take the kit's via resistances, which its technology LEF lacks.
@@ -48,4 +63,14 @@ proc report_hold_paths {label} {
     puts [format "hold %s: %8.1f ps hold, %8.1f ps setup, %s to %s" $label $hold \
       [get_property $pin slack_max] $start [get_full_name $pin]]
   }
+}
+
+# timing, electrical misses and the worst paths of both checks, after a session's work
+proc report_eco_state {label hold_label} {
+  timing_summary $label
+  report_electrical $label
+  report_hold_paths $hold_label
+  report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -scenes ff -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
+  report_check_types -max_slew -max_capacitance -violators
 }

@@ -47,12 +47,7 @@ if {$route} {
   if {![file exists $spef]} { fail "$spef is missing" }
   foreach corner $corners { read_spef -corner $corner $spef }
 }
-timing_summary "repaired, extracted"
-report_electrical "repaired, extracted"
-report_hold_paths "after the repair"
-report_checks -scenes ss -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -scenes ff -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
-report_check_types -max_slew -max_capacitance -violators
+report_eco_state "repaired, extracted" "after the repair"
 
 check_port_buffers
 check_supplies 1
