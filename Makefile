@@ -442,3 +442,12 @@ check-eco-bad:
 	  grep "^FAIL  $$figure" $(B0_BUILD)/bad/check_eco_$$spoil.log || exit 1; \
 	done
 	@echo "check-eco: every spoilt database failed"
+
+# The guard of the ECO's mending session on A0's final database, spoilt one way at a time
+# (tests/cases/mend_spoil.tcl): a resize, a frozen cell swapped, a cell added, a cell
+# removed and a wire taken off must each fail, and a plain flavour swap must pass.
+.PHONY: check-mend-bad
+check-mend-bad:
+	mkdir -p $(BUILD)/bad
+	IN=$(FINAL) $(OPENROAD) tests/cases/mend_spoil.tcl > $(BUILD)/bad/mend_spoil.log 2>&1 || { tail -n 20 $(BUILD)/bad/mend_spoil.log; exit 1; }
+	@grep -E "^(spoil|mend guard)" $(BUILD)/bad/mend_spoil.log

@@ -43,8 +43,7 @@ read_parasitics
 set frozen {}
 if {$revision eq "b0"} { set frozen [freeze_b0] }
 set wired_before [routed_nets]
-set masters_before {}
-foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+set masters_before [cell_masters]
 
 timing_summary "routed, before mending"
 report_electrical "routed, before mending"
@@ -213,25 +212,7 @@ if {$revision eq "a0"} {
 report_eco_state "mended" "after mending"
 eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps
 
-# only masters may have changed, each to another flavour of itself, and every wire stands
-set changed 0
-foreach inst [$block getInsts] {
-  set cell [$inst getName]
-  if {![dict exists $masters_before $cell]} { fail "the mending session added $cell" }
-  set then [dict get $masters_before $cell]
-  set now [[$inst getMaster] getName]
-  if {$then eq $now} continue
-  if {[regsub {_(R|L|SL)$} $then ""] ne [regsub {_(R|L|SL)$} $now ""]} { fail "$cell changed from $then to $now" }
-  if {[dict exists $frozen $cell]} { fail "the mending session changed frozen cell $cell" }
-  incr changed
-}
-if {[llength [$block getInsts]] != [dict size $masters_before]} { fail "the mending session removed cells" }
-set lost {}
-set wired_after [routed_nets]
-dict for {net_name flag} $wired_before {
-  if {![dict exists $wired_after $net_name]} { lappend lost $net_name }
-}
-if {[llength $lost]} { fail "[llength $lost] nets lost their wires: [lrange $lost 0 9]" }
+set changed [check_flavours_only $masters_before $wired_before $frozen]
 puts "eco mend: $changed cells to another flavour, every one of [dict size $wired_before] routed nets keeps its wire"
 lassign [count_cells] cells slvt
 if {$slvt > $slvt_share_max * $cells} {

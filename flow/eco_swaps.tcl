@@ -197,6 +197,41 @@ proc routed_nets {} {
   return $nets
 }
 
+# every cell's master, by cell name
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# The guard of a session that may change threshold flavours and nothing else: against the
+# masters and the routed nets taken before it, no cell is added or removed, a cell's master
+# changes only to another flavour of itself and never on a frozen cell, and every routed net
+# keeps its wire. Returns the count of cells changed. tests/cases/mend_spoil.tcl shows it
+# failing on each kind of fault.
+proc check_flavours_only {masters_before wired_before frozen} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {![dict exists $masters_before $cell]} { fail "the session added $cell" }
+    set then [dict get $masters_before $cell]
+    set now [[$inst getMaster] getName]
+    if {$then eq $now} continue
+    if {[regsub {_(R|L|SL)$} $then ""] ne [regsub {_(R|L|SL)$} $now ""]} { fail "$cell changed from $then to $now" }
+    if {[dict exists $frozen $cell]} { fail "the session changed frozen cell $cell" }
+    incr changed
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} { fail "the session removed cells" }
+  set lost {}
+  set wired_after [routed_nets]
+  dict for {net_name flag} $wired_before {
+    if {![dict exists $wired_after $net_name]} { lappend lost $net_name }
+  }
+  if {[llength $lost]} { fail "[llength $lost] nets lost their wires: [lrange $lost 0 9]" }
+  return $changed
+}
+
 # cells and nets of the clock trees, from the clock ports down to the sinks
 proc clock_network {} {
   set cells {}
