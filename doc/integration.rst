@@ -26,31 +26,35 @@ Revision figures
      - A0
      - B0
    * - setup WNS at SS, sign-off
-     - +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps, run E1 (A0's ECO with new cells and a whole reroute on
-       R14's routed database). R14 (``make signoff`` from an empty build
-       folder, commit cc4cc22): +16.4 ps
-     - +14.5 ps (`u_payload.aw_entry[4]` to `u_payload.slot_owed[8][3]`), sign-off; shift met, run B4 (``make b0`` on E1)
+     - +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`), run E2 (A0's
+       ECO with SRAM tap repeaters, a whole reroute and a mending session on
+       R14's routed database, commit aa8bc7e). E1: +16.1 ps
+     - +6.1 ps on the flow's extraction, run B5 (``make b0`` on E2); B4
+       (on E1): +14.5 ps at sign-off
    * - hold WNS at FF, sign-off
-     - +6.0 ps in both modes (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`), E1. R14: +5.9 ps
-     - -0.2 ps on 1 of 49,667 endpoints (`u_match.m2_length[10]` to `res_length[10]`, 775.5 ps of setup slack on the flow's extraction); missed with 10 ps of hold uncertainty, B4
+     - +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`), E2. E1: +6.0 ps
+     - +3.0 ps on the flow's extraction with 10 ps of hold uncertainty, B5;
+       B4: -0.2 ps at sign-off
    * - worst transition on data pins
-     - 0 pins over; worst 144.9 ps at SS (`place28134/A`), 135.6 ps at TT, 136.7 ps at FF, E1. R14: 268.5 ps at the SRAM clock tap wire of
-       ``u_match.u_tag1``, 4 pins over 150 ps
-     - 80 pins over at SS (10 at TT, 17 at FF), worst 133.6 ps (`_137579_/A`), then `sram_clock_buffer_4/A` 127.5 ps on a held clock net; missed, B4
+     - 0 pins over 150 ps; worst 143.8 ps at SS (`u_match.m1_match[10]/D`),
+       135.5 ps at TT, 139.8 ps at FF, E2
+     - 91 pins over 110 ps at SS on the flow's extraction, worst 156.6 ps
+       (`place18705/A`); missed, B5
    * - worst transition on clock pins
-     - 59.3 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks), E1
-     - B0 keeps A0's clock tree; sign-off's clocks check on B4 had not ended when this was written
+     - 59.0 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks); 41.8 ps
+       at TT (sign-off), E2
+     - B0 keeps A0's clock tree; the SRAM tap wires, which B0 may not change,
+       have repeaters in E2 so as to stay under 110 ps
    * - static IR drop
-     - VDD 1.42% (9.95 mV), VSS 1.04% (7.25 mV), static at TT on the workload, estimate, run E1
-     - not run on B4
+     - VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static at TT on the
+       workload, estimate, run E2
+     - see B5's record
 
-No A0 database is signed off. E1, A0's ECO with new cells and a whole
-reroute on R14's routed database, is the best: its sign-off run passes every
-check but two: the port skew of ``clk_core``, which one port register misses
-by 0.015 ps, and the router rules, with one M3 corner-spacing marker beside a
-clock wire that the ECO kept (record E1). Its GDS passes DRC and LVS. B4, B0's ECO on E1,
-misses B0's 110 ps data transition on 80 pins and its hold by 0.2 ps on one
-endpoint (record B4).
+A0 is signed off on E2 (SIGNOFF PASS, 28 checks), but E2 was built in a
+copy of R14's build folder, so it is not the release database; the release
+runs ``make signoff`` from an empty folder. B5, B0's ECO on E2, meets setup,
+hold and the share limits on the flow's extraction but misses B0's 110 ps
+data transition on 91 pins (record B5).
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and

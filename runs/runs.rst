@@ -283,6 +283,26 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0; sign-off DRC not run
      - 21,610
      - 149,266
+   * - E2
+     - aa8bc7e, ``make final`` (ECO with SRAM tap repeaters, whole reroute, mending session) on R14's route
+     - sign-off, SIGNOFF PASS
+     - +16.3 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 21,387
+     - 147,353
+   * - B5
+     - aa8bc7e, ``make b0`` on E2
+     - ECO mended, flow extraction
+     - +6.1 (B0's constraints)
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 21,765
+     - 150,541
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -293,7 +313,7 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
 ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_build` (R14), :doc:`b2_b0_trial_t13`
 (B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
-:doc:`b4_b0_on_e1` (B4).
+:doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run E1); the record check compares later

@@ -11,98 +11,90 @@ with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
-![routed layout of run E1: SRAMs by name, cell density shaded](runs/routed_e1_density_small.png)
+![routed layout of run E2: SRAMs by name, cell density shaded](runs/routed_e2_density_small.png)
 
-Revision A0 is **not signed off** on run E1. E1 is the ECO stage with new
-cells and a whole reroute (`make eco`, then the final stage, at commit
-886958e) on the routed database of run R14, which `make signoff` had built
-from a clean checkout of commit cc4cc22 with an empty build folder. The
-ECO put a repeater on the SRAM clock tap wire of `u_match.u_tag1` and 42
-buffers on long nets, kept R14's 72 threshold-flavour swaps, and routed every
-signal net again but the untouched clock nets (0 DRC markers, 45.7 GB, 87
-minutes). Its sign-off run (`make signoff SIGNOFF_ARGS=--record`) ended **SIGNOFF
-FAIL** on two items. The router-rule (routing) check found one M3
-corner-spacing marker between a rerouted net (`net5154`) and a clock wire
-that the ECO kept (`u_payload.u_delay.s1_clk_1472`, at 107.775, 81.781 um),
-which the router's own check had not reported. The clocks check failed on the port skew of `clk_core` at SS, 53.345 ps against at most 53.33 ps
-(`u_command.buffer[0][45]` at 456.4 ps against a mean of 403.1 ps), 1 of
-1,076 port registers. 26 checks passed, among them slack (setup +16.1 ps,
-hold +6.0 ps), electrical (no slew pin over 150 ps), DRC, LVS, IR drop, power
-(116.1 mW at TT, estimate) and the RTL proof. The
-project's own checks now meet the SRAM clock advance (`u_match.u_tag1` 73.5 ps
-ahead at FF, every SRAM at least 69.7 ps) and still miss the register spread
-(99.1 ps at SS, 74.3 ps at FF), under its pending row.
+Revision A0 is **SIGNOFF PASS** on run E2 (`make signoff SIGNOFF_ARGS=--record`,
+28 checks passed, none open). E2 is the ECO stage of commit aa8bc7e (`make
+final`) on the routed database of run R14, which `make signoff` had built
+from a clean checkout of commit cc4cc22 with an empty build folder. The ECO
+put repeaters on the SRAM clock tap wires of SRAMs 4, 5 and 10, added 42 slew
+buffers, routed every signal net again but the untouched clock nets (0 DRC
+markers, 46.2 GB, 78 minutes), and then mended by threshold flavours alone:
+two leaf clock buffers in front of the latest port registers took SLVT.
+Sign-off: setup +16.3 ps at SS, hold +6.1 ps at FF, port skew 44.8 ps against
+at most 53.33 ps, no data pin over 150 ps (worst 143.8 ps), router rules 0
+markers, DRC, LVS, IR drop (1.42% / 1.04%), power (116.1 mW at TT, estimate)
+and the RTL proof pass. The project's own checks still miss the register
+spread (under its pending row). E2 was built in a copy of R14's build folder,
+not from an empty one, so it is not a release.
 
-Revision B0 is **not signed off**. Run B4, `make b0` on E1's final database
-(commit 1c907c9), meets setup at sign-off (+14.5 ps) and its share limits
-(1.92% of cells changed, hold buffers 6.32% of cell area), but leaves 80 pins
-over B0's 110 ps at SS and one hold endpoint at -0.2 ps after its whole
-reroute (sign-off with `--only slack,electrical,clocks`: FAIL). Its whole
-sign-off run was stopped when the machine ran out of memory beside A0's.
-There is no release: `--release` needs both revisions signed off on
-databases that `make signoff` builds from an empty build folder, and E1 was
-built in a copy of R14's folder.
+Revision B0 is **not signed off**. Run B5, `make b0` on E2's final database
+(commit aa8bc7e), meets setup and hold on the flow's extraction (+6.1 /
++3.0 ps) and its share limits, but leaves 91 data pins over B0's 110 ps at SS
+after its whole reroute, under a pending row. There is no release and no tag:
+`--release` needs both revisions signed off on databases that `make signoff`
+builds from an empty build folder.
 
 ## Targets and results
 
-A0 figures come from E1 (sign-off run and own checks of `make signoff` on
-E1's final database), with R14 beside it (`make signoff` from an empty
-build folder, commit cc4cc22). Sign-off figures are SS for setup and FF for
-hold, with 5% OCV, after extraction with the kit's rules.
+A0 figures come from E2 (sign-off run and own checks of `make signoff` on
+E2's final database, commit aa8bc7e), with E1 beside it (the ECO of commit
+886958e on the same routed database). Sign-off figures are SS for setup and
+FF for hold, with 5% OCV, after extraction with the kit's rules.
 
-| target | specification | E1 | R14 |
+| target | specification | E2 | E1 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL: routing (1 M3 corner-spacing marker at a kept clock wire), clocks (port skew 0.015 ps over); 26 passed | OPEN: electrical (slew, pending row); 26 passed |
-| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps | +16.4 ps (`host_wready` to `host_wstrb[3]`); shift +5458 ps |
-| hold at FF, sign-off | 5 ps uncertainty | +6.0 ps in both modes (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`) | +5.9 ps (`u_unexpected.buf_data[1][255]` to `u_payload.dr_data[255]`) |
-| ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +14.8 / +6.0 ps, 0 slew | routed -4.5 / +3.0 ps, 22 slew; after 72 swaps +13.5 / +5.9 ps, 4 slew |
-| ECO cells | | 43 added, 3 resized, 1 moved, 72 flavour swaps | 72 flavour swaps |
-| detailed route | no DRC marker, every net routed | 0 markers, every net, ECO's whole reroute 4,530 s, 45.7 GB | 0 markers, every net, 4,467 s, 45.3 GB |
-| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.1 / 74.3 ps | 97.7 / 73.1 ps |
-| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.1 ps (377.9 to 477.0) | 402.2 ps (376.4 to 474.1) |
-| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.7 ps; `u_match.u_tag1` 73.5 ps (128.0 ps at SS) | `u_match.u_tag1` 22.0 ps, the other eleven 69.4 to 117.2 ps |
-| port registers against the mean arrival | at most 5% of the period (53.3 ps) | 53.345 ps at SS (`u_command.buffer[0][45]`), 1 of 1,076 over; fails by 0.015 ps | 52.8 ps at SS, 0 of 1,076 over; passes |
-| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.3 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks) | 59.6 ps at SS, 34.9 ps at FF; passes |
-| data slew | at most 150 ps | 0 pins over; worst 144.9 ps at SS (`place28134/A`), 135.6 ps at TT, 136.7 ps at FF | 4 pins over at SS, worst 268.5 ps (`sram_clock_buffer_5/A`) |
-| IR drop | at most 3% per rail | VDD 1.42% (9.95 mV), VSS 1.04% (7.25 mV) | VDD 1.42%, VSS 1.04%, static, estimate |
-| power | | 116.1 mW at TT on the workload, estimate | 116.1 mW at TT on the workload, estimate |
-| DRC, LVS, router rules | no violation | DRC and LVS pass; router rules: 1 M3 corner-spacing marker (`net5154` beside the kept clock wire `u_payload.u_delay.s1_clk_1472`); fails | pass |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | FAIL: routing (1 M3 corner-spacing marker at a kept clock wire), clocks (port skew 0.015 ps over); 26 passed |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`) | +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps |
+| hold at FF, sign-off | 5 ps uncertainty | +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`) | +6.0 ps (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`) |
+| ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +16.3 / +6.1 ps, 0 slew; mended by 7 flavour swaps, the same | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +14.8 / +6.0 ps, 0 slew |
+| ECO cells | | 45 added (3 tap repeaters, 42 buffers), 3 resized, 1 moved, 72 + 7 flavour swaps | 43 added, 3 resized, 1 moved, 72 flavour swaps |
+| detailed route | no DRC marker, every net routed | 0 markers, every net, ECO's whole reroute 4,691 s, 46.2 GB | 0 markers, 4,530 s, 45.7 GB |
+| port registers against the mean arrival | at most 5% of the period (53.33 ps) | 44.8 ps at SS (`u_command.buffer[0][45]`), 0 of 1,076 over | 53.345 ps, 1 of 1,076 over; failed |
+| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.8 / 74.6 ps (own checks); fails, pending row | 99.1 / 74.3 ps |
+| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.7 ps (378.2 to 478.1) | 403.1 ps (377.9 to 477.0) |
+| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.3 ps (`u_unexpected.u_ovf0`); `u_match.u_tag1` 73.9 ps | every SRAM at least 69.7 ps |
+| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.0 ps at SS, 35.2 ps at FF (own checks); 41.8 ps at TT (sign-off) | 59.3 ps at SS, 35.2 ps at FF |
+| data slew | at most 150 ps | 0 pins over; worst 143.8 ps at SS (`u_match.m1_match[10]/D`), 135.5 ps at TT, 139.8 ps at FF | 0 pins over; worst 144.9 ps at SS |
+| IR drop | at most 3% per rail | VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static, estimate | VDD 1.42%, VSS 1.04% |
+| power | | 116.1 mW at TT on the workload, estimate | 116.1 mW |
+| DRC, LVS, router rules | no violation | all pass; router rules 0 markers | DRC and LVS pass; router rules: 1 marker; failed |
 | signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
-| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 chains |
-| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,351 final | 116,324, 147,308 |
-| SLVT share | at most 32% | 4.04% | 4.03% |
-| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | 6.38% (13,631 buffers) |
+| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 |
+| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,353 final | 116,324, 147,351 |
+| SLVT share | at most 32% | 4.04% | 4.04% |
+| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | 6.38% |
 | die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | the same |
 | RTL proof, equivalence with synthesis | proved | both pass | both pass |
 | bench runs | all pass | 9 of 9 runs (13 of 13 items) | the same |
 | headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 | the same |
 | first write latency | at most 12 cycles | 9 | the same |
 | line and branch coverage | 90% | 100%, 100% | the same |
-| mutants (all, control) | 26 of 30, 14 of 20 | passes (2 of 2 items) | 29 of 30, 20 of 20 |
+| mutants (all, control) | 26 of 30, 14 of 20 | passes (2 of 2 items) | the same |
 | gate-level bench | passes | 18 of 18 items | 18 of 18 |
 | protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) | |
 
-B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on E1 (B4),
-beside trial B2 (threshold flavours only, by hand on T13, R14's database):
+B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on E2 (B5)
+and on E1 (B4):
 
-| target | specification | B4 (new cells, whole reroute) | B2 (threshold flavours) |
+| target | specification | B5 (on E2) | B4 (on E1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached: the whole run was stopped by the machine running out of memory, beside E1's; `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) | not reached (stopped) |
-| setup at SS | met | +14.5 ps (`u_payload.aw_entry[4]` to `u_payload.slot_owed[8][3]`), sign-off; shift met | +16.4 ps |
-| hold at FF | met, 10 ps uncertainty | -0.2 ps on 1 of 49,667 endpoints (`u_match.m2_length[10]` to `res_length[10]`, 775.5 ps of setup slack on the flow's extraction); missed | +2.6 ps (`cmd_data[15]`) |
-| data slew | at most 110 ps | 80 pins over at SS (10 at TT, 17 at FF), worst 133.6 ps (`_137579_/A`), then `sram_clock_buffer_4/A` 127.5 ps on a held clock net; missed | 1,776 pins over at SS, worst 268.5 ps |
-| changed cells | at most 5% of A0's | 1,915 added and 912 resized or swapped, 0 moved by the share check: 2,827 cells, 1.92% of E1's 147,351; no frozen register, clock gate or SRAM changed | 997 flavour swaps (0.68%) |
-| hold-buffer area | under 8% of cell area | 6.32% (13,644 buffers) | 6.38% |
-| DRC, LVS, router rules, IR drop | | the router's 0 DRC markers, every net routed; sign-off's DRC, LVS, router rules and IR drop not run on B4 | not run |
+| sign-off verdict | SIGNOFF PASS | not passed: the flow already reads 91 slew misses; the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) had passed 13 checks, frozen among them, and not ended at this commit | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
+| setup at SS | met | +6.1 ps on the flow's extraction after mending (-2.3 ps after the route) | +14.5 ps (sign-off) |
+| hold at FF | met, 10 ps uncertainty | +3.0 ps on the flow's extraction | -0.2 ps on 1 endpoint (sign-off); missed |
+| data slew | at most 110 ps | 91 pins over at SS on the flow's extraction after mending (115 after the route), worst 156.6 ps (`place18705/A`); missed | 80 pins over at SS (sign-off), worst 133.6 ps; missed |
+| SRAM tap wires (held clock nets) | at most 110 ps | repeaters in A0 (E2) on SRAMs 4, 5 and 10 | `sram_clock_buffer_4/A` 127.5 ps, `sram_clock_buffer_10/A` 119.4 ps |
+| changed cells | at most 5% of A0's | 3,188 added, 220 resized, 693 + 80 flavour swaps, 159 moved (ECO's own count; 4,340 cells, 2.95% of E2's 147,353); no frozen register, clock gate or SRAM changed | 2,827 cells, 1.92% |
+| hold-buffer area | under 8% of cell area | measured by `make check-eco` after the sign-off run, not ended at this commit | 6.32% |
+| detailed route | no DRC marker | 0 markers, every net, 5,012 s, 45.9 GB | 0 markers |
 
-Runs are listed in `runs/runs.rst`: E1 in `runs/e1_a0_eco_new_cells.rst`, B4
-in `runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, B2 and B3 in
-`runs/b2_b0_trial_t13.rst` and `runs/b3_b0_added_cells.rst`.
-`runs/signoff.csv` holds E1's figures, as `--record` wrote them; B4's
-recording run was stopped.
-The figures of E1 and B4 come from commits 886958e and 1c907c9; later commits
-change the records, the README, the pending list, the ECO options' defaults
-(to what E1 and B4 ran) and the picture rule of the Makefile.
+Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
+`runs/b5_b0_on_e2.rst`, E1 and B4 in `runs/e1_a0_eco_new_cells.rst` and
+`runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`.
+`runs/signoff.csv` holds E2's figures, as `--record` wrote them. The figures of E2 and B5 come from commit aa8bc7e;
+later commits change the mending session's guard into a procedure with a
+test of its own (no change in what it does), the records, the README and the
+pending list.
 
 ## What is closed and what is open
 
@@ -120,19 +112,19 @@ Closed:
 - Design review table (`doc/design_review.rst`), Murphi models
   (`doc/protocol_models.rst`), reference model and self-checking bench with
   nine runs, coverage 100% and both mutant bars met (`doc/verification.rst`).
-- Full RTL, one module per file. On E1's final netlist sign-off passes the
+- Full RTL, one module per file. On E2's final netlist sign-off passes the
   bench, coverage, mutants, gate-level bench, equivalence with synthesis and
   the RTL proof.
 - `make signoff` from a clean checkout with an empty build folder runs to a
   sign-off verdict in one command (R14, 3 h 32 min, with the ECO of that
   commit, which swapped threshold flavours only; the ECO with new cells and a
-  whole reroute, now the default, adds about 95 minutes, run E1).
-- A0 closure at sign-off on E1, but for the router rules and the port skew
-  (below): setup at SS (+16.1 ps), hold at FF (+6.0 ps), data and clock-pin slew, port buffers, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. Not the port skew (below).
+  whole reroute and the mending session, now the default, adds about 105
+  minutes, run E2).
+- A0 closure: SIGNOFF PASS on E2 (28 checks): setup at SS (+16.3 ps), hold at FF (+6.1 ps), port skew (44.8 ps of 53.33), data and clock-pin slew, port buffers, router rules, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. E1's two misses are closed: E2's route has no router-rule marker, and the mending session put the latest port registers 8.5 ps inside the port skew limit.
 - Hand-off views of E1's final database by `make views` (each corner in a
   session of its own, from constraints without driving cells): abstract LEF,
   Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views` read
-  them back, 13 of 13. The same for B4's final database by `make views-b0`, read back by `make check-views-b0`, 13 of 13. Neither set is handed off, since neither revision is signed off.
+  them back, 13 of 13. The same for B4's final database by `make views-b0`, read back by `make check-views-b0`, 13 of 13. Views of E2 and B5 were not made; the release's views will come from its own databases.
 - B0's constraints, sign-off configuration, ECO script and share check; the
   share check also holds every register, clock gate and SRAM, and fails on
   three spoilt databases (`make check-eco-bad`).
@@ -146,19 +138,15 @@ Open (each is listed in `signoff/pending`, with its best figure):
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
   stage's straight-wire estimate does not see.
-- A0 router rules (no pending row): E1's sign-off routing check found one M3
-  corner-spacing marker between `net5154`, rerouted, and the clock wire of
-  `u_payload.u_delay.s1_clk_1472`, which the ECO kept; the router reported 0
-  markers. The next attempt is to take that clock net's wire off as well and
-  route it with the rest, or to reroute the one net in a scripted step.
-- A0 port skew (no pending row, so A0's verdict is FAIL): on E1 one port register, `u_command.buffer[0][45]`, is clocked 53.345 ps after the mean register arrival at SS, against at most 53.33 ps (5% of the period). R14 passed at 52.8 ps, with the 0.5 ps margin listed as a weakness. E1 kept every untouched clock wire, so the 0.5 ps came from the extraction of the clock nets beside the rerouted signal wires. The next attempt is a faster threshold flavour on the clock buffer that drives that register, which keeps every wire and needs only the final stage again.
-- B0 (run B4): setup met at sign-off (+14.5 ps), but 80 pins over 110 ps at SS (worst 133.6 ps) and one hold endpoint at -0.2 ps remain after the whole reroute, each under a pending row for `rxm_b0`; the share check passes (1.92% changed, hold buffers 6.32%, no frozen cell changed). B0's whole sign-off run was stopped by the machine running out of memory beside A0's, so only slack, electrical and clocks were run on B4 (`--only`), and a second ECO round on B4 is the next attempt.
+- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) on the flow's extraction and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. The misses are on nets that the whole reroute drew longer than the repair's estimate, mostly with A0's own weak drivers; a wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending). The next attempt is a repair that reads the global route's parasitics before the detailed route (record B5).
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
 - No release and no tag `v1.0`: B0 is not signed off, and neither revision's
   database has been built by `make signoff` from an empty build folder with
-  the ECO that E1 and B4 ran.
+  the ECO that E2 and B5 ran. Such a build of A0 takes about 5 h 20 min
+  (R14's 3 h 32 min and E2's ECO), and B0's stage and sign-off about 2 h 45
+  min more, so a release spans two sessions of the machine.
 - Weaknesses found and not yet answered: setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
@@ -173,9 +161,13 @@ Open (each is listed in `signoff/pending`, with its best figure):
   after B4's 795 slew swaps, +14.8 ps once read again), and its setup and
   hold swaps are decided in that window; a whole reroute moves slew on nets
   that the repair did not touch (B4: 46 misses on the repair's estimate, 82
-  after the route); E1's ECO stage was not run again after commit 1c907c9,
-  which mends a line that E1 never reached, and its stamp was renewed by hand
-  (record E1).
+  after the route; B5: 36 and 115); the mending session reads late arrivals
+  and its own set of port registers (1,062 flops that a data port reaches
+  through logic, where sign-off counts 1,076), so its port skew reads about
+  7% above sign-off's and its target is scaled so (record E2); E1's router
+  rule marker, beside a clock wire that the ECO kept, was not reported by the
+  router, and why is not known (B4 and E2 kept clock wires the same way and
+  had none).
 
 ## Tools
 
@@ -198,9 +190,10 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | command | result |
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
-| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, and every signal net routed again but the clock nets it left alone; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
+| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, with repeaters on SRAM clock tap wires over 99 ps, and every signal net routed again but the clock nets it left alone, then a mending session of threshold flavours on the routed database, which in A0 also sets the flavour of the clock buffers in front of late or early port registers; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
 | `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database, its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
+| `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, the floorplan check, the feed-point check and the four-state check |
 | `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back |
