@@ -97,3 +97,20 @@ it by 40 ps or more. A wider margin did not reach them (B4 at 10%: 82 misses
 after the route; B5 at 15%: 115). What would: routing only the touched nets
 (which does not fit the machine's memory, trial B3), or a repair that reads
 the global route's parasitics, detours included, before the detailed route.
+
+Sign-off and the share check
+----------------------------
+
+``make signoff-b0 SIGNOFF_ARGS=--record THREADS=8`` started right after the
+final stage, beside A0's sign-off run. It passed 13 checks (lock, size,
+structure, design, bench, coverage, crossings, equiv, mutants, grid, frozen,
+gatesim) and was then killed by the kernel when the machine ran out of
+memory: its process had 24 GB, beside A0's own checks and a session that
+listed the slew misses. Nothing was recorded. ``make check-eco``, which the
+target runs next, passed 4 of 4: 2.94% of E2's 147,353 cells changed (3,188
+added, 1,145 resized or swapped, 0 moved, by comparing the databases), no
+frozen register, clock gate or SRAM changed, and hold buffers are 6.28% of
+the cell area (13,652 buffers). The ECO's own count (3,188 added, 220
+resized, 773 flavour swaps, 159 moved) files a cell that was both resized and
+moved under moved, where the share check files it under resized; the totals
+differ by 7 cells, which were not traced.

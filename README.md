@@ -79,13 +79,13 @@ and on E1 (B4):
 
 | target | specification | B5 (on E2) | B4 (on E1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not passed: the flow already reads 91 slew misses; the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) had passed 13 checks, frozen among them, and not ended at this commit | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
+| sign-off verdict | SIGNOFF PASS | not passed: the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) passed 13 checks, frozen among them, and was then killed when the machine ran out of memory (its process at 24 GB beside A0's own checks); slack and electrical were run again alone (`--only`, below) | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
 | setup at SS | met | +6.1 ps on the flow's extraction after mending (-2.3 ps after the route) | +14.5 ps (sign-off) |
 | hold at FF | met, 10 ps uncertainty | +3.0 ps on the flow's extraction | -0.2 ps on 1 endpoint (sign-off); missed |
 | data slew | at most 110 ps | 91 pins over at SS on the flow's extraction after mending (115 after the route), worst 156.6 ps (`place18705/A`); missed | 80 pins over at SS (sign-off), worst 133.6 ps; missed |
 | SRAM tap wires (held clock nets) | at most 110 ps | repeaters in A0 (E2) on SRAMs 4, 5 and 10 | `sram_clock_buffer_4/A` 127.5 ps, `sram_clock_buffer_10/A` 119.4 ps |
-| changed cells | at most 5% of A0's | 3,188 added, 220 resized, 693 + 80 flavour swaps, 159 moved (ECO's own count; 4,340 cells, 2.95% of E2's 147,353); no frozen register, clock gate or SRAM changed | 2,827 cells, 1.92% |
-| hold-buffer area | under 8% of cell area | measured by `make check-eco` after the sign-off run, not ended at this commit | 6.32% |
+| changed cells | at most 5% of A0's | 2.94% of E2's 147,353 cells by `make check-eco` (3,188 added, 1,145 resized or swapped, 0 moved); no frozen register, clock gate or SRAM changed. The ECO's own count: 3,188 added, 220 resized, 773 flavour swaps, 159 moved | 2,827 cells, 1.92% |
+| hold-buffer area | under 8% of cell area | 6.28% (13,652 buffers), `make check-eco` | 6.32% |
 | detailed route | no DRC marker | 0 markers, every net, 5,012 s, 45.9 GB | 0 markers |
 
 Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
