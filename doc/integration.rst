@@ -29,16 +29,15 @@ Revision figures
      - +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`), run E2 (A0's
        ECO with SRAM tap repeaters, a whole reroute and a mending session on
        R14's routed database, commit aa8bc7e). E1: +16.1 ps
-     - +6.1 ps on the flow's extraction, run B5 (``make b0`` on E2); B4
-       (on E1): +14.5 ps at sign-off
+     - +6.1 ps, run B5 (``make b0`` on E2; ``signoff run --only
+       slack,electrical``); B4 (on E1): +14.5 ps
    * - hold WNS at FF, sign-off
      - +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`), E2. E1: +6.0 ps
-     - +3.0 ps on the flow's extraction with 10 ps of hold uncertainty, B5;
-       B4: -0.2 ps at sign-off
+     - +3.0 ps with 10 ps of hold uncertainty, B5; B4: -0.2 ps
    * - worst transition on data pins
      - 0 pins over 150 ps; worst 143.8 ps at SS (`u_match.m1_match[10]/D`),
        135.5 ps at TT, 139.8 ps at FF, E2
-     - 91 pins over 110 ps at SS on the flow's extraction, worst 156.6 ps
+     - 91 pins over 110 ps at SS (37 at TT, 33 at FF), worst 156.6 ps
        (`place18705/A`); missed, B5
    * - worst transition on clock pins
      - 59.0 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks); 41.8 ps
@@ -53,8 +52,8 @@ Revision figures
 A0 is signed off on E2 (SIGNOFF PASS, 28 checks), but E2 was built in a
 copy of R14's build folder, so it is not the release database; the release
 runs ``make signoff`` from an empty folder. B5, B0's ECO on E2, meets setup,
-hold and the share limits on the flow's extraction but misses B0's 110 ps
-data transition on 91 pins (record B5).
+hold and the share limits at sign-off but misses B0's 110 ps data transition
+on 91 pins (record B5).
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and

@@ -114,3 +114,16 @@ the cell area (13,652 buffers). The ECO's own count (3,188 added, 220
 resized, 773 flavour swaps, 159 moved) files a cell that was both resized and
 moved under moved, where the share check files it under resized; the totals
 differ by 7 cells, which were not traced.
+
+``signoff run signoff/rxm_b0.toml --only slack,electrical`` was then run
+alone, with an output folder of its own (835 s). It ended SIGNOFF FAIL:
+
+- slack: 36 of 37 items pass, setup +6.1 ps at SS and hold +3.0 ps at FF
+  under B0's constraints. The one failing item is the pending row for B0's
+  hold, under which nothing failed any more; the row is now removed from
+  ``signoff/pending``.
+- electrical: open on its pending row, 91 pins over 110 ps at SS (worst
+  ``place18705/A`` 156.6 ps), 37 at TT (worst 121.6 ps), 33 at FF (worst
+  123.8 ps, ``wire33073/A``).
+
+DRC, LVS, router rules, IR drop, clocks and the RTL proof were not run on B5.

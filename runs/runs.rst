@@ -295,10 +295,10 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 147,353
    * - B5
      - aa8bc7e, ``make b0`` on E2
-     - ECO mended, flow extraction
-     - +6.1 (B0's constraints)
+     - B0 ECO and final; sign-off ``--only slack,electrical`` (slew open, 91 pins)
+     - +6.1 (sign-off, B0's constraints)
      - 0
-     - +3.0
+     - +3.0 (sign-off)
      - 0
      - 0
      - 21,765

@@ -29,9 +29,9 @@ spread (under its pending row). E2 was built in a copy of R14's build folder,
 not from an empty one, so it is not a release.
 
 Revision B0 is **not signed off**. Run B5, `make b0` on E2's final database
-(commit aa8bc7e), meets setup and hold on the flow's extraction (+6.1 /
-+3.0 ps) and its share limits, but leaves 91 data pins over B0's 110 ps at SS
-after its whole reroute, under a pending row. There is no release and no tag:
+(commit aa8bc7e), meets setup and hold at sign-off (+6.1 / +3.0 ps) and its
+share limits (2.94% of cells changed, hold buffers 6.28%), but leaves 91 data
+pins over B0's 110 ps at SS after its whole reroute, under a pending row. There is no release and no tag:
 `--release` needs both revisions signed off on databases that `make signoff`
 builds from an empty build folder.
 
@@ -79,10 +79,10 @@ and on E1 (B4):
 
 | target | specification | B5 (on E2) | B4 (on E1) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not passed: the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) passed 13 checks, frozen among them, and was then killed when the machine ran out of memory (its process at 24 GB beside A0's own checks); slack and electrical were run again alone (`--only`, below) | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
-| setup at SS | met | +6.1 ps on the flow's extraction after mending (-2.3 ps after the route) | +14.5 ps (sign-off) |
-| hold at FF | met, 10 ps uncertainty | +3.0 ps on the flow's extraction | -0.2 ps on 1 endpoint (sign-off); missed |
-| data slew | at most 110 ps | 91 pins over at SS on the flow's extraction after mending (115 after the route), worst 156.6 ps (`place18705/A`); missed | 80 pins over at SS (sign-off), worst 133.6 ps; missed |
+| sign-off verdict | SIGNOFF PASS | not passed: the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) passed 13 checks, frozen among them, and was then killed when the machine ran out of memory (its process at 24 GB beside A0's own checks); slack and electrical, run again alone (`--only slack,electrical`), give FAIL: slack fails only because the pending row for B0's hold had nothing under it any more (the row is now removed), and electrical is open on slew | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
+| setup at SS | met | +6.1 ps at sign-off (-2.3 ps on the flow's extraction after the route, before mending) | +14.5 ps (sign-off) |
+| hold at FF | met, 10 ps uncertainty | +3.0 ps at sign-off; met | -0.2 ps on 1 endpoint (sign-off); missed |
+| data slew | at most 110 ps | 91 pins over at SS (37 at TT, 33 at FF) at sign-off, worst 156.6 ps (`place18705/A`); 115 on the flow's extraction before mending; missed, pending row | 80 pins over at SS (sign-off), worst 133.6 ps; missed |
 | SRAM tap wires (held clock nets) | at most 110 ps | repeaters in A0 (E2) on SRAMs 4, 5 and 10 | `sram_clock_buffer_4/A` 127.5 ps, `sram_clock_buffer_10/A` 119.4 ps |
 | changed cells | at most 5% of A0's | 2.94% of E2's 147,353 cells by `make check-eco` (3,188 added, 1,145 resized or swapped, 0 moved); no frozen register, clock gate or SRAM changed. The ECO's own count: 3,188 added, 220 resized, 773 flavour swaps, 159 moved | 2,827 cells, 1.92% |
 | hold-buffer area | under 8% of cell area | 6.28% (13,652 buffers), `make check-eco` | 6.32% |
@@ -138,7 +138,7 @@ Open (each is listed in `signoff/pending`, with its best figure):
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
   stage's straight-wire estimate does not see.
-- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) on the flow's extraction and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. The misses are on nets that the whole reroute drew longer than the repair's estimate, mostly with A0's own weak drivers; a wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending). The next attempt is a repair that reads the global route's parasitics before the detailed route (record B5).
+- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) at sign-off and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. The misses are on nets that the whole reroute drew longer than the repair's estimate, mostly with A0's own weak drivers; a wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending). The next attempt is a repair that reads the global route's parasitics before the detailed route (record B5).
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
