@@ -379,6 +379,8 @@ check-views-bad: check-views
 # then fill and GDS as for A0. signoff/rxm_b0.toml reads build/b0 and build/rxm.
 B0_BUILD := build/b0
 B0_ECO := $(B0_BUILD)/eco/rxm_b0_eco.odb
+B0_DETOUR := $(B0_BUILD)/eco/rxm_b0_detour.odb
+B0_ECO_SCRIPTS := $(ECO_SCRIPTS) flow/eco_b0_detour.tcl
 B0_FINAL := $(B0_BUILD)/final/rxm_b0.odb
 B0_GDS := $(B0_BUILD)/final/rxm_b0.gds
 B0_SDC_FILES := constraints/rxm_b0_flow.sdc constraints/rxm_b0_func.sdc constraints/rxm_b0_shift.sdc
@@ -389,14 +391,19 @@ B0_VIEWS := $(B0_BUILD)/views
 b0: $(B0_GDS)
 
 $(B0_BUILD)/eco/inputs.sha: $(GDS) FORCE
-	@$(STAMP) $@ $(FINAL) $(ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS) $(ECO_REROUTE)
+	@$(STAMP) $@ $(FINAL) $(B0_ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS) $(ECO_REROUTE)
 
+# A session of B0's own comes first: repeaters on the data nets that A0's route drew far
+# longer than their placement (flow/eco_b0_detour.tcl), on the extraction of A0's final
+# database. The ECO's sessions then run as in A0, from that database and its own extraction.
 $(B0_ECO): $(B0_BUILD)/eco/inputs.sha
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
+	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$(B0_DETOUR) $(OPENROAD) flow/eco_extract.tcl,eco_extract_final)
+	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$(B0_DETOUR) SPEF=$(basename $(B0_DETOUR))_routed.spef SDC=constraints/rxm_b0_flow.sdc ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco_b0_detour.tcl,eco_detour)
+	$(call run,BUILD=$(B0_BUILD) IN=$(B0_DETOUR) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
+	$(call run,BUILD=$(B0_BUILD) IN=$(B0_DETOUR) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
 	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 $(OPENROAD) flow/eco_mend.tcl,eco_mend)
-	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage)" $(@D)/eco.log $(@D)/eco_route.log $(@D)/eco_mend.log
+	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage|detour nets)" $(@D)/eco_detour.log $(@D)/eco.log $(@D)/eco_route.log $(@D)/eco_mend.log
 
 $(B0_BUILD)/final/inputs.sha: $(B0_ECO) FORCE
 	@$(STAMP) $@ $(B0_ECO) flow/finish.tcl flow/flavours.tcl $(OPENROAD_COMMON)

@@ -1,0 +1,52 @@
+R15: A0's release build, ``make signoff`` with ``--release`` from an empty build folder
+=======================================================================================
+
+Run R15 is A0's candidate for release 1.0: in a clean clone of commit
+1de2f52, with ``build`` linked to a new empty cache folder,
+
+::
+
+  make signoff SIGNOFF_ARGS="--record --release" THREADS=8
+
+started at 13:19:13 and left to run to its end, with nothing else run in its
+folder. Its flow is E2's (record :doc:`e2_a0_eco_mend`): the flow of R14
+(record :doc:`r14_clean_build`) up to the routed database, then the ECO with
+SRAM tap repeaters, a whole reroute and the mending session. Later commits
+add B0's detour session (record :doc:`d1_b0_detours`), which no A0 stage
+reads, so at those commits make finds every A0 stage of R15 up to date.
+
+While R15 placed and routed globally, the probes and trial D1 used four
+threads beside it; nothing else large ran while it routed in detail.
+
+Stage by stage
+--------------
+
+Each figure up to the global route is R14's: the same cell counts, clock
+tree and slack at every stage. Times are longer where probes shared the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+     - ended at
+   * - synthesis, floorplan
+     - 116,324 cells, core 307.584 x 192.240 um, utilisation 0.522
+     - 13:22:54, 13:24:32
+   * - global placement, scan stitch, detailed placement
+     - 123,560 cells, 18,241.0 um2
+     - 13:44:51, 13:46:20, 13:50:13
+   * - clock tree
+     - ``clk_core`` at SS: mean insertion 431.8 ps, spread 59.1 ps on the
+       tree's estimate after the SRAM advance; final 431.0 ps and 57.8 ps;
+       setup +15.7 ps, hold -19.4 ps after its repair
+     - 14:04:31 (855 s)
+   * - global route
+     - before repair -90.9 ps; repaired setup +21.7 ps, hold -1.3 ps; no
+       overflow; 147,308 cells, 21,379.2 um2
+     - 14:52:10 (2,856 s, 5.9 GB)
+
+
+The detailed route started at 14:52:10; the stages after it and the
+sign-off run are not in this record yet.
