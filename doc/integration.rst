@@ -53,7 +53,9 @@ A0 is signed off on E2 (SIGNOFF PASS, 28 checks), but E2 was built in a
 copy of R14's build folder, so it is not the release database; the release
 runs ``make signoff`` from an empty folder. B5, B0's ECO on E2, meets setup,
 hold and the share limits at sign-off but misses B0's 110 ps data transition
-on 91 pins (record B5).
+on 91 pins (record B5). B0's stage now starts with repeaters on the data nets
+that A0's route drew round the SRAMs (record D1); that stage has not yet been
+routed. Run R15 is A0's release build from an empty folder (record R15).
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and

@@ -303,6 +303,26 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0
      - 21,765
      - 150,541
+   * - D1
+     - 93a530f, B0's detour session and the ECO's repair session on E2 (no route)
+     - B0 ECO repair, on its estimate
+     - +6.1 (B0's constraints)
+     - 0
+     - +3.1
+     - 0 (global route)
+     - not run
+     -
+     - 296 repeaters and 2,900 cells added
+   * - R15
+     - 1de2f52, ``make signoff SIGNOFF_ARGS="--record --release"`` from an empty build folder
+     - global route, detailed route running
+     - +21.7 (global route)
+     - 0
+     - -1.3
+     - 0
+     - not yet
+     - 21,379
+     - 147,308
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -313,7 +333,8 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`r10_column_loads` (R10), :doc:`r11_flavour_eco` (R11, R12 and T13's
 ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_build` (R14), :doc:`b2_b0_trial_t13`
 (B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
-:doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5).
+:doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
+:doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run E1); the record check compares later

@@ -31,9 +31,21 @@ not from an empty one, so it is not a release.
 Revision B0 is **not signed off**. Run B5, `make b0` on E2's final database
 (commit aa8bc7e), meets setup and hold at sign-off (+6.1 / +3.0 ps) and its
 share limits (2.94% of cells changed, hold buffers 6.28%), but leaves 91 data
-pins over B0's 110 ps at SS after its whole reroute, under a pending row. There is no release and no tag:
-`--release` needs both revisions signed off on databases that `make signoff`
-builds from an empty build folder.
+pins over B0's 110 ps at SS after its whole reroute, under a pending row.
+Most of those pins sit on nets that A0's route drew round the SRAMs, which the
+resizer, planning on straight wires, counts and leaves alone (record D1).
+Commit 93a530f adds a session of B0's own before its repair that gives each
+such net a repeater at the far point of its global route; at the repair stage
+on E2 (trial D1, no route) it added 296 repeaters, and the repair then ended
+at setup +6.1 ps, hold +3.1 ps and 2 misses on its own estimate (B5: 36). B0
+has not been routed with it yet.
+
+There is no release and no tag yet. Run R15, `make signoff
+SIGNOFF_ARGS="--record --release"` from a clean clone of commit 1de2f52 with
+an empty build folder, is A0's release build (record `runs/r15_release_build.rst`);
+when this README was written it had passed the global route with R14's
+figures at every stage and was routing in detail. Its verdict and the B0
+stage on its database are to come.
 
 ## Targets and results
 
@@ -90,7 +102,8 @@ and on E1 (B4):
 
 Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
 `runs/b5_b0_on_e2.rst`, E1 and B4 in `runs/e1_a0_eco_new_cells.rst` and
-`runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`.
+`runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, D1 in
+`runs/d1_b0_detours.rst`, R15 in `runs/r15_release_build.rst`.
 `runs/signoff.csv` holds E2's figures, as `--record` wrote them. The figures of E2 and B5 come from commit aa8bc7e;
 later commits change the mending session's guard into a procedure with a
 test of its own (no change in what it does), the records, the README and the
@@ -138,7 +151,7 @@ Open (each is listed in `signoff/pending`, with its best figure):
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
   stage's straight-wire estimate does not see.
-- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) at sign-off and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. The misses are on nets that the whole reroute drew longer than the repair's estimate, mostly with A0's own weak drivers; a wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending). The next attempt is a repair that reads the global route's parasitics before the detailed route (record B5).
+- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) at sign-off and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. Of B5's 115 misses after the route, 112 exist in E2, on 40 nets; most were already over 110 ps on E2's extraction on nets that the route drew round the SRAMs (`wire45235/A`: 35.2 ps on the resizer's estimate, 135.4 ps extracted), and the rest were lengthened by the reroute itself (`place18705/A`: 94.1 ps in E2, 156.6 ps in B5). A wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending), and a global route's estimate found only 7 of the 115 (record D1). The detour session (commit 93a530f) reaches 25 of the 40 nets; it has run at the repair stage only (trial D1), and the nets that the reroute lengthens are not found before a route.
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
@@ -159,7 +172,10 @@ Open (each is listed in `signoff/pending`, with its best figure):
   the ECO uses it only where it routes again; the ECO's timing after its
   flavour swaps is stale until it reads the parasitics again (-2,334.1 ps
   after B4's 795 slew swaps, +14.8 ps once read again), and its setup and
-  hold swaps are decided in that window; a whole reroute moves slew on nets
+  hold swaps are decided in that window; right after `repair_design` the
+  timing read the loads of four unchanged nets at exactly 110.0 ps where the
+  extraction gives 117.6 to 139.0 ps, so the repair's own count of what it
+  left (36 in B5) misses such pins, and why is not known (record D1); a whole reroute moves slew on nets
   that the repair did not touch (B4: 46 misses on the repair's estimate, 82
   after the route; B5: 36 and 115); the mending session reads late arrivals
   and its own set of port registers (1,062 flops that a data port reaches
@@ -191,7 +207,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
 | `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, with repeaters on SRAM clock tap wires over 99 ps, and every signal net routed again but the clock nets it left alone, then a mending session of threshold flavours on the routed database, which in A0 also sets the flavour of the clock buffers in front of late or early port registers; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
-| `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database, its sign-off run with the share check, its views |
+| `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database (a detour session of its own with repeaters on data nets that the extraction reads at least 1.5 times slower than the resizer's estimate, then the ECO's sessions as in A0), its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
 | `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
