@@ -378,8 +378,7 @@ check-views-bad: check-views
 # Revision B0: the hold and transition ECO on A0's final database, under B0's constraints,
 # then fill and GDS as for A0. signoff/rxm_b0.toml reads build/b0 and build/rxm.
 B0_BUILD := build/b0
-B0_ECO := $(B0_BUILD)/eco/rxm_b0_eco.odb
-B0_DETOUR := $(B0_BUILD)/eco/rxm_b0_detour.odb
+B0_ECO := $(B0_BUILD)/eco2/rxm_b0_eco.odb
 B0_ECO_SCRIPTS := $(ECO_SCRIPTS) flow/eco_b0_detour.tcl
 B0_FINAL := $(B0_BUILD)/final/rxm_b0.odb
 B0_GDS := $(B0_BUILD)/final/rxm_b0.gds
@@ -390,20 +389,35 @@ B0_VIEWS := $(B0_BUILD)/views
 
 b0: $(B0_GDS)
 
-$(B0_BUILD)/eco/inputs.sha: $(GDS) FORCE
-	@$(STAMP) $@ $(FINAL) $(B0_ECO_SCRIPTS) $(SDC_FILES) $(B0_SDC_FILES) $(OPENROAD_COMMON) -- $(ECO_ADD_CELLS) $(ECO_REROUTE)
+# B0's ECO runs in two passes, each in a folder of its own and each from the database of the
+# one before, the first from A0's final database. A pass starts with a session of B0's own:
+# repeaters on the data nets whose extraction reads far slower than the resizer's estimate,
+# mostly nets that a route drew round the SRAMs (flow/eco_b0_detour.tcl). The ECO's sessions
+# then run as in A0, from that database and its own extraction: repair, whole reroute and
+# mending. The second pass mends what the first pass's route left; its detour session acts
+# only on pins over the limit, so that where the first pass left no miss it adds nothing and
+# the repair leaves the route out. A detour session that adds repeaters needs the whole
+# reroute, and the pass stops if the repair left the route out all the same.
+# $(1) pass, $(2) the target that makes the starting database, $(3) that database
+define b0_pass
+$(B0_BUILD)/eco$(1)/inputs.sha: $(2) FORCE
+	@$$(STAMP) $$@ $(3) $$(B0_ECO_SCRIPTS) $$(SDC_FILES) $$(B0_SDC_FILES) $$(OPENROAD_COMMON) -- $$(ECO_ADD_CELLS) $$(ECO_REROUTE) $(1)
 
-# A session of B0's own comes first: repeaters on the data nets that A0's route drew far
-# longer than their placement (flow/eco_b0_detour.tcl), on the extraction of A0's final
-# database. The ECO's sessions then run as in A0, from that database and its own extraction.
-$(B0_ECO): $(B0_BUILD)/eco/inputs.sha
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$(B0_DETOUR) $(OPENROAD) flow/eco_extract.tcl,eco_extract_final)
-	$(call run,BUILD=$(B0_BUILD) IN=$(FINAL) OUT=$(B0_DETOUR) SPEF=$(basename $(B0_DETOUR))_routed.spef SDC=constraints/rxm_b0_flow.sdc ECO_ADD_CELLS=$(ECO_ADD_CELLS) $(OPENROAD) flow/eco_b0_detour.tcl,eco_detour)
-	$(call run,BUILD=$(B0_BUILD) IN=$(B0_DETOUR) OUT=$@ $(OPENROAD) flow/eco_extract.tcl,eco_extract)
-	$(call run,BUILD=$(B0_BUILD) IN=$(B0_DETOUR) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$(ECO_ADD_CELLS) ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD) flow/eco.tcl,eco)
-	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc $(OPENROAD) flow/eco_route.tcl,eco_route)
-	$(call run,BUILD=$(B0_BUILD) OUT=$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 $(OPENROAD) flow/eco_mend.tcl,eco_mend)
-	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage|detour nets)" $(@D)/eco_detour.log $(@D)/eco.log $(@D)/eco_route.log $(@D)/eco_mend.log
+$(call b0_eco,$(1)): $(B0_BUILD)/eco$(1)/inputs.sha
+	$$(call run,BUILD=$$(B0_BUILD) IN=$(3) OUT=$$(@D)/rxm_b0_detour.odb $$(OPENROAD) flow/eco_extract.tcl,eco_extract_start)
+	$$(call run,BUILD=$$(B0_BUILD) IN=$(3) OUT=$$(@D)/rxm_b0_detour.odb SPEF=$$(@D)/rxm_b0_detour_routed.spef SDC=constraints/rxm_b0_flow.sdc B0_PASS=$(1) ECO_ADD_CELLS=$$(ECO_ADD_CELLS) $$(OPENROAD) flow/eco_b0_detour.tcl,eco_detour)
+	$$(call run,BUILD=$$(B0_BUILD) IN=$$(@D)/rxm_b0_detour.odb OUT=$$@ $$(OPENROAD) flow/eco_extract.tcl,eco_extract)
+	$$(call run,BUILD=$$(B0_BUILD) IN=$$(@D)/rxm_b0_detour.odb OUT=$$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 ECO_ADD_CELLS=$$(ECO_ADD_CELLS) ECO_REROUTE=$$(ECO_REROUTE) $$(OPENROAD) flow/eco.tcl,eco)
+	@if grep -q "^eco detour cells: [1-9]" $$(@D)/eco_detour.log && [ "$$$$(cat $$(basename $$@)_route.txt)" != 1 ]; then \
+	  echo "B0 pass $(1): the detour session added repeaters, but the repair left the route out"; exit 1; fi
+	$$(call run,BUILD=$$(B0_BUILD) OUT=$$@ SDC=constraints/rxm_b0_flow.sdc $$(OPENROAD) flow/eco_route.tcl,eco_route)
+	$$(call run,BUILD=$$(B0_BUILD) OUT=$$@ SDC=constraints/rxm_b0_flow.sdc REVISION=b0 $$(OPENROAD) flow/eco_mend.tcl,eco_mend)
+	@grep -h -E "^(timing|electrical|held|eco|overflow|drc|routed|cells|stage|detour nets)" $$(@D)/eco_detour.log $$(@D)/eco.log $$(@D)/eco_route.log $$(@D)/eco_mend.log
+endef
+
+b0_eco = $(B0_BUILD)/eco$(1)/rxm_b0_eco.odb
+$(eval $(call b0_pass,1,$(GDS),$(FINAL)))
+$(eval $(call b0_pass,2,$(call b0_eco,1),$(call b0_eco,1)))
 
 $(B0_BUILD)/final/inputs.sha: $(B0_ECO) FORCE
 	@$(STAMP) $@ $(B0_ECO) flow/finish.tcl flow/flavours.tcl $(OPENROAD_COMMON)

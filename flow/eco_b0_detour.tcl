@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] flavours.tcl]
 
-# B0's first ECO session, on A0's final database before flow/eco.tcl: data nets whose routed
+# The first session of each of B0's ECO passes, before flow/eco.tcl: data nets whose routed
 # wire is far slower than their placement says, for the resizer plans its buffers on straight
 # wires from placement and leaves such a net alone. In run B5, wire45235/A read 135.4 ps on
 # the extraction of A0's final database (run E2) and 35.2 ps on the resizer's estimate; the
@@ -31,9 +31,15 @@ source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_swaps.tcl]
 
-# B0's data transition limit (constraints/rxm_b0_flow.sdc) and flow/eco.tcl's margin for B0
+# B0's data transition limit (constraints/rxm_b0_flow.sdc) and flow/eco.tcl's margin for B0.
+# The first pass starts from A0's final database and aims under the limit by that margin. The
+# second starts from the first pass's routed database and acts only on loads over the limit,
+# so that it adds nothing where the first pass left no miss.
 set b0_data_slew_ps 110
 set eco_slew_margin_pct 15
+set pass [expr {[info exists ::env(B0_PASS)] ? $::env(B0_PASS) : 1}]
+if {$pass ni {1 2}} { fail "B0_PASS is '$pass', not 1 or 2" }
+if {$pass == 2} { set eco_slew_margin_pct 0 }
 set detour_ratio 1.5
 set repeater_master BUFx4f_ASAP7_75t_L
 set threshold_ps [expr {$b0_data_slew_ps * (1 - $eco_slew_margin_pct / 100.0)}]
@@ -43,8 +49,8 @@ set frozen [freeze_b0]
 set spef $::env(SPEF)
 if {![file exists $spef]} { fail "$spef is missing: the extraction session did not end" }
 foreach corner $corners { read_spef -corner $corner $spef }
-timing_summary "A0 final, extracted"
-report_electrical "A0 final, extracted"
+timing_summary "pass $pass start, extracted"
+report_electrical "pass $pass start, extracted"
 
 # data nets with a load over the threshold on the extraction, each with its slowest load
 set slow {}

@@ -176,10 +176,42 @@ added in all (B5: 3,188). The repeaters cost setup before the repair (+16.3 ps
 on E2's extraction, +5.9 ps with them) and hold (44 endpoints short of their
 margin, B5: 28), which the repair's hold pass took back.
 
+A second pass
+-------------
+
+A reroute lengthens some nets that no estimate finds beforehand (point 5
+above), so ``make b0`` now runs B0's ECO in two passes, each in a folder of its
+own (``build/b0/eco1``, ``build/b0/eco2``): the second starts from the first
+pass's routed and mended database, with the same sessions. Its detour session
+acts only on loads over the limit itself (no margin), so that where the first
+pass left no miss it adds nothing, the repair finds nothing and leaves the
+route out, and the pass costs some 15 minutes. A pass whose detour session
+added repeaters stops if the repair then leaves the route out, since the new
+nets would have no wires.
+
+A probe of the second pass at the repair stage ran the detour session and the
+repair session on B5's routed and mended database (91 misses over 110 ps on
+its extraction), with the first pass's threshold of 93.5 ps::
+
+  timing A0 final, extracted: setup WNS 6.1 ps, TNS 0.0 ps at ss; hold WNS 3.0 ps, TNS 0.0 ps at ff
+  electrical A0 final, extracted: 91 slew and 0 capacitance violations
+  detour nets: 132 of 374 data nets over 93.5 ps at SS, at least 1.5 times the estimate
+  eco detour cells: 132 added, 0 others changed
+  eco state: setup WNS 6.6 ps, 3 hold endpoints short of their margin, 13 slew, 0 capacitance
+  timing repaired: setup WNS 5.7 ps, TNS 0.0 ps at ss; hold WNS 3.5 ps, TNS 0.0 ps at ff
+  eco state: setup WNS 5.7 ps, 0 hold endpoints short of their margin, 3 slew, 0 capacitance
+  eco cells: 397 added, 20 resized, 34 flavour swaps, 7 moved, 0 removed
+
+(The first two lines carry the first pass's label; the script now names the
+pass.) A second pass on B5 would thus add some 530 cells. The same probe with
+the second pass's own threshold (110 ps) was killed for memory while R15
+routed, and has not run.
+
 What D1 does not show
 ---------------------
 
-No route ran, so whether the repeaters' nets route without a detour, and how
-many misses the whole reroute leaves, is for the next B0 run. The repeaters
+No route ran, so whether the repeaters' nets route without a detour, how many
+misses the first pass's whole reroute leaves, and whether the second pass's
+reroute leaves fewer, is for the next B0 run. The repeaters
 reach about 25 of B5's 40 miss nets at most; the nets that the reroute itself
 lengthens are not found before a route.

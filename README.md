@@ -207,7 +207,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
 | `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, with repeaters on SRAM clock tap wires over 99 ps, and every signal net routed again but the clock nets it left alone, then a mending session of threshold flavours on the routed database, which in A0 also sets the flavour of the clock buffers in front of late or early port registers; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
-| `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database (a detour session of its own with repeaters on data nets that the extraction reads at least 1.5 times slower than the resizer's estimate, then the ECO's sessions as in A0), its sign-off run with the share check, its views |
+| `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database in two passes, the second from the first's routed database (each a detour session of its own with repeaters on data nets that the extraction reads at least 1.5 times slower than the resizer's estimate, then the ECO's sessions as in A0; the second acts only on misses and leaves the route out where the first left none), its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
 | `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
