@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] flavours.tcl]
 # wires from placement and leaves such a net alone. In run B5, wire45235/A read 135.4 ps on
 # the extraction of A0's final database (run E2) and 35.2 ps on the resizer's estimate; the
 # resizer found the miss and changed nothing, and after the whole reroute the pin was at
-# 129.6 ps. Its wire runs some 20 um below both of its ends, which are 41 um apart. Each data
+# 129.6 ps. Its wire runs some 20 um below both of its ends, which are 36 um apart. Each data
 # net with a load over B0's limit less the slew margin on the extraction, where the estimate
 # from placement reads that load at most 1/detour_ratio of it, gets a repeater at the point
 # of its global route farthest from both the driver and that load; the repeater drives the

@@ -66,10 +66,10 @@ they found is below.
    the first readings were 110.0 ps is not known.
 
 3. The routed wire of ``net45221`` (``wire45236/Y`` to ``wire45235/A``) in
-   E2's DEF: its ends are at (32.3, 119.5) and (62.4, 125.4) um, and the wire
-   runs down to y = 99.8 um and across before it comes back up, on M2 to M5;
-   20.4 fF of wire capacitance where the estimate has 7.1 fF. The resizer's
-   straight-wire plan sees a 41 um net.
+   E2's DEF: its ends are near (32.3, 119.5) and (62.0, 125.9) um, some 36 um
+   apart, and the wire runs down to y = 99.8 um and across before it comes
+   back up, on M2 to M5; 20.4 fF of wire capacitance where the estimate has
+   7.1 fF.
 
 4. A fresh global route of B5's repaired database (``global_route``, no
    overflow, 155 s) and ``estimate_parasitics -global_routing``: 321 pins
@@ -203,9 +203,22 @@ its extraction), with the first pass's threshold of 93.5 ps::
   eco cells: 397 added, 20 resized, 34 flavour swaps, 7 moved, 0 removed
 
 (The first two lines carry the first pass's label; the script now names the
-pass.) A second pass on B5 would thus add some 530 cells. The same probe with
-the second pass's own threshold (110 ps) was killed for memory while R15
-routed, and has not run.
+pass.) The same probe with the committed script and the second pass's own
+threshold (110 ps, ``B0_PASS=2``)::
+
+  timing pass 2 start, extracted: setup WNS 6.1 ps, TNS 0.0 ps at ss; hold WNS 3.0 ps, TNS 0.0 ps at ff
+  electrical pass 2 start, extracted: 91 slew and 0 capacitance violations
+  detour nets: 26 of 27 data nets over 110.0 ps at SS, at least 1.5 times the estimate
+  eco detour cells: 26 added, 0 others changed
+  timing repaired: setup WNS 6.1 ps, TNS 0.0 ps at ss; hold WNS 3.6 ps, TNS 0.0 ps at ff
+  eco state: setup WNS 6.1 ps, 0 hold endpoints short of their margin, 4 slew, 0 capacitance
+  eco cells: 441 added, 20 resized, 7 flavour swaps, 9 moved, 0 removed
+  stage eco_repair: 430 s, peak memory 6161 MB
+
+B5's 91 misses lie on 27 nets, and 26 of them read at least 1.5 times slower
+extracted than on the estimate after B5's own reroute. A second pass on B5
+would add some 470 cells, since the repair still aims 15% under the limit on
+every net; with B5's 2.94% that stays under 5%.
 
 What D1 does not show
 ---------------------

@@ -21,8 +21,8 @@ threads beside it; nothing else large ran while it routed in detail.
 Stage by stage
 --------------
 
-Each figure up to the global route is R14's: the same cell counts, clock
-tree and slack at every stage. Times are longer where probes shared the
+Each figure up to the ECO's repair is R14's or E2's: the same cell counts,
+clock tree, slack and ECO changes at every stage. Times are longer where probes shared the
 machine.
 
 .. list-table::
@@ -46,7 +46,15 @@ machine.
      - before repair -90.9 ps; repaired setup +21.7 ps, hold -1.3 ps; no
        overflow; 147,308 cells, 21,379.2 um2
      - 14:52:10 (2,856 s, 5.9 GB)
+   * - detailed route
+     - every net routed, 0 DRC markers (36,552 violations after the first
+       iteration, where R14's log has 49,282)
+     - 16:14 (4,939 s, 45.9 GB)
+   * - ECO: extraction and repair
+     - routed -4.5 / +3.0 ps, 22 slew; 3 SRAM tap repeaters, 45 cells added,
+       3 resized, 72 flavour swaps, 1 moved: E2's figures
+     - 16:24 (427 s, 6.0 GB)
 
 
-The detailed route started at 14:52:10; the stages after it and the
+The ECO's whole reroute started at about 16:25; the stages after it and the
 sign-off run are not in this record yet.
