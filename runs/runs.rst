@@ -315,14 +315,14 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 296 repeaters and 2,900 cells added
    * - R15
      - 1de2f52, ``make signoff SIGNOFF_ARGS="--record --release"`` from an empty build folder
-     - global route, detailed route running
-     - +21.7 (global route)
+     - ECO repair, whole reroute running
+     - +4.9 (ECO repair, flow extraction)
      - 0
-     - -1.3
+     - +5.9
      - 0
-     - not yet
-     - 21,379
-     - 147,308
+     - 0 (detailed route)
+     - 21,379 (global route)
+     - 147,308 (global route)
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

@@ -37,15 +37,18 @@ resizer, planning on straight wires, counts and leaves alone (record D1).
 Commit 93a530f adds a session of B0's own before its repair that gives each
 such net a repeater at the far point of its global route; at the repair stage
 on E2 (trial D1, no route) it added 296 repeaters, and the repair then ended
-at setup +6.1 ps, hold +3.1 ps and 2 misses on its own estimate (B5: 36). B0
-has not been routed with it yet.
+at setup +6.1 ps, hold +3.1 ps and 2 misses on its own estimate (B5: 36).
+Since a reroute also lengthens nets that no estimate finds beforehand, commit
+91aaa14 runs B0's ECO in two passes, the second from the first's routed
+database; on B5's routed database the second pass's detour session found 26
+of the 27 nets that still missed. B0 has not been routed with either yet.
 
 There is no release and no tag yet. Run R15, `make signoff
 SIGNOFF_ARGS="--record --release"` from a clean clone of commit 1de2f52 with
 an empty build folder, is A0's release build (record `runs/r15_release_build.rst`);
-when this README was written it had passed the global route with R14's
-figures at every stage and was routing in detail. Its verdict and the B0
-stage on its database are to come.
+when this README was written it had reached the ECO's whole reroute with
+R14's and E2's figures at every stage. Its verdict and the B0 stage on its
+database are to come.
 
 ## Targets and results
 
