@@ -9,7 +9,8 @@ Run R15 is A0's candidate for release 1.0: in a clean clone of commit
   make signoff SIGNOFF_ARGS="--record --release" THREADS=8
 
 started at 13:19:13 and left to run to its end, with nothing else run in its
-folder. Its flow is E2's (record :doc:`e2_a0_eco_mend`): the flow of R14
+folder. Its sign-off step refused the pair of options (below), and the
+release sign-off runs as a second invocation of the same target. Its flow is E2's (record :doc:`e2_a0_eco_mend`): the flow of R14
 (record :doc:`r14_clean_build`) up to the routed database, then the ECO with
 SRAM tap repeaters, a whole reroute and the mending session. Later commits
 add B0's detour session (record :doc:`d1_b0_detours`), which no A0 stage
@@ -54,7 +55,43 @@ machine.
      - routed -4.5 / +3.0 ps, 22 slew; 3 SRAM tap repeaters, 45 cells added,
        3 resized, 72 flavour swaps, 1 moved: E2's figures
      - 16:24 (427 s, 6.0 GB)
+   * - ECO: whole reroute and its extraction
+     - every net routed, 0 DRC markers; +16.3 / +6.1 ps, 0 slew; 147,353
+       cells, 21,386.8 um2: E2's figures
+     - about 17:56 (5,783 s, 45.7 GB)
+   * - ECO: mending session
+     - 2 clock buffers in front of port registers swapped, the furthest port
+       register 48.0 ps from the mean; 7 flavour swaps in all, every one of
+       148,422 routed nets keeping its wire; +16.3 / +6.1 ps
+     - about 18:08 (638 s, 11.3 GB)
+   * - final
+     - 652,801 fill cells, DEF, netlist, GDS
+     - about 18:11 (192 s)
+
+R15's final DEF equals E2's byte for byte (the same MD5 sum), so E2's layout
+pictures (``runs/routed_e2_density.png`` and its small copy) are R15's as
+well: ``scripts/layout_picture.py`` with the arguments of ``make
+picture-final`` gave the same files from R15's DEF.
 
 
-The ECO's whole reroute started at about 16:25; the stages after it and the
-sign-off run are not in this record yet.
+Sign-off
+--------
+
+The sign-off step of this make stopped at once::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``--release`` compares the run's main figures with ``runs/signoff.csv``
+(within 2%) and so cannot renew that file in the same run. The target went on
+to the project's own checks, as it does after any sign-off failure; they gave
+E2's figures (scan shift 8 of 8 chains; ``clk_core`` insertion 378.2 to 478.1
+ps, mean 403.7 ps; the spread 99.8 ps at SS and 74.6 ps at FF, which fails
+under its pending row; SLVT 4.04% of cells; hold buffers 6.38% of cell area).
+The floorplan check (67 of 67), the feed-point check and the four-state check
+passed.
+
+The release sign-off is the same target in the same folder with
+``--release`` alone, ``make signoff SIGNOFF_ARGS=--release THREADS=8``, which
+compares R15's figures with E2's rows in ``runs/signoff.csv``. It started at
+18:21:19, once the first make had ended, and make ran no stage again: every
+stage was up to date. Its verdict came after this record was written.

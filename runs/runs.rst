@@ -315,14 +315,14 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 296 repeaters and 2,900 cells added
    * - R15
      - 1de2f52, ``make signoff SIGNOFF_ARGS="--record --release"`` from an empty build folder
-     - ECO repair, whole reroute running
-     - +4.9 (ECO repair, flow extraction)
+     - final (E2's DEF byte for byte); ``--record`` with ``--release`` refused (SIGNOFF ERROR), release sign-off run again alone
+     - +16.3 (flow extraction, SS)
      - 0
-     - +5.9
+     - +6.1 (flow extraction, FF)
      - 0
-     - 0 (detailed route)
-     - 21,379 (global route)
-     - 147,308 (global route)
+     - 0
+     - 21,387
+     - 147,353
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

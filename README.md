@@ -43,12 +43,14 @@ Since a reroute also lengthens nets that no estimate finds beforehand, commit
 database; on B5's routed database the second pass's detour session found 26
 of the 27 nets that still missed. B0 has not been routed with either yet.
 
-There is no release and no tag yet. Run R15, `make signoff
-SIGNOFF_ARGS="--record --release"` from a clean clone of commit 1de2f52 with
-an empty build folder, is A0's release build (record `runs/r15_release_build.rst`);
-when this README was written it had reached the ECO's whole reroute with
-R14's and E2's figures at every stage. Its verdict and the B0 stage on its
-database are to come.
+There is no release and no tag yet. Run R15 is A0's release build (record
+`runs/r15_release_build.rst`): `make signoff` from a clean clone of commit
+1de2f52 with an empty build folder built every stage with R14's and E2's
+figures, and its final DEF equals E2's byte for byte. Its sign-off step
+refused `--record` together with `--release` (SIGNOFF ERROR: a release
+compares its figures with the record), so the release sign-off runs as `make
+signoff SIGNOFF_ARGS=--release` in the same folder, on the same database; its
+verdict, and B0's stage on that database, came after this README.
 
 ## Targets and results
 
@@ -158,11 +160,10 @@ Open (each is listed in `signoff/pending`, with its best figure):
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- No release and no tag `v1.0`: B0 is not signed off, and neither revision's
-  database has been built by `make signoff` from an empty build folder with
-  the ECO that E2 and B5 ran. Such a build of A0 takes about 5 h 20 min
-  (R14's 3 h 32 min and E2's ECO), and B0's stage and sign-off about 2 h 45
-  min more, so a release spans two sessions of the machine.
+- No release and no tag `v1.0`: B0 is not signed off, and A0's release
+  sign-off on R15's database (built by `make signoff` from an empty build
+  folder, 4 h 52 min to the GDS) had no verdict yet. B0's two passes and its
+  sign-off take about 3 to 5 hours more.
 - Weaknesses found and not yet answered: setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
