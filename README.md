@@ -215,7 +215,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
 | `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), the own checks, the floorplan check, the feed-point check and the four-state check |
+| `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges a release against that file, and refuses `--record` in the same run), the own checks, the floorplan check, the feed-point check and the four-state check |
 | `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back |
 | `make timing` | placed timing in both modes |
 | `make own-checks OWN_DB=...` | scan shift through every chain, clock skew, insertion and SRAM advance at SS and FF, SLVT share and hold-buffer area |
