@@ -109,10 +109,14 @@ Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
 `runs/b5_b0_on_e2.rst`, E1 and B4 in `runs/e1_a0_eco_new_cells.rst` and
 `runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, D1 in
 `runs/d1_b0_detours.rst`, R15 in `runs/r15_release_build.rst`.
-`runs/signoff.csv` holds E2's figures, as `--record` wrote them. The figures of E2 and B5 come from commit aa8bc7e;
-later commits change the mending session's guard into a procedure with a
-test of its own (no change in what it does), the records, the README and the
-pending list.
+`runs/signoff.csv` holds E2's figures, as `--record` wrote them. The figures
+of E2 and B5 come from commit aa8bc7e; later commits change the mending
+session's guard into a procedure with a test of its own (no change in what it
+does), add B0's detour session and its second pass (commits 93a530f and
+91aaa14, which B5 did not run), and change records, README and pending list.
+D1's trial comes from commit 93a530f's script and its second-pass probe from
+91aaa14's. R15's figures come from commit 1de2f52, whose A0 stages are those
+of this commit.
 
 ## What is closed and what is open
 
