@@ -375,6 +375,32 @@ check-views-bad: check-views
 	$(call check_bad_view,$(VIEW_LEF),empty)
 	@echo "views: every spoilt view failed the check"
 
+# figures of the integration notes from each revision's views, kept as figures.txt beside them
+BAD_FIGURES := $(BUILD)/bad/figures
+
+.PHONY: view-figures view-figures-b0 view-figures-bad
+
+view-figures:
+	set -o pipefail; $(PYTHON) scripts/view_figures.py $(VIEWS) | tee $(VIEWS)/figures.txt
+
+view-figures-b0:
+	set -o pipefail; $(PYTHON) scripts/view_figures.py $(B0_VIEWS) | tee $(B0_VIEWS)/figures.txt
+
+# A copy of the views without the FF model's clk_core clock-tree arcs and without the
+# abstract's MAC pins must fail on both.
+view-figures-bad:
+	mkdir -p $(BAD_FIGURES)
+	cp $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP).v $(VIEWS)/rxm_func.sdc $(VIEWS)/rxm_shift.sdc $(BAD_FIGURES)
+	$(PYTHON) tests/cases/clock_arcs_cut.py clk_core $(VIEWS)/$(TOP)_ff.lib $(BAD_FIGURES)/$(TOP)_ff.lib
+	sed '/^  PIN mac_/,/^  END mac_/d' $(VIEWS)/$(TOP).lef > $(BAD_FIGURES)/$(TOP).lef
+	! grep -q "PIN mac_" $(BAD_FIGURES)/$(TOP).lef
+	! $(PYTHON) scripts/view_figures.py $(BAD_FIGURES) > $(BAD_FIGURES)/figures.txt
+	grep "^FAIL" $(BAD_FIGURES)/figures.txt
+	grep -q "^FAIL $(TOP).lef: no pin of mac_" $(BAD_FIGURES)/figures.txt
+	grep -q "^FAIL $(TOP)_ff.lib: clk_core has no min_clock_tree_path" $(BAD_FIGURES)/figures.txt
+	grep -q "^FAIL $(TOP)_ff.lib: clk_core has no max_clock_tree_path" $(BAD_FIGURES)/figures.txt
+	@echo "view figures: the spoilt views failed"
+
 # Revision B0: the hold and transition ECO on A0's final database, under B0's constraints,
 # then fill and GDS as for A0. signoff/rxm_b0.toml reads build/b0 and build/rxm.
 B0_BUILD := build/b0

@@ -9,11 +9,13 @@ insertion delay. The ports and their behaviour are specified in
 the abstract, a Liberty view and a SPEF for each corner, the netlist and the
 SDC of each mode.
 
-Every figure measured on a layout names the run that gave it. Run R2 is the A0
-database before timing closure, and its figures stand until a closed A0 run
-replaces them row by row. B0 is made from the routed A0 database by the ECO and
-keeps its ports, pins, outline and clock tree, and its rows are filled from its
-own run.
+Every figure measured on a layout names the run that gave it. A0's figures
+come from run R15, the release build: ``make signoff`` from an empty build
+folder (its final DEF equals that of run E2), signed off with ``--release``,
+and ``make views`` on its final database. ``make view-figures`` prints the
+pin, strap, insertion and port-arc figures below from a views folder. B0 is
+made from A0's final database by the ECO and keeps its ports, pins, outline,
+straps and clock tree, so its rows give only what the ECO can change.
 
 Revision figures
 ----------------
@@ -26,154 +28,108 @@ Revision figures
      - A0
      - B0
    * - setup WNS at SS, sign-off
-     - +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`), run E2 (A0's
-       ECO with SRAM tap repeaters, a whole reroute and a mending session on
-       R14's routed database, commit aa8bc7e). E1: +16.1 ps
-     - +6.1 ps, run B5 (``make b0`` on E2; ``signoff run --only
-       slack,electrical``); B4 (on E1): +14.5 ps
+     - +16.3 ps (``u_tracker.notice_pend[10]`` to ``ev_data[83]``), run R15
+     - +6.1 ps, run B5 (``make b0`` on E2, ``signoff run --only slack,electrical``)
    * - hold WNS at FF, sign-off
-     - +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`), E2. E1: +6.0 ps
-     - +3.0 ps with 10 ps of hold uncertainty, B5; B4: -0.2 ps
-   * - worst transition on data pins
-     - 0 pins over 150 ps; worst 143.8 ps at SS (`u_match.m1_match[10]/D`),
-       135.5 ps at TT, 139.8 ps at FF, E2
-     - 91 pins over 110 ps at SS (37 at TT, 33 at FF), worst 156.6 ps
-       (`place18705/A`); missed, B5
+     - +6.1 ps after 5 ps of hold uncertainty (``u_tracker.nx_length[7]`` to
+       ``ev_data[47]``), run R15
+     - +3.0 ps after 10 ps of hold uncertainty, run B5
+   * - worst transition on data pins, sign-off
+     - 143.8 ps at SS (``u_match.m1_match[10]/D``), 135.5 ps at TT, 139.8 ps
+       at FF, none over 150 ps, run R15
+     - 91 pins over 110 ps at SS (37 at TT, 33 at FF), worst 156.6 ps (``place18705/A``); missed, run B5
    * - worst transition on clock pins
-     - 59.0 ps at SS, 35.2 ps at FF, 0 of 22,804 over 90 (own checks); 41.8 ps
-       at TT (sign-off), E2
-     - B0 keeps A0's clock tree; the SRAM tap wires, which B0 may not change,
-       have repeaters in E2 so as to stay under 110 ps
-   * - static IR drop
-     - VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static at TT on the
-       workload, estimate, run E2
-     - see B5's record
-
-A0 is signed off on E2 (SIGNOFF PASS, 28 checks), but E2 was built in a
-copy of R14's build folder, so it is not the release database; the release
-runs ``make signoff`` from an empty folder. B5, B0's ECO on E2, meets setup,
-hold and the share limits at sign-off but misses B0's 110 ps data transition
-on 91 pins (record B5). B0's stage now starts with repeaters on the data nets
-that A0's route drew round the SRAMs (record D1); that stage has not yet been
-routed. Run R15 is A0's release build from an empty folder (record R15).
+     - 59.0 ps at SS and 35.2 ps at FF, none of 22,804 over 90 ps (own
+       checks); 41.8 ps at TT (sign-off), run R15
+     - A0's clock tree, which B0 may not change
+   * - static IR drop at TT on the workload
+     - VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), estimate, run R15
+     - not measured on B5
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and
 their power is the assumed 4 mW for each 256x256 SRAM and 2 mW for each other
-one. The rows below that name run R2 describe the A0 database before closure;
-pins, layers, straps and feed points are made by the same scripts in R8, but
-their positions were not read again from R8.
+one.
 
 Outline and pins
 ----------------
 
-The outline is the die, with the origin at its lower left corner. Every
-interface is held to one edge by the pin script. Pins on the west and east
-edges are on M4, pins on the north and south edges on M5. The pin placer
-chooses the positions along each edge, so they can move between A0 runs. B0
-keeps those of the final A0 database.
+The outline is the die, with the origin at its lower left corner: 311.904 x
+196.56 um (61,308 um2), with the core inset by 2.16 um on every side (307.584 x
+192.24 um). Every interface is held to one edge by the pin script. Pins on the
+west and east edges are on M4, pins on the north and south edges on M5. The
+1,019 signal pins are each 0.024 x 0.084 um and touch the die edge. The pin
+placer chooses the positions along each edge, so they can move between A0
+runs. B0 keeps those of A0's final database, and its views give the same
+positions (checked by the ``frozen`` check of B0's sign-off, which holds the
+ports, pins, pin order and outline).
+
+The positions below are pin centres along the edge, from R15's abstract: x on
+the north and south edges, y on the west and east edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 15
-
-   * - figure
-     - A0
-     - B0
-   * - die
-     - 311.904 x 196.56 um (61,308 um2), run R2 (A0 before closure)
-     - not built
-   * - core
-     - 307.584 x 192.24 um, inset 2.16 um on every side, run R2 (A0 before
-       closure)
-     - not built
-   * - signal pins
-     - 1,019, each 0.024 x 0.084 um and touching the die edge, at least
-       0.144 um apart, run R2 (A0 before closure)
-     - not built
-
-The positions below are pin centres along the edge: x on the north and south
-edges, y on the west and east edges.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 12 36 12
+   :widths: 18 24 12 46
 
    * - interface
      - ports
      - edge, layer
-     - A0
-     - B0
+     - positions, run R15
    * - MAC stream
      - ``mac_*``
      - west, M4
-     - 291 inputs at y 79.356 to 121.116 um, run R2 (A0 before closure)
-     - not built
+     - 291 inputs at y 79.356 to 121.116 um
    * - host write
      - ``host_*``
      - east, M4
-     - 364 outputs and 5 inputs at y 64.092 to 117.084 um, run R2 (A0 before
-       closure)
-     - not built
+     - 364 outputs and 5 inputs at y 64.092 to 117.084 um
    * - command
      - ``cmd_*``
      - north, M5
-     - 129 inputs and 1 output at x 154.956 to 173.532 um, run R2 (A0 before
-       closure)
-     - not built
+     - 129 inputs and 1 output at x 154.956 to 173.532 um
    * - event
      - ``evt_*``
      - north, M5
-     - 129 outputs and 1 input at x 140.124 to 177.420 um, run R2 (A0 before
-       closure)
-     - not built
+     - 129 outputs and 1 input at x 140.124 to 177.420 um
    * - register
      - ``reg_*``
      - south, M5
-     - 44 inputs and 33 outputs at x 149.916 to 162.300 um, run R2 (A0
-       before closure)
-     - not built
+     - 44 inputs and 33 outputs at x 149.916 to 162.300 um
    * - core clock
      - ``clk_core``
      - south, M5
-     - x 59.628 um, run R2 (A0 before closure)
-     - not built
+     - x 59.628 um
    * - register clock
      - ``clk_reg``
      - south, M5
-     - x 149.484 um, run R2 (A0 before closure)
-     - not built
+     - x 149.484 um
    * - resets
      - ``rst_core_n``, ``rst_reg_n``
      - south, M5
-     - x 152.652 um and 150.204 um, run R2 (A0 before closure)
-     - not built
+     - x 152.652 um and 150.204 um
    * - scan inputs
      - ``scan_in[7:0]``
      - south, M5
-     - x 2.028 um (chain 0) to 3.036 um (chain 7), run R2 (A0 before closure)
-     - not built
+     - x 2.028 um (chain 0) to 3.036 um (chain 7)
    * - scan outputs and test
      - ``scan_out[7:0]``, ``scan_en``, ``test_mode``
      - south, M5
      - x 149.628 to 161.724 um, ``scan_en`` at 155.676 um, ``test_mode`` at
-       159.132 um, run R2 (A0 before closure)
-     - not built
+       159.132 um
 
-The final DEF and the abstract of run R2 give the same layer and position for
-every pin. The top reaches each pin from outside the outline on the pin's own
-layer.
+The top reaches each pin from outside the outline on the pin's own layer.
 
 Layers
 ------
 
-The block routes signals on M1 to M7. M8 and M9 belong to the top, for its
+The block routes signals on M2 to M7. M8 and M9 belong to the top, for its
 power grid and for its own wires over the block. The abstract obstructs M1 to
 M7 over the whole outline, so the top passes over the block on M8 and M9 only.
-Run R2 has 6,374 um of signal wire on M7 and no shape of any kind on M8 or M9.
+Run R15 has 13,947 um of signal wire on M7 and none on M1, M8 or M9 (sign-off's
+routing figures).
 
 The kit's SRAMs are abstracts without layout, and the block's GDS holds them as
-empty cells (run R2's final stage: ``LEF Cell 'fakeram_256x64' ignored. Matches
+empty cells (R15's final stage: ``LEF Cell 'fakeram_256x64' ignored. Matches
 GDS_ALLOW_EMPTY.``). What the top's DRC and LVS report over the 12 SRAM outlines
 rests on the SRAM LEFs, which obstruct M1 to M4, and is an estimate there.
 
@@ -183,35 +139,24 @@ Supply
 The block's supply pins are its M7 straps of VDD and VSS. They run south to
 north over the core in pairs, with each VSS strap to the west of its VDD
 strap, and stand on the block's grid of M1 and M2 rails and M5 and M6 straps.
+B0 keeps A0's grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 15
+   :widths: 25 60
 
    * - figure
-     - A0
-     - B0
+     - A0 and B0, run R15
    * - VDD straps
      - 29 on M7, 0.544 um wide at a pitch of 10.8 um, centred at x = 5.184 +
-       10.8k um (5.184 to 307.584 um), from y 2.151 to 194.409 um, run R2 (A0
-       before closure)
-     - not built
+       10.8k um (5.184 to 307.584 um), from y 2.151 to 194.409 um
    * - VSS straps
      - 29 on M7, 0.544 um wide at a pitch of 10.8 um, centred at x = 4.160 +
-       10.8k um (4.160 to 306.560 um), from y 2.151 to 194.409 um, run R2 (A0
-       before closure)
-     - not built
+       10.8k um (4.160 to 306.560 um), from y 2.151 to 194.409 um
    * - feed points
-     - 232 for each rail (29 straps crossed by 8 M8 straps), run R2 (A0 before
-       closure)
-     - not built
-   * - static IR drop at TT on the workload
-     - VDD 1.28% (9.0 mV), VSS 0.86%, estimate, run R2 (A0 before closure)
-     - not built
+     - 232 for each rail (29 straps crossed by 8 M8 straps)
    * - power at TT on the workload
-     - 105.6 mW, of which 60.8 mW in the SRAMs, estimate, run R2 (A0 before
-       closure)
-     - not built
+     - 116.1 mW, of which 60.7 mW in the SRAMs, estimate
 
 The top's M8 straps run west to east across the block, each rail every 24 um.
 VDD straps are centred 6 um above the block's lower edge and every 24 um from
@@ -225,10 +170,9 @@ The sign-off tool's notes for ASAP7 report M8 and M9 straps of 1.6 um passing
 the rule deck.
 
 The drop and power figures are estimates, because they rest on the assumed
-SRAM power (4 mW for each 256x256 SRAM and 2 mW for each other SRAM) and on
-SRAM models that have a typical view only. The block's limit is 3% per rail.
-The top's drop to the M8 straps adds to the block's, so the chip's budget is
-shared between the two levels.
+SRAM power and on SRAM models that have a typical view only. The block's limit
+is 3% per rail. The top's drop to the M8 straps adds to the block's, so the
+chip's budget is shared between the two levels.
 
 Clocks
 ------
@@ -250,55 +194,44 @@ views and is measured on the same database and parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 15
+   :widths: 30 45 25
 
    * - figure
-     - A0
+     - A0, run R15
      - B0
    * - ``clk_core``, earliest sink (``min_clock_tree_path``)
-     - 190.1 ps at SS, 124.4 ps at FF (rising), E1's views; estimate, since
-       the earliest sinks are SRAM clock pins, whose load is from their
-       typical view. R14: 189.2 and 123.7 ps; R2 (A0 before closure): 245.4
-       and 153.8 ps
-     - 190.2 ps at SS, 124.4 ps at FF (rising), B4's views; estimate, as for
-       A0
+     - 211.6 ps at SS, 163.8 ps at TT, 135.6 ps at FF (rising); estimate,
+       since the earliest sinks are SRAM clock pins, whose load is from their
+       typical view
+     - not measured (no views of B5)
    * - ``clk_core``, latest sink (``max_clock_tree_path``)
-     - 468.2 ps at SS, 305.2 ps at FF (rising), E1's views. R14: 465.4 and
-       303.2 ps; R2: 482.5 and 305.8 ps
-     - 470.7 ps at SS, 307.2 ps at FF (rising), B4's views
-   * - ``clk_core``, mean arrival at its registers
-     - 402.2 ps at SS, 248.5 ps at FF over 22,709 registers, with the BUFx4
-       that sign-off assumes at the clock input, R14's sign-off run and own
-       checks. R2: 384.2 and 242.9 ps from an ideal edge at the pin (403.2 ps
-       at SS with the BUFx4)
-     - not built
-   * - ``clk_core``, registers at the ports
-     - 368.7 to 409.0 ps at SS, 232.0 to 271.8 ps at FF, run R2 (A0 before
-       closure)
-     - not built
+     - 468.8 ps at SS, 365.0 ps at TT, 305.6 ps at FF (rising)
+     - not measured (no views of B5)
+   * - ``clk_core``, mean arrival at its 22,709 registers
+     - 386.9 ps at SS, 242.7 ps at FF from an ideal edge at the pin; 403.7
+       ps at SS, 305.4 ps at TT and 249.3 ps at FF with the BUFx4 that
+       sign-off assumes at the clock input
+     - the same tree and registers as A0
+   * - ``clk_core``, latest register at a port against the mean
+     - 44.8 ps at SS, 40.5 ps at TT, 39.6 ps at FF
+       (``u_command.buffer[0][45]``, at most 53.3 ps), sign-off
+     - the same tree and registers as A0
    * - ``clk_reg``, earliest and latest sink
-     - 53.3 and 59.2 ps at SS, 32.8 and 37.0 ps at FF (rising), E1's views
-       (R14's the same).
-       R2: 59.9 and 74.3 ps at SS, 37.7 and 50.1 ps at FF
-     - not built
-   * - ``clk_reg``, mean arrival at its 84 registers
-     - 67.2 ps at SS, 43.9 ps at FF, run R2 (A0 before closure)
-     - not built
-   * - ``clk_reg``, registers at the register port outputs
-     - 62.1 to 72.0 ps at SS, 39.2 to 48.7 ps at FF, run R2 (A0 before
-       closure)
-     - not built
+     - 53.3 and 59.3 ps at SS, 40.3 and 45.1 ps at TT, 32.8 and 37.1 ps at FF
+       (rising)
+     - not measured (no views of B5)
+   * - ``clk_reg``, mean arrival at its registers
+     - 56.3 ps at SS, 34.9 ps at FF from an ideal edge at the pin (83
+       register leaves); 67.3 ps at SS and 39.9 ps at FF with the BUFx4
+     - the same tree and registers as A0
 
-Every figure is a rising-edge arrival counted from an ideal edge at the block's
-pin, without timing derates, as the views are written. Means and port registers
-take each arrival midway between its early and late value, as sign-off does.
-The registers at the ports are those joined to a port through buffers only (290
-MAC inputs, 329 host outputs, 130 command and event ports and the 33 register
-port outputs). The host inputs pass through logic before their registers. With
-the BUFx4 that sign-off assumes at each clock input, the mean arrivals read
-403.2 ps at SS and 249.9 ps at FF for ``clk_core``, and 80.0 and 49.6 ps for
-``clk_reg`` (run R2), which agree with sign-off's own figures for that run
-within 0.5 ps.
+Every view figure is a rising-edge arrival counted from an ideal edge at the
+block's pin, without timing derates, as the views are written. The means from
+an ideal edge come from ``scripts/check_clocks.tcl`` on R15's final database
+with its extracted parasitics and the functional constraints without their
+driving cells; the means with the BUFx4 come from sign-off's clock check. Means
+and port registers take each arrival midway between its early and late value,
+as sign-off does.
 
 Balancing the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,18 +242,18 @@ nearest the mean arrival of that clock. The budgets outside the block therefore
 count from the mean register arrival inside it, and the top's register at the
 other end of a port path must be clocked at that same time. The top's tree
 delivers ``clk_core`` to the block's pin ahead of its own registers by the
-block's mean insertion (384.2 ps at SS and 242.9 ps at FF in run R2), and
-``clk_reg`` by 67.2 and 43.9 ps.
+block's mean insertion from the pin (386.9 ps at SS and 242.7 ps at FF in run
+R15), and ``clk_reg`` by 56.3 and 34.9 ps.
 
 A tree balanced at one corner is off at the other by the difference between the
 two trees' corner scaling. The block's mean insertion at FF is 63% of that at
-SS (run R2), and the top checks what is left at FF in flat timing. If the
+SS (run R15), and the top checks what is left at FF in flat timing. If the
 block's registers are clocked later than the top's, the block's inputs gain
 that time for setup and lose it for hold, and its outputs lose it for setup.
 
 A tree builder that reads the clock-tree arcs of the views sees either the
-SRAM pin, 138.8 ps ahead of the mean at SS, or the latest register, 98.3 ps
-behind it (run R2). Neither is the balance point, so the top gives the builder
+SRAM pin, 175.3 ps ahead of the mean at SS, or the latest register, 81.9 ps
+behind it (run R15). Neither is the balance point, so the top gives the builder
 the mean register arrival as the pin's insertion delay. The SRAM clock pins are
 clocked ahead of the registers inside the block, and the top balances nothing
 for them.
@@ -358,85 +291,85 @@ The Liberty views were written one corner a session, from the functional
 constraints with every ``set_driving_cell`` left out, so the top adds its own
 driver, wires and derates once. Their port arcs count from the clock edge at
 the block's pin and contain the insertion delay. Subtracting the mean arrival
-above gives an arc against the block's mean register. ``scan_en`` and
-``test_mode`` have no arcs, since the functional mode holds them at 0.
+from the pin gives an arc against the block's mean register. ``scan_en`` and
+``test_mode`` have no arcs, since the functional mode holds them at 0. The
+constant outputs (``host_awaddr[4:0]`` and ``[63:40]``, ``host_awlen[7:2]``)
+come from tie cells and have no arc either. Setup and hold are the largest
+constraint of any pin in the group, and clock to output is read at a load of
+10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 50 15
+   :widths: 22 52 26
 
    * - ports
-     - A0, worst pin
+     - A0, worst pin, run R15
      - B0
    * - MAC stream inputs
-     - setup -18.8 ps at SS (``mac_tvalid``), hold 202.5 ps at FF
-       (``mac_tdata[142]``), run R2 (A0 before closure)
-     - not built
+     - setup 37.7 ps at SS (``mac_tvalid``), hold 195.5 ps at FF
+       (``mac_tdata[115]``)
+     - not measured (no views of B5)
    * - host inputs
-     - setup -126.8 ps at SS (``host_wready``), hold 204.3 ps at FF
-       (``host_bresp[1]``), run R2 (A0 before closure)
-     - not built
+     - setup -133.9 ps at SS (``host_wready``), hold 186.6 ps at FF
+       (``host_wready``)
+     - not measured (no views of B5)
    * - host outputs
-     - clock to output at 10 fF at most 666.3 ps at SS (``host_bready``), at
-       least 291.2 ps at FF (``host_wdata[186]``), run R2 (A0 before closure)
-     - not built
+     - clock to output at most 681.8 ps at SS (``host_bready``), at least
+       306.7 ps at FF (``host_wdata[175]``)
+     - not measured (no views of B5)
    * - command inputs
-     - setup -77.6 ps at SS (``cmd_valid``), hold 215.5 ps at FF
-       (``cmd_data[98]``), run R2 (A0 before closure)
-     - not built
+     - setup -23.0 ps at SS (``cmd_valid``), hold 199.9 ps at FF
+       (``cmd_data[66]``)
+     - not measured (no views of B5)
    * - ``cmd_ready``
-     - clock to output at 10 fF at most 645.1 ps at SS, at least 372.8 ps at
-       FF, run R2 (A0 before closure)
-     - not built
+     - clock to output at most 675.5 ps at SS, at least 395.1 ps at FF
+     - not measured (no views of B5)
    * - ``evt_ready``
-     - setup 8.6 ps at SS, hold 196.5 ps at FF, run R2 (A0 before closure)
-     - not built
+     - setup 13.8 ps at SS, hold 192.2 ps at FF
+     - not measured (no views of B5)
    * - event outputs
-     - clock to output at 10 fF at most 595.6 ps at SS (``evt_data[29]``), at
-       least 306.2 ps at FF (``evt_data[62]``), run R2 (A0 before closure)
-     - not built
+     - clock to output at most 630.5 ps at SS (``evt_data[67]``), at least
+       309.9 ps at FF (``evt_data[54]``)
+     - not measured (no views of B5)
    * - register port inputs
-     - setup 164.6 ps at SS (``reg_req``), hold 30.1 ps at FF
-       (``reg_wdata[2]``), on ``clk_reg``, run R2 (A0 before closure)
-     - not built
+     - setup 270.3 ps at SS (``reg_req``), hold 12.7 ps at FF
+       (``reg_wdata[5]``), on ``clk_reg``
+     - not measured (no views of B5)IN
    * - register port outputs
-     - clock to output at 10 fF at most 314.7 ps at SS (``reg_rdata[27]``), at
-       least 103.4 ps at FF (``reg_ack``), on ``clk_reg``, run R2 (A0 before
-       closure)
-     - not built
+     - clock to output at most 223.7 ps at SS (``reg_rdata[1]``), at least
+       110.0 ps at FF (``reg_rdata[15]``), on ``clk_reg``
+     - not measured (no views of B5)OUT
 
 Hold at the top
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 45 15
+   :widths: 30 40 30
 
    * - figure
-     - A0
+     - A0, run R15
      - B0
    * - hold at FF, block alone, both modes
-     - -9.2 ps, 117 endpoints, -301 ps in all, worst on the scan input of
-       ``u_tracker.g_slot[7].loc_q[8]``, run R2 (A0 before closure)
-     - not built
+     - +6.1 ps after 5 ps of hold uncertainty (``u_tracker.nx_length[7]``
+       to ``ev_data[47]``), sign-off
+     - +3.0 ps after 10 ps of hold uncertainty, run B5
    * - setup at SS, functional mode
-     - -15.7 ps, 90 endpoints, -369 ps in all, run R2 (A0 before closure)
-     - not built
-   * - registers at the ports against the mean arrival
-     - 24.9 ps at SS, 29.0 ps at FF (at most 53.3 ps), run R2 (A0 before
-       closure)
-     - not built
+     - +16.3 ps, sign-off
+     - +6.1 ps, run B5
+   * - output hold at FF
+     - 50.9 ps (``host_wdata[180]``), sign-off
+     - not measured on B5
 
 Flat timing of a block inside its top has read 4 to 6 ps worse hold than the
 block timed alone (the sign-off tool's notes for ASAP7 at 20,000 cells and
 more). The views have an ideal clock edge at the pin and none of the top's
-wiring, and flat timing has both. The block is therefore handed off with at
-least 6 ps of hold slack at FF, counted after its hold uncertainty (5 ps in A0,
-10 ps in B0), and the top keeps the same 6 ps on every path that it times into
-or out of the block against the views, repairing to that figure rather than to
-zero. Run R2 is 15.2 ps short of the block's share. Its figures include SRAM
-paths, which time on the SRAMs' typical-only view with a 10% derate and are
-estimates. The worst paths named above run between flops.
+wiring, and flat timing has both. The block is handed off with its hold
+uncertainty and its slack at FF together above 6 ps on every internal path
+(A0: 5 ps and +6.1 ps). The top keeps 6 ps of hold margin on every path that it
+times into or out of the block against the views, and repairs to that figure
+rather than to zero. Paths through the SRAMs time on their typical-only view
+with a 10% derate and are estimates.
 
 AXI4 tie-offs
 -------------

@@ -94,4 +94,36 @@ The release sign-off is the same target in the same folder with
 ``--release`` alone, ``make signoff SIGNOFF_ARGS=--release THREADS=8``, which
 compares R15's figures with E2's rows in ``runs/signoff.csv``. It started at
 18:21:19, once the first make had ended, and make ran no stage again: every
-stage was up to date. Its verdict came after this record was written.
+stage was up to date. It ended with the session before its verdict, so the
+same command ran again at commit 1ec2fd0 (whose A0 stages are those of
+1de2f52; make again rebuilt nothing) from 18:51:17 to 19:48:19::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rxm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report gives ``"release": true`` and the verdict PASS. Every recorded
+figure equals E2's row in ``runs/signoff.csv`` (setup 0.016278 ns, hold
+0.006146 ns, cell area 21,386.8 um2, wire 1,129,306.6 um, power 116.115 mW,
+100,330 timed endpoints), so that file is R15's record as well. Checks that
+took longest: routing 2,870 s, IR drop 2,206 s, clocks and constraints
+1,946 s; lvs 817 s, drc 838 s (128 of 640 windows, as in E2).
+
+The own checks that follow in the same target gave E2's figures again, and
+the target's exit status is 2 because of the clock spread, which fails under
+its pending row::
+
+  FAIL  clk_core skew at ss: 99.8 ps, at most 60
+  FAIL  clk_core skew at ff: 74.6 ps, at most 50
+  ok    SLVT 4.04% of cells (5948), at most 32%
+  ok    hold buffers 6.38% of cell area (13631 buffers, 1365.0 um2), under 8%
+
+Scan shift passed on all 8 chains, and the floorplan, feed-point and
+four-state checks passed.
+
+Views
+-----
+
+``make views THREADS=4`` and ``make check-views`` ran in R15's folder beside
+the sign-off run (18:52 to 19:00, at most 2.8 GB a session): abstract, netlist,
+Liberty and SPEF at SS, TT and FF, each corner in a session of its own, and
+both SDCs. The check read them back, 13 of 13.

@@ -315,10 +315,10 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 296 repeaters and 2,900 cells added
    * - R15
      - 1de2f52, ``make signoff SIGNOFF_ARGS="--record --release"`` from an empty build folder
-     - final (E2's DEF byte for byte); ``--record`` with ``--release`` refused (SIGNOFF ERROR), release sign-off run again alone
-     - +16.3 (flow extraction, SS)
+     - final (E2's DEF byte for byte); ``--record`` with ``--release`` refused (SIGNOFF ERROR); then ``SIGNOFF_ARGS=--release`` alone at 1ec2fd0: SIGNOFF PASS, 29 checks, the release of A0
+     - +16.3 (sign-off, SS)
      - 0
-     - +6.1 (flow extraction, FF)
+     - +6.1 (sign-off, FF)
      - 0
      - 0
      - 21,387

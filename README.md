@@ -11,85 +11,78 @@ with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
-![routed layout of run E2: SRAMs by name, cell density shaded](runs/routed_e2_density_small.png)
+![routed layout of run R15, A0's release database: SRAMs by name, cell density shaded](runs/routed_e2_density_small.png)
 
-Revision A0 is **SIGNOFF PASS** on run E2 (`make signoff SIGNOFF_ARGS=--record`,
-28 checks passed, none open). E2 is the ECO stage of commit aa8bc7e (`make
-final`) on the routed database of run R14, which `make signoff` had built
-from a clean checkout of commit cc4cc22 with an empty build folder. The ECO
-put repeaters on the SRAM clock tap wires of SRAMs 4, 5 and 10, added 42 slew
-buffers, routed every signal net again but the untouched clock nets (0 DRC
-markers, 46.2 GB, 78 minutes), and then mended by threshold flavours alone:
-two leaf clock buffers in front of the latest port registers took SLVT.
-Sign-off: setup +16.3 ps at SS, hold +6.1 ps at FF, port skew 44.8 ps against
-at most 53.33 ps, no data pin over 150 ps (worst 143.8 ps), router rules 0
-markers, DRC, LVS, IR drop (1.42% / 1.04%), power (116.1 mW at TT, estimate)
-and the RTL proof pass. The project's own checks still miss the register
-spread (under its pending row). E2 was built in a copy of R14's build folder,
-not from an empty one, so it is not a release.
+Revision A0 is **SIGNOFF PASS with `--release`** on run R15 (29 checks passed,
+none open). R15 is `make signoff` from a clean clone of commit 1de2f52 with an
+empty build folder: synthesis through the ECO (repeaters on the SRAM clock tap
+wires of SRAMs 4, 5 and 10, 42 slew buffers, every signal net routed again but
+the untouched clock nets, and a mending session of threshold flavours) to the
+final GDS in 4 h 52 min. Its release sign-off ran as `make signoff
+SIGNOFF_ARGS=--release` at commit 1ec2fd0, whose A0 stages are the same, on
+the same database (make rebuilt nothing). Its final DEF equals that of run E2
+byte for byte, so E2's picture above is R15's, and `runs/signoff.csv`, written
+by E2's `--record` run, holds exactly R15's figures. Sign-off: setup +16.3 ps
+at SS, hold +6.1 ps at FF, port skew 44.8 ps against at most 53.33 ps, no data
+pin over 150 ps (worst 143.8 ps), router rules 0 markers, DRC, LVS, IR drop
+(1.42% / 1.04%), power (116.1 mW at TT, estimate) and the RTL proof pass. The
+project's own checks still miss the register spread (99.8 ps at SS, 74.6 ps at
+FF, under its pending row). R15's views were made by `make views` and read back
+by `make check-views`, 13 of 13.
 
 Revision B0 is **not signed off**. Run B5, `make b0` on E2's final database
-(commit aa8bc7e), meets setup and hold at sign-off (+6.1 / +3.0 ps) and its
-share limits (2.94% of cells changed, hold buffers 6.28%), but leaves 91 data
-pins over B0's 110 ps at SS after its whole reroute, under a pending row.
-Most of those pins sit on nets that A0's route drew round the SRAMs, which the
-resizer, planning on straight wires, counts and leaves alone (record D1).
-Commit 93a530f adds a session of B0's own before its repair that gives each
-such net a repeater at the far point of its global route; at the repair stage
-on E2 (trial D1, no route) it added 296 repeaters, and the repair then ended
-at setup +6.1 ps, hold +3.1 ps and 2 misses on its own estimate (B5: 36).
-Since a reroute also lengthens nets that no estimate finds beforehand, commit
-91aaa14 runs B0's ECO in two passes, the second from the first's routed
-database; on B5's routed database the second pass's detour session found 26
-of the 27 nets that still missed. B0 has not been routed with either yet.
+(commit aa8bc7e), met setup and hold at sign-off (+6.1 / +3.0 ps) and its share
+limits (2.94% of cells changed, hold buffers 6.28%), but left 91 data pins over
+B0's 110 ps at SS after its whole reroute, under a pending row. Most of those
+pins sit on nets that A0's route drew round the SRAMs, which the resizer,
+planning on straight wires, counts and leaves alone (record D1). Commit 93a530f
+adds a session of B0's own before its repair that gives each such net a
+repeater at the far point of its global route, and commit 91aaa14 runs B0's ECO
+in two passes, the second from the first's routed database, for the nets that a
+reroute lengthens. Run B6 is `make b0` with both on R15's database, in R15's
+folder; its figures are not in this commit.
 
-There is no release and no tag yet. Run R15 is A0's release build (record
-`runs/r15_release_build.rst`): `make signoff` from a clean clone of commit
-1de2f52 with an empty build folder built every stage with R14's and E2's
-figures, and its final DEF equals E2's byte for byte. Its sign-off step
-refused `--record` together with `--release` (SIGNOFF ERROR: a release
-compares its figures with the record), so the release sign-off runs as `make
-signoff SIGNOFF_ARGS=--release` in the same folder, on the same database; its
-verdict, and B0's stage on that database, came after this README.
+There is no release and no tag `v1.0` yet, because B0 is not signed off.
 
 ## Targets and results
 
-A0 figures come from E2 (sign-off run and own checks of `make signoff` on
-E2's final database, commit aa8bc7e), with E1 beside it (the ECO of commit
-886958e on the same routed database). Sign-off figures are SS for setup and
-FF for hold, with 5% OCV, after extraction with the kit's rules.
+A0 figures come from R15, the release build (`make signoff` from an empty
+build folder at commit 1de2f52, and its `--release` sign-off and own checks at
+commit 1ec2fd0, whose A0 stages are the same). Its final DEF equals that of
+run E2, and so do its figures. Sign-off figures are SS for setup and FF for
+hold, with 5% OCV, after extraction with the kit's rules.
 
-| target | specification | E2 | E1 |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 28 passed | FAIL: routing (1 M3 corner-spacing marker at a kept clock wire), clocks (port skew 0.015 ps over); 26 passed |
-| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`) | +16.1 ps (`busy_loc[1]` to `u_match.m2_way_before_wild[1]`); shift +5461 ps |
-| hold at FF, sign-off | 5 ps uncertainty | +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`) | +6.0 ps (`u_unexpected.buf_data[1][198]` to `u_payload.dr_data[198]`) |
-| ECO stage, flow extraction | | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +16.3 / +6.1 ps, 0 slew; mended by 7 flavour swaps, the same | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +14.8 / +6.0 ps, 0 slew |
-| ECO cells | | 45 added (3 tap repeaters, 42 buffers), 3 resized, 1 moved, 72 + 7 flavour swaps | 43 added, 3 resized, 1 moved, 72 flavour swaps |
-| detailed route | no DRC marker, every net routed | 0 markers, every net, ECO's whole reroute 4,691 s, 46.2 GB | 0 markers, 4,530 s, 45.7 GB |
-| port registers against the mean arrival | at most 5% of the period (53.33 ps) | 44.8 ps at SS (`u_command.buffer[0][45]`), 0 of 1,076 over | 53.345 ps, 1 of 1,076 over; failed |
-| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.8 / 74.6 ps (own checks); fails, pending row | 99.1 / 74.3 ps |
-| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.7 ps (378.2 to 478.1) | 403.1 ps (377.9 to 477.0) |
-| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.3 ps (`u_unexpected.u_ovf0`); `u_match.u_tag1` 73.9 ps | every SRAM at least 69.7 ps |
-| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.0 ps at SS, 35.2 ps at FF (own checks); 41.8 ps at TT (sign-off) | 59.3 ps at SS, 35.2 ps at FF |
-| data slew | at most 150 ps | 0 pins over; worst 143.8 ps at SS (`u_match.m1_match[10]/D`), 135.5 ps at TT, 139.8 ps at FF | 0 pins over; worst 144.9 ps at SS |
-| IR drop | at most 3% per rail | VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static, estimate | VDD 1.42%, VSS 1.04% |
-| power | | 116.1 mW at TT on the workload, estimate | 116.1 mW |
-| DRC, LVS, router rules | no violation | all pass; router rules 0 markers | DRC and LVS pass; router rules: 1 marker; failed |
-| signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
-| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 |
-| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,353 final | 116,324, 147,351 |
-| SLVT share | at most 32% | 4.04% | 4.04% |
-| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) | 6.38% |
-| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | the same |
-| RTL proof, equivalence with synthesis | proved | both pass | both pass |
-| bench runs | all pass | 9 of 9 runs (13 of 13 items) | the same |
-| headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 | the same |
-| first write latency | at most 12 cycles | 9 | the same |
-| line and branch coverage | 90% | 100%, 100% | the same |
-| mutants (all, control) | 26 of 30, 14 of 20 | passes (2 of 2 items) | the same |
-| gate-level bench | passes | 18 of 18 items | 18 of 18 |
-| protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) | |
+| target | specification | R15 (release build; E2 the same) |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS with `--release`, 29 passed (record among them: every recorded figure equal to `runs/signoff.csv`) |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`) |
+| hold at FF, sign-off | 5 ps uncertainty | +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`) |
+| ECO stage, flow extraction |  | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +16.3 / +6.1 ps, 0 slew; mended by 7 flavour swaps, the same |
+| ECO cells |  | 45 added (3 tap repeaters, 42 buffers), 3 resized, 1 moved, 72 + 7 flavour swaps |
+| detailed route | no DRC marker, every net routed | 0 markers, every net; route stage 4,939 s and 45.9 GB, the ECO's whole reroute 5,783 s and 45.7 GB |
+| port registers against the mean arrival | at most 5% of the period (53.33 ps) | 44.8 ps at SS (`u_command.buffer[0][45]`), 0 of 1,076 over |
+| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.8 / 74.6 ps (own checks); fails, pending row |
+| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.7 ps (378.2 to 478.1) |
+| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.3 ps (`u_unexpected.u_ovf0`); `u_match.u_tag1` 73.9 ps |
+| clock-pin slew | 90 ps at every corner; sign-off's 60 ps at TT | 59.0 ps at SS, 35.2 ps at FF (own checks); 41.8 ps at TT (sign-off) |
+| data slew | at most 150 ps | 0 pins over; worst 143.8 ps at SS (`u_match.m1_match[10]/D`), 135.5 ps at TT, 139.8 ps at FF |
+| IR drop | at most 3% per rail | VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static, estimate |
+| power |  | 116.1 mW at TT on the workload, estimate |
+| DRC, LVS, router rules | no violation | all pass; router rules 0 markers |
+| signal layers | M2 to M7 | M2 to M7 |
+| scan shift | every chain | 8 of 8 chains on the final netlist |
+| cells | about 116,000 after synthesis | 116,324 after synthesis, 147,353 final |
+| SLVT share | at most 32% | 4.04% |
+| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) |
+| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) |
+| RTL proof, equivalence with synthesis | proved | both pass |
+| bench runs | all pass | 9 of 9 runs (13 of 13 items) |
+| headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 |
+| first write latency | at most 12 cycles | 9 |
+| line and branch coverage | 90% | 100%, 100% |
+| mutants (all, control) | 26 of 30, 14 of 20 | 96.7% and 100% (2 of 2 items) |
+| gate-level bench | passes | 18 of 18 items |
+| protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) |
 
 B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on E2 (B5)
 and on E1 (B4):
@@ -134,19 +127,19 @@ Closed:
 - Design review table (`doc/design_review.rst`), Murphi models
   (`doc/protocol_models.rst`), reference model and self-checking bench with
   nine runs, coverage 100% and both mutant bars met (`doc/verification.rst`).
-- Full RTL, one module per file. On E2's final netlist sign-off passes the
+- Full RTL, one module per file. On R15's final netlist sign-off passes the
   bench, coverage, mutants, gate-level bench, equivalence with synthesis and
   the RTL proof.
 - `make signoff` from a clean checkout with an empty build folder runs to a
-  sign-off verdict in one command (R14, 3 h 32 min, with the ECO of that
-  commit, which swapped threshold flavours only; the ECO with new cells and a
-  whole reroute and the mending session, now the default, adds about 105
-  minutes, run E2).
-- A0 closure: SIGNOFF PASS on E2 (28 checks): setup at SS (+16.3 ps), hold at FF (+6.1 ps), port skew (44.8 ps of 53.33), data and clock-pin slew, port buffers, router rules, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. E1's two misses are closed: E2's route has no router-rule marker, and the mending session put the latest port registers 8.5 ps inside the port skew limit.
-- Hand-off views of E1's final database by `make views` (each corner in a
-  session of its own, from constraints without driving cells): abstract LEF,
-  Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views` read
-  them back, 13 of 13. The same for B4's final database by `make views-b0`, read back by `make check-views-b0`, 13 of 13. Views of E2 and B5 were not made; the release's views will come from its own databases.
+  sign-off verdict in one command (R15: 4 h 52 min to the GDS, then about an
+  hour of sign-off and 8 minutes of own checks).
+- A0 closure: SIGNOFF PASS with `--release` on R15 (29 checks, the same figures as E2's `--record` run): setup at SS (+16.3 ps), hold at FF (+6.1 ps), port skew (44.8 ps of 53.33), data and clock-pin slew, port buffers, router rules, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. E1's two misses are closed: E2's route has no router-rule marker, and the mending session put the latest port registers 8.5 ps inside the port skew limit.
+- A0's hand-off views, of R15's final database, by `make views` (each corner
+  in a session of its own, from constraints without driving cells): abstract
+  LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views`
+  read them back, 13 of 13. `make view-figures` prints the figures of the
+  integration notes from them (and fails on spoilt views, `make
+  view-figures-bad`); `doc/integration.rst` gives R15's.
 - B0's constraints, sign-off configuration, ECO script and share check; the
   share check also holds every register, clock gate and SRAM, and fails on
   three spoilt databases (`make check-eco-bad`).
@@ -164,10 +157,10 @@ Open (each is listed in `signoff/pending`, with its best figure):
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- No release and no tag `v1.0`: B0 is not signed off, and A0's release
-  sign-off on R15's database (built by `make signoff` from an empty build
-  folder, 4 h 52 min to the GDS) had no verdict yet. B0's two passes and its
-  sign-off take about 3 to 5 hours more.
+- No release and no tag `v1.0`: B0 is not signed off. Its build on the
+  release database (run B6), its `--record` sign-off run (`runs/signoff.csv`
+  has no `rxm_b0` rows yet, and `--release` compares against them) and its
+  `--release` run each need the machine to itself, about 4 to 5 hours in all.
 - Weaknesses found and not yet answered: setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
@@ -220,7 +213,7 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges a release against that file, and refuses `--record` in the same run), the own checks, the floorplan check, the feed-point check and the four-state check |
-| `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back |
+| `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back; `make view-figures` (and `view-figures-b0`) prints the pin, strap, insertion and port-arc figures of the integration notes from them into `figures.txt` |
 | `make timing` | placed timing in both modes |
 | `make own-checks OWN_DB=...` | scan shift through every chain, clock skew, insertion and SRAM advance at SS and FF, SLVT share and hold-buffer area |
 | `make picture`, `make picture-final` | PNG of the placed or the routed layout |
