@@ -29,22 +29,23 @@ Revision figures
      - B0
    * - setup WNS at SS, sign-off
      - +16.3 ps (``u_tracker.notice_pend[10]`` to ``ev_data[83]``), run R15
-     - +6.1 ps, run B5 (``make b0`` on E2, ``signoff run --only slack,electrical``)
+     - +4.4 ps (``u_tracker.notice_pend[8]`` to ``ev_data[91]``), run B6
    * - hold WNS at FF, sign-off
      - +6.1 ps after 5 ps of hold uncertainty (``u_tracker.nx_length[7]`` to
        ``ev_data[47]``), run R15
-     - +3.0 ps after 10 ps of hold uncertainty, run B5
+     - +3.2 ps after 10 ps of hold uncertainty, run B6
    * - worst transition on data pins, sign-off
      - 143.8 ps at SS (``u_match.m1_match[10]/D``), 135.5 ps at TT, 139.8 ps
        at FF, none over 150 ps, run R15
-     - 91 pins over 110 ps at SS (37 at TT, 33 at FF), worst 156.6 ps (``place18705/A``); missed, run B5
+     - 3 pins over 110 ps at SS, worst 117.4 ps (``wire17740/A``), none at TT
+       or FF; missed, run B6
    * - worst transition on clock pins
      - 59.0 ps at SS and 35.2 ps at FF, none of 22,804 over 90 ps (own
        checks); 41.8 ps at TT (sign-off), run R15
      - A0's clock tree, which B0 may not change
    * - static IR drop at TT on the workload
      - VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), estimate, run R15
-     - not measured on B5
+     - VDD 1.40% (9.80 mV), VSS 1.01% (7.09 mV), estimate, run B6
 
 The IR drop and every path into or out of an SRAM are estimates: the SRAM
 views are typical only, their LEF obstructions stand in for their layout, and
@@ -203,10 +204,11 @@ views and is measured on the same database and parasitics.
      - 211.6 ps at SS, 163.8 ps at TT, 135.6 ps at FF (rising); estimate,
        since the earliest sinks are SRAM clock pins, whose load is from their
        typical view
-     - not measured (no views of B5)
+     - 217.7 ps at SS, 168.8 ps at TT, 140.0 ps at FF, run B6; estimate, as
+       for A0
    * - ``clk_core``, latest sink (``max_clock_tree_path``)
      - 468.8 ps at SS, 365.0 ps at TT, 305.6 ps at FF (rising)
-     - not measured (no views of B5)
+     - 468.3 ps at SS, 364.6 ps at TT, 305.4 ps at FF, run B6
    * - ``clk_core``, mean arrival at its 22,709 registers
      - 386.9 ps at SS, 242.7 ps at FF from an ideal edge at the pin; 403.7
        ps at SS, 305.4 ps at TT and 249.3 ps at FF with the BUFx4 that
@@ -219,7 +221,8 @@ views and is measured on the same database and parasitics.
    * - ``clk_reg``, earliest and latest sink
      - 53.3 and 59.3 ps at SS, 40.3 and 45.1 ps at TT, 32.8 and 37.1 ps at FF
        (rising)
-     - not measured (no views of B5)
+     - 53.4 and 59.2 ps at SS, 40.3 and 45.1 ps at TT, 32.8 and 37.1 ps at
+       FF, run B6
    * - ``clk_reg``, mean arrival at its registers
      - 56.3 ps at SS, 34.9 ps at FF from an ideal edge at the pin (83
        register leaves); 67.3 ps at SS and 39.9 ps at FF with the BUFx4
@@ -308,37 +311,44 @@ constraint of any pin in the group, and clock to output is read at a load of
    * - MAC stream inputs
      - setup 37.7 ps at SS (``mac_tvalid``), hold 195.5 ps at FF
        (``mac_tdata[115]``)
-     - not measured (no views of B5)
+     - setup 29.7 ps at SS (``mac_tvalid``), hold 192.4 ps at FF
+       (``mac_tdata[87]``), run B6
    * - host inputs
      - setup -133.9 ps at SS (``host_wready``), hold 186.6 ps at FF
        (``host_wready``)
-     - not measured (no views of B5)
+     - setup -130.0 ps at SS, hold 186.9 ps at FF (both ``host_wready``), run
+       B6
    * - host outputs
      - clock to output at most 681.8 ps at SS (``host_bready``), at least
        306.7 ps at FF (``host_wdata[175]``)
-     - not measured (no views of B5)
+     - at most 684.1 ps at SS (``host_bready``), at least 307.2 ps at FF
+       (``host_wdata[175]``), run B6
    * - command inputs
      - setup -23.0 ps at SS (``cmd_valid``), hold 199.9 ps at FF
        (``cmd_data[66]``)
-     - not measured (no views of B5)
+     - setup 20.9 ps at SS (``cmd_valid``), hold 196.5 ps at FF
+       (``cmd_data[66]``), run B6
    * - ``cmd_ready``
      - clock to output at most 675.5 ps at SS, at least 395.1 ps at FF
-     - not measured (no views of B5)
+     - at most 680.8 ps at SS, at least 401.9 ps at FF, run B6
    * - ``evt_ready``
      - setup 13.8 ps at SS, hold 192.2 ps at FF
-     - not measured (no views of B5)
+     - setup 17.3 ps at SS, hold 192.0 ps at FF, run B6
    * - event outputs
      - clock to output at most 630.5 ps at SS (``evt_data[67]``), at least
        309.9 ps at FF (``evt_data[54]``)
-     - not measured (no views of B5)
+     - at most 631.6 ps at SS (``evt_data[67]``), at least 310.2 ps at FF
+       (``evt_data[64]``), run B6
    * - register port inputs
      - setup 270.3 ps at SS (``reg_req``), hold 12.7 ps at FF
        (``reg_wdata[5]``), on ``clk_reg``
-     - not measured (no views of B5)IN
+     - setup 271.8 ps at SS (``reg_req``), hold 9.8 ps at FF
+       (``reg_wdata[5]``), run B6
    * - register port outputs
      - clock to output at most 223.7 ps at SS (``reg_rdata[1]``), at least
        110.0 ps at FF (``reg_rdata[15]``), on ``clk_reg``
-     - not measured (no views of B5)OUT
+     - at most 224.4 ps at SS (``reg_rdata[1]``), at least 110.3 ps at FF
+       (``reg_rdata[15]``), run B6
 
 Hold at the top
 ---------------
@@ -353,20 +363,20 @@ Hold at the top
    * - hold at FF, block alone, both modes
      - +6.1 ps after 5 ps of hold uncertainty (``u_tracker.nx_length[7]``
        to ``ev_data[47]``), sign-off
-     - +3.0 ps after 10 ps of hold uncertainty, run B5
+     - +3.2 ps after 10 ps of hold uncertainty, run B6
    * - setup at SS, functional mode
      - +16.3 ps, sign-off
-     - +6.1 ps, run B5
+     - +4.4 ps, run B6
    * - output hold at FF
      - 50.9 ps (``host_wdata[180]``), sign-off
-     - not measured on B5
+     - VDD 1.40% (9.80 mV), VSS 1.01% (7.09 mV), estimate, run B6
 
 Flat timing of a block inside its top has read 4 to 6 ps worse hold than the
 block timed alone (the sign-off tool's notes for ASAP7 at 20,000 cells and
 more). The views have an ideal clock edge at the pin and none of the top's
 wiring, and flat timing has both. The block is handed off with its hold
 uncertainty and its slack at FF together above 6 ps on every internal path
-(A0: 5 ps and +6.1 ps). The top keeps 6 ps of hold margin on every path that it
+(A0: 5 ps and +6.1 ps; B0: 10 ps and +3.2 ps). The top keeps 6 ps of hold margin on every path that it
 times into or out of the block against the views, and repairs to that figure
 rather than to zero. Paths through the SRAMs time on their typical-only view
 with a 10% derate and are estimates.

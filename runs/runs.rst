@@ -323,6 +323,16 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 0
      - 21,387
      - 147,353
+   * - B6
+     - 1ec2fd0, ``make b0`` on R15 in R15's folder (two passes with the detour session)
+     - B0 ECO and final; ``make signoff-b0 SIGNOFF_ARGS=--record``: SIGNOFF OPEN, 28 passed, slew open at SS (3 pins, worst 117.4 ps); share check 3.26%, hold buffers 6.26%
+     - +4.4 (sign-off, B0's constraints)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 21,817
+     - 151,055
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -334,7 +344,7 @@ Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_build` (R14), :doc:`b2_b0_trial_t13`
 (B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
-:doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15).
+:doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
 written by ``signoff run --record`` (run E1); the record check compares later

@@ -39,10 +39,14 @@ planning on straight wires, counts and leaves alone (record D1). Commit 93a530f
 adds a session of B0's own before its repair that gives each such net a
 repeater at the far point of its global route, and commit 91aaa14 runs B0's ECO
 in two passes, the second from the first's routed database, for the nets that a
-reroute lengthens. Run B6 is `make b0` with both on R15's database, in R15's
-folder; its figures are not in this commit.
+reroute lengthens. Run B6, `make b0` with both on R15's database in R15's
+folder, is SIGNOFF OPEN with `--record` (28 checks passed): setup +4.4 ps,
+hold +3.2 ps, 3.26% of cells changed, hold buffers 6.26%, and 3 data pins over
+110 ps at SS (worst 117.4 ps), under the pending row.
 
 There is no release and no tag `v1.0` yet, because B0 is not signed off.
+The figures of this README come from runs R15 and B6 (commits 1de2f52 and
+1ec2fd0), at commit d97e0c5 and after.
 
 ## Targets and results
 
@@ -84,32 +88,37 @@ hold, with 5% OCV, after extraction with the kit's rules.
 | gate-level bench | passes | 18 of 18 items |
 | protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) |
 
-B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on E2 (B5)
-and on E1 (B4):
+B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on R15's
+final database in R15's folder (B6, two passes with the detour session, commit
+1ec2fd0) and on E2 (B5, one pass, commit aa8bc7e):
 
-| target | specification | B5 (on E2) | B4 (on E1) |
+| target | specification | B6 (on R15) | B5 (on E2) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not passed: the whole sign-off run (`make signoff-b0 SIGNOFF_ARGS=--record`) passed 13 checks, frozen among them, and was then killed when the machine ran out of memory (its process at 24 GB beside A0's own checks); slack and electrical, run again alone (`--only slack,electrical`), give FAIL: slack fails only because the pending row for B0's hold had nothing under it any more (the row is now removed), and electrical is open on slew | not reached: `--only slack,electrical,clocks` gave FAIL on slack (hold) and electrical (slew) |
-| setup at SS | met | +6.1 ps at sign-off (-2.3 ps on the flow's extraction after the route, before mending) | +14.5 ps (sign-off) |
-| hold at FF | met, 10 ps uncertainty | +3.0 ps at sign-off; met | -0.2 ps on 1 endpoint (sign-off); missed |
-| data slew | at most 110 ps | 91 pins over at SS (37 at TT, 33 at FF) at sign-off, worst 156.6 ps (`place18705/A`); 115 on the flow's extraction before mending; missed, pending row | 80 pins over at SS (sign-off), worst 133.6 ps; missed |
-| SRAM tap wires (held clock nets) | at most 110 ps | repeaters in A0 (E2) on SRAMs 4, 5 and 10 | `sram_clock_buffer_4/A` 127.5 ps, `sram_clock_buffer_10/A` 119.4 ps |
-| changed cells | at most 5% of A0's | 2.94% of E2's 147,353 cells by `make check-eco` (3,188 added, 1,145 resized or swapped, 0 moved); no frozen register, clock gate or SRAM changed. The ECO's own count: 3,188 added, 220 resized, 773 flavour swaps, 159 moved | 2,827 cells, 1.92% |
-| hold-buffer area | under 8% of cell area | 6.28% (13,652 buffers), `make check-eco` | 6.32% |
-| detailed route | no DRC marker | 0 markers, every net, 5,012 s, 45.9 GB | 0 markers |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (`make signoff-b0 SIGNOFF_ARGS=--record`): 28 passed, frozen among them; open: electrical (slew at SS, pending row); its figures are the `rxm_b0` rows of `runs/signoff.csv` | not passed: the whole run was killed for memory after 13 checks; `--only slack,electrical` gave FAIL (slew open, and a pending row for hold with nothing under it, since removed) |
+| setup at SS | met | +4.4 ps at sign-off (`u_tracker.notice_pend[8]` to `ev_data[91]`) | +6.1 ps at sign-off |
+| hold at FF | met, 10 ps uncertainty | +3.2 ps at sign-off (`u_unexpected.buf_data[1][35]` to `u_payload.dr_data[35]`) | +3.0 ps at sign-off |
+| data slew | at most 110 ps | 3 pins over at SS, none at TT or FF, at sign-off; worst `wire17740/A` 117.4 ps, then the output port `evt_data[14]` 114.7 ps; missed, pending row | 91 pins over at SS (37 at TT, 33 at FF) at sign-off, worst 156.6 ps (`place18705/A`); 115 on the flow's extraction after the route |
+| SRAM tap wires (held clock nets) | at most 110 ps | repeaters in A0 on SRAMs 4, 5 and 10 | the same |
+| changed cells | at most 5% of A0's | 3.26% of R15's 147,353 cells (3,702 added, 946 resized or swapped, 0 moved), `make check-eco`; no frozen register, clock gate or SRAM changed. Sign-off's frozen check: 3,702 added, 946 resized, 149 moved | 2.94% of E2's 147,353 cells (3,188 added, 1,145 resized or swapped, 0 moved), `make check-eco` |
+| hold-buffer area | under 8% of cell area | +3.2 ps at sign-off (`u_unexpected.buf_data[1][35]` to `u_payload.dr_data[35]`)BUF | 6.28% (13,652 buffers), `make check-eco` |
+| detailed route | no DRC marker | 0 markers, every net, in both passes' whole reroutes (46.7 and 46.3 GB) | 0 markers, every net, 5,012 s, 45.9 GB |
 
 Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
 `runs/b5_b0_on_e2.rst`, E1 and B4 in `runs/e1_a0_eco_new_cells.rst` and
 `runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, D1 in
-`runs/d1_b0_detours.rst`, R15 in `runs/r15_release_build.rst`.
-`runs/signoff.csv` holds E2's figures, as `--record` wrote them. The figures
-of E2 and B5 come from commit aa8bc7e; later commits change the mending
-session's guard into a procedure with a test of its own (no change in what it
-does), add B0's detour session and its second pass (commits 93a530f and
-91aaa14, which B5 did not run), and change records, README and pending list.
-D1's trial comes from commit 93a530f's script and its second-pass probe from
-91aaa14's. R15's figures come from commit 1de2f52, whose A0 stages are those
-of this commit.
+`runs/d1_b0_detours.rst`, R15 in `runs/r15_release_build.rst`, B6 in
+`runs/b6_b0_release_build.rst`.
+`runs/signoff.csv` holds A0's figures as E2's `--record` run wrote them,
+which R15's `--release` run matched exactly, and B6's rows for `rxm_b0` as its
+`--record` run wrote them. The figures of E2 and B5 come from commit aa8bc7e;
+later commits change the mending session's guard into a procedure with a test
+of its own (no change in what it does), add B0's detour session and its second
+pass (commits 93a530f and 91aaa14, which B5 did not run), the view figures
+script, and records, README and pending list. R15 was built at commit 1de2f52
+and signed off at 1ec2fd0; B6 was built and signed off at 1ec2fd0. Both
+commits have the flow and constraints of this commit; since then the Makefile
+gained only the view-figures targets, and `signoff/pending` only new figures
+in its reasons.
 
 ## What is closed and what is open
 
@@ -153,14 +162,13 @@ Open (each is listed in `signoff/pending`, with its best figure):
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
   stage's straight-wire estimate does not see.
-- B0 (run B5): setup (+6.1 ps) and hold (+3.0 ps) at sign-off and the share limits are met, but 91 data pins stay over 110 ps at SS after the whole reroute (worst 156.6 ps), under a pending row for `rxm_b0`. Of B5's 115 misses after the route, 112 exist in E2, on 40 nets; most were already over 110 ps on E2's extraction on nets that the route drew round the SRAMs (`wire45235/A`: 35.2 ps on the resizer's estimate, 135.4 ps extracted), and the rest were lengthened by the reroute itself (`place18705/A`: 94.1 ps in E2, 156.6 ps in B5). A wider slew margin did not reach them (B4 at 10%: 82; B5 at 15%: 115 before mending), and a global route's estimate found only 7 of the 115 (record D1). The detour session (commit 93a530f) reaches 25 of the 40 nets; it has run at the repair stage only (trial D1), and the nets that the reroute lengthens are not found before a route.
+- B0 (run B6): 3 data pins over 110 ps at SS at sign-off (none at TT or FF), worst `wire17740/A` 117.4 ps and the output port `evt_data[14]` 114.7 ps, under a pending row for `rxm_b0`. B6 ran B0's ECO in two passes with the detour session on R15's database: the first pass's route left 52 misses (B5, one pass without the session: 115), its mending 29, and the second pass's route 3, which its mending session's flavour swaps did not reach. Each pass needs a whole reroute (about 100 minutes at 46 GB), since routing the touched nets alone with the other wires loaded does not fit the machine's memory (trial B3).
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- No release and no tag `v1.0`: B0 is not signed off. Its build on the
-  release database (run B6), its `--record` sign-off run (`runs/signoff.csv`
-  has no `rxm_b0` rows yet, and `--release` compares against them) and its
-  `--release` run each need the machine to itself, about 4 to 5 hours in all.
+- No release and no tag `v1.0`: B0 is not signed off (3 slew pins on B6).
+  B0's `--release` run can pass only once they are closed on a database that
+  `make b0` builds from R15's.
 - Weaknesses found and not yet answered: setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
@@ -176,7 +184,13 @@ Open (each is listed in `signoff/pending`, with its best figure):
   hold swaps are decided in that window; right after `repair_design` the
   timing read the loads of four unchanged nets at exactly 110.0 ps where the
   extraction gives 117.6 to 139.0 ps, so the repair's own count of what it
-  left (36 in B5) misses such pins, and why is not known (record D1); a whole reroute moves slew on nets
+  left (36 in B5) misses such pins, and why is not known (record D1); B0's detour session picks nets by their slew alone and does not look at
+  their setup slack, so in B6's first pass two of its repeaters sat on the
+  worst setup paths after the route (-15.9 ps, taken back by the mending
+  session's flavour swaps to +4.3 ps; record B6); on B6 the worst slew at TT and FF is a clock
+  buffer input (`clkbuf_leaf_327_clk_core/A`, 104.6 ps at FF), which sign-off
+  judged against 110 ps while B0's constraints set 90 ps on the clock path, and
+  A0's figure at that pin was not read; a whole reroute moves slew on nets
   that the repair did not touch (B4: 46 misses on the repair's estimate, 82
   after the route; B5: 36 and 115); the mending session reads late arrivals
   and its own set of port registers (1,062 flops that a data port reaches
