@@ -27,6 +27,8 @@ source [file join [file dirname [info script]] eco_common.tcl]
 # longer than the repair's estimate, and run B4 ended with 82 slew misses after the route
 # where the repair had left 46.
 if {$revision eq "b0"} { set eco_slew_margin_pct 15 }
+# each revision's data transition limit, as its flow constraints set it
+set eco_data_slew_ps [expr {$revision eq "b0" ? 110 : 150}]
 
 # parasitics of the routed database, extracted in a session of its own (flow/eco_extract.tcl).
 # Placement estimates come first, so that the nets which the repair adds or changes are
@@ -70,6 +72,52 @@ proc slow_clock_loads {clock_nets limit_ps} {
     if {$worst ne ""} { lappend found [list $db_net $worst $worst_slew $count] }
   }
   return [lsort -real -decreasing -index 2 $found]
+}
+
+# Port nets are held (flow/checks.tcl), so repair_design leaves them alone, and a port whose
+# own buffer stands far from its pin drives that whole wire with the SDC's driving cell, or
+# with the set load behind a long wire. In run R16 global placement had put the buffer of the
+# input cmd_data[2] (wire17213) 97 um from its pin, and the pin of that buffer read 283 ps
+# at SS after the route. A port net with a pin over limit_ps gets a relay of its port
+# buffer's size at the port's pin, which then drives the long wire; the net stays held.
+proc port_net_slew {bterm} {
+  set worst 0.0
+  set pins {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} { lappend pins [sta::find_pin [$bterm getName]] }
+  foreach pin $pins {
+    if {$pin eq "NULL" || $pin eq ""} { fail "no timing pin on the net of port [$bterm getName]" }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc relay_port_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set relays 0
+  foreach bterm [switching_ports] {
+    set slew [port_net_slew $bterm]
+    if {$slew <= $limit_ps} continue
+    set buffer [port_buffer_of $bterm]
+    if {$buffer eq ""} { fail "port [$bterm getName] reads $slew ps and has no buffer of its own" }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set net [$bterm getNet]
+    $net setDoNotTouch 0
+    set made [insert_buffer -buffer_cell [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0] \
+      -net [$net getName] -location [list $x $y] -buffer_name eco_port_relay_$relays]
+    if {$made eq "" || $made eq "NULL"} { fail "insert_buffer made no relay on port [$bterm getName]" }
+    [$bterm getNet] setDoNotTouch 1
+    puts [format "port relay %s on %s at (%.1f, %.1f): %.1f to %.1f ps, its buffer %s" [get_full_name $made] \
+      [$bterm getName] $x $y $slew [port_net_slew $bterm] [$buffer getName]]
+    incr relays
+  }
+  return $relays
 }
 
 # Clock buffer sizes, weakest first. A size between two of them steps to the next one above.
@@ -215,6 +263,7 @@ if {!$clean && $add_cells} {
   if {$revision eq "a0"} {
     puts "clock relays: [relay_clock_loads $eco_clock_wire_slew_ps]"
   }
+  puts "port relays: [relay_port_nets [expr {$eco_data_slew_ps * (100 - $eco_slew_margin_pct) / 100.0}]]"
   # Pin swaps and buffer removal rewire cells in place, which the comparison below would
   # not see, so both are left out.
   repair_design -slew_margin $eco_slew_margin_pct
