@@ -11,8 +11,9 @@ SDC of each mode.
 
 Every figure measured on a layout names the run that gave it. The layouts
 named here are of the RTL before the receive mends of commits 809fa47,
-5ec4105 and 258f9b7, which change no port; the mended RTL is laid out again
-before its views are handed off. A0's figures come from run R15, the release build: ``make signoff`` from an empty build
+5ec4105 and 258f9b7, which change no port. Run R16, the first layout of the
+mended RTL, is not signed off and its ECO is to run again, so its views are
+not carried into these notes; they follow the signed-off layout. A0's figures come from run R15, the release build: ``make signoff`` from an empty build
 folder (its final DEF equals that of run E2), signed off with ``--release``,
 and ``make views`` on its final database. ``make view-figures`` prints the
 pin, strap, insertion and port-arc figures below from a views folder. B0 is

@@ -334,15 +334,18 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 21,817
      - 151,055
    * - R16
-     - 258f9b7 to 58111dd, ``make groute`` from an empty build folder, mended RTL
-     - global route, no overflow; 9 clock pins over 90 ps at SS (143.9 ps)
-     - -15.7
-     - -448.9
-     - +12.2
+     - 258f9b7 to 58111dd, ``make groute`` from an empty build folder, mended
+       RTL; cb0fdc5, ``make gds`` and ``make signoff`` in the same folder
+     - sign-off: SIGNOFF FAIL, 27 passed, one data pin over 150 ps
+       (283.2 ps); every clock-network pin within 90 ps (79.1 ps at SS);
+       spread 82.8 ps at SS. Global route: -15.7 ps, 9 clock pins over 90 ps
+     - +2.7 (sign-off)
      - 0
-     - not run
-     - 21,450
-     - 147,669
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 21,458
+     - 147,712
    * - C2
      - dc84771 with a first version of the tree's slew pass
      - global route, no overflow; 7 clock pins over 90 ps (152.5 ps)
@@ -365,9 +368,9 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 (B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
-:doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl_global_route` (R16).
+:doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16).
 
-``runs/signoff.csv`` holds the main figures of the last whole sign-off run, as
-written by ``signoff run --record`` (run E1); the record check compares later
-runs with it.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each revision, as written by ``signoff run --record``: A0's rows from run R16,
+B0's from run B6; the record check compares later runs with it.
 

@@ -2,19 +2,19 @@ name,figure,value
 rxm,bench_beat_rate_per_kcycle,1000
 rxm,bench_first_write_latency_cycles,9
 rxm,bench_header_rate_per_kcycle,500
-rxm,cell_area_um2,21386.8
+rxm,cell_area_um2,21458.4
 rxm,core_area_um2,59129.9
 rxm,die_area_um2,61307.9
 rxm,excepted_endpoints,316
 rxm,exceptions,20
-rxm,hold_slack_ns,0.006146
+rxm,hold_slack_ns,0.004236
 rxm,max_delays_ns,15.0666
 rxm,period_ns,1.0666
-rxm,power_mw,116.115
-rxm,setup_slack_ns,0.016278
-rxm,synth_cells,116324
-rxm,timed_endpoints,100330
-rxm,wire_length_um,1.12931e+06
+rxm,power_mw,116.226
+rxm,setup_slack_ns,0.002744
+rxm,synth_cells,117575
+rxm,timed_endpoints,101050
+rxm,wire_length_um,1.10967e+06
 rxm_b0,bench_beat_rate_per_kcycle,1000
 rxm_b0,bench_first_write_latency_cycles,9
 rxm_b0,bench_header_rate_per_kcycle,500

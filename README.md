@@ -11,92 +11,87 @@ with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
-![routed layout of run R15, A0's release database of the RTL before the mends: SRAMs by name, cell density shaded](runs/routed_e2_density_small.png)
+![routed layout of run R16, A0 of the mended RTL: SRAMs by name, cell density shaded](runs/routed_r16_density_small.png)
 
-The mended RTL after global routing (run R16) is in `runs/groute_r16_density.png`.
+The RTL was mended after the layouts of the last release candidate (commits
+809fa47, 5ec4105 and 258f9b7): space of the unexpected list and the overflow
+buffer is now used again wherever a claim or an abort frees it (the list is a
+chain in arrival order, the buffer 16 pages of 32 beats), an unlink that meets
+the header of a message consuming its use-once receive answers NOT_FOUND,
+notices that find the event port full behind a waiting completion are dropped
+and counted, a seed write or sequence load that meets an append is carried
+out ahead of it or rejected, and every message whose overflow beats are
+awaited watches its own last beat.
 
-The RTL was mended after the last layouts (commits 809fa47, 5ec4105 and
-258f9b7): space of the unexpected list and the overflow buffer is now used
-again wherever a claim or an abort frees it (the list is a chain in arrival
-order, the buffer 16 pages of 32 beats), an unlink that meets the header of a
-message consuming its use-once receive answers NOT_FOUND, notices that find
-the event port full behind a waiting completion are dropped and counted, a
-seed write or sequence load that meets an append is carried out ahead of it or
-rejected, and every message whose overflow beats are awaited watches its own
-last beat. The mended RTL has been laid out only to global routing (run R16,
-under "What is closed and what is open"), so **neither revision is signed off
-at this commit**. Its bench, coverage and mutant figures below come from a
-function run; every other layout figure comes from the last complete layouts,
-which were of the RTL before the mends.
+**Neither revision is signed off at this commit.** Run R16 laid out A0 of the
+mended RTL from an empty build folder (`make gds`, commits 58111dd and
+cb0fdc5, whose flow and constraints are this commit's but for the ECO's port
+step below) and ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27
+checks passed and one failed. The failure is one data pin: the input port
+`cmd_data[2]` drives its port buffer `wire17213`, which global placement put
+97 um from the pin, and that buffer's input reads 283.2 ps at SS against 150
+ps. Port nets are held so that repair keeps each port's buffer, and so no
+repair stage touched it. Commit 9fd5502 gives the ECO a step that puts a
+relay at the pin of such a port; the ECO stage is to run again from R16's
+routed database with it, then A0's sign-off. Every other check passed on R16,
+with setup +2.7 ps at SS and hold +4.2 ps at FF. Every pin of the clock
+network is within 90 ps at SS, TT and FF. The project's own checks failed
+on the clock spread (82.8 ps at SS, listed as pending) and on one SRAM's
+clock advance (`u_match.u_tag0`, 35.9 ps at FF against at least 60 ps), whose
+clock path took one of the ECO's clock relays. B0 has not been
+made on R16 yet; its figures below are from run B6, on the layout of the RTL
+before the mends.
 
-Those layouts: revision A0 was SIGNOFF PASS with `--release` on run R15 (29
-checks passed, none open), `make signoff` from a clean clone of commit 1de2f52
-with an empty build folder in 4 h 52 min to the GDS, signed off again at
-commit 1ec2fd0 on the same database. Sign-off: setup +16.3 ps at SS, hold
-+6.1 ps at FF, port skew 44.8 ps against at most 53.33 ps, no data pin over
-150 ps (worst 143.8 ps), router rules 0 markers, DRC, LVS, IR drop (1.42% /
-1.04%), power (116.1 mW at TT, estimate) and the RTL proof pass. The project's
-own checks missed the register spread (99.8 ps at SS, 74.6 ps at FF, under its
-pending row). Revision B0, run B6 (`make b0` on R15's database at commit
-1ec2fd0), was SIGNOFF OPEN with `--record` (28 checks passed): setup +4.4 ps,
-hold +3.2 ps, 3.26% of cells changed, hold buffers 6.26%, and 3 data pins
-over 110 ps at SS (worst 117.4 ps), under the pending row. On B6's database
-(A0's clock tree) one clock buffer input read 104.6 ps at FF, over the
-specification's 90 ps on clock nets, which the project's clock check did not
-read then; it now reads every pin of the clock network.
-
-There is no release and no tag `v1.0`. A0 and B0 are laid out again from the
-mended RTL, and signed off, before a release. Layout figures in this README
-come from runs R15 and B6 (commits 1de2f52 and 1ec2fd0) and, for the mended
-RTL, from run R16 (commit 58111dd); bench, coverage and
-mutant figures of the mended RTL come from `signoff run signoff/rxm.toml
---only lock,design,bench,coverage,mutants` at commit 376151d.
+There is no release and no tag `v1.0`. A0 figures in this README come from
+R16 (sign-off and own checks at commit cb0fdc5, views by `make views` on the
+same database). B0 figures come from B6 (commit 1ec2fd0, RTL before the
+mends). Bench, coverage and mutant figures of the mended RTL come from R16's
+sign-off run, and equal those of the function run at commit 376151d.
 
 ## Targets and results
 
-Layout and sign-off figures in these tables are of the RTL before the mends
-(commit 1de2f52's RTL); the bench rows give both. A0 figures come from R15,
-the release build (`make signoff` from an empty build folder at commit
-1de2f52, and its `--release` sign-off and own checks at commit 1ec2fd0, whose
-A0 stages are the same). Its final DEF equals that of
-run E2, and so do its figures. Sign-off figures are SS for setup and FF for
-hold, with 5% OCV, after extraction with the kit's rules.
+A0 figures come from R16. Sign-off figures are SS for setup and FF for hold,
+with 5% OCV, after extraction with the kit's rules. The last column gives the
+signed-off release candidate of the RTL before the mends (R15, SIGNOFF PASS
+with `--release`, record `runs/r15_release_build.rst`) for comparison.
 
-| target | specification | R15 (release build; E2 the same) |
-|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS with `--release`, 29 passed (record among them: every recorded figure equal to `runs/signoff.csv`) |
-| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +16.3 ps (`u_tracker.notice_pend[10]` to `ev_data[83]`) |
-| hold at FF, sign-off | 5 ps uncertainty | +6.1 ps (`u_tracker.nx_length[7]` to `ev_data[47]`) |
-| ECO stage, flow extraction |  | routed -4.5 / +3.0 ps, 22 slew; repaired and routed again +16.3 / +6.1 ps, 0 slew; mended by 7 flavour swaps, the same |
-| ECO cells |  | 45 added (3 tap repeaters, 42 buffers), 3 resized, 1 moved, 72 + 7 flavour swaps |
-| detailed route | no DRC marker, every net routed | 0 markers, every net; route stage 4,939 s and 45.9 GB, the ECO's whole reroute 5,783 s and 45.7 GB |
-| port registers against the mean arrival | at most 5% of the period (53.33 ps) | 44.8 ps at SS (`u_command.buffer[0][45]`), 0 of 1,076 over |
-| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 99.8 / 74.6 ps (own checks); fails, pending row |
-| insertion delay (`clk_core`) | mean at most 450 ps at SS | 403.7 ps (378.2 to 478.1) |
-| SRAM clock advance at FF | at least 60 ps | every SRAM at least 69.3 ps (`u_unexpected.u_ovf0`); `u_match.u_tag1` 73.9 ps |
-| clock-pin slew | 90 ps on every pin of every clock net, every corner; sign-off's 60 ps at TT | register, gate and SRAM clock pins 59.0 ps at SS, 35.2 ps at FF (own checks of that time); 41.8 ps at TT (sign-off); tree buffer inputs not read then, and with this tree `clkbuf_leaf_327_clk_core/A` read 104.6 ps at FF on B6: missed |
-| data slew | at most 150 ps | 0 pins over; worst 143.8 ps at SS (`u_match.m1_match[10]/D`), 135.5 ps at TT, 139.8 ps at FF |
-| IR drop | at most 3% per rail | VDD 1.42% (9.94 mV), VSS 1.04% (7.25 mV), static, estimate |
-| power |  | 116.1 mW at TT on the workload, estimate |
-| DRC, LVS, router rules | no violation | all pass; router rules 0 markers |
-| signal layers | M2 to M7 | M2 to M7 |
-| scan shift | every chain | 8 of 8 chains on the final netlist |
-| cells | about 116,000 after synthesis | mended RTL: 117,575 after synthesis (15,595.3 um2, core unchanged); R15: 116,324 after synthesis, 147,353 final |
-| SLVT share | at most 32% | 4.04% |
-| hold-buffer area | under 8% of cell area | 6.38% (13,631 buffers) |
-| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) |
-| RTL proof, equivalence with synthesis | proved | R15: both pass; not yet run on the mended RTL |
-| bench runs | all pass | mended RTL (this commit's function run): 12 of 12 runs (16 of 16 items); R15's netlist, RTL before the mends: 9 of 9 runs (13 of 13 items) |
-| headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 (mended RTL; headers as the sustained rate) |
-| first write latency | at most 12 cycles | 9 (mended RTL) |
-| line and branch coverage | 90% | mended RTL: 99.9% (1,942 of 1,944 lines), 99.8% (812 of 814 branches); R15: 100%, 100% |
-| mutants (all, control) | 26 of 30, 14 of 20 | mended RTL: 28 of 30 (93.3%) and 20 of 20; R15: 96.7% and 100% |
-| gate-level bench | passes | R15: 18 of 18 items; not yet run on the mended RTL |
-| protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) |
+| target | specification | R16 (mended RTL) | R15 (RTL before the mends) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL with `--record`: 27 passed, electrical failed (one data pin); the `rxm` rows of `runs/signoff.csv` are R16's | PASS with `--release`, 29 passed |
+| setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +2.7 ps (`host_wready` to `host_wdata[165]`) | +16.3 ps |
+| hold at FF, sign-off | 5 ps uncertainty | +4.2 ps (`u_event.g_entry[7].entry[0]` to `u_event.g_entry[5].entry[0]`, scan input) | +6.1 ps |
+| ECO stage, flow extraction |  | routed -34.0 / +4.7 ps, 42 slew; repaired and routed again +4.3 / +3.7 ps, 1 slew; mended by 84 flavour swaps, +4.3 / +4.2 ps | routed -4.5 / +3.0 ps; final +16.3 / +6.1 ps |
+| ECO cells |  | 43 added (4 of them clock relays), 3 resized, 9 moved, 246 + 84 flavour swaps; the clock step sized up 3 clock drivers in 5 steps | 45 added, 3 resized, 1 moved, 79 flavour swaps |
+| detailed route | no DRC marker, every net routed | 0 markers, every net; route stage 4,877 s and 45.7 GB, the ECO's whole reroute 6,430 s and 45.8 GB | 0 markers, every net |
+| port registers against the mean arrival | at most 5% of the period (53.33 ps) | 35.4 ps at SS (`u_command.buffer[0][62]`), 0 of 1,076 over | 44.8 ps |
+| clock spread (`clk_core` registers) | at most 60 ps at SS, 50 ps at FF | 82.8 / 62.9 ps (own checks); fails, pending row | 99.8 / 74.6 ps |
+| insertion delay (`clk_core`) | mean at most 450 ps at SS | 406.2 ps (378.5 to 461.3) | 403.7 ps |
+| SRAM clock advance at FF | at least 60 ps | 11 of 12 SRAMs at least 62.3 ps; `u_match.u_tag0` 35.9 ps: missed (its tap path took an ECO relay) | every SRAM at least 69.3 ps |
+| clock-net slew | 90 ps on every pin of every clock net, every corner; sign-off's 60 ps at TT | every pin of the clock network: worst 79.1 ps at SS (`clkbuf_leaf_660_clk_core_regs/A`), 0 of 40,057 pins over 90; 75.7 ps at TT, 77.5 ps at FF (own checks); register clock pins 42.5 ps at TT (sign-off) | register, gate and SRAM clock pins only; tree buffer inputs not read then |
+| data slew | at most 150 ps | 1 pin over at every corner: `wire17213/A` 283.2 ps at SS, 263.7 at TT, 254.7 at FF; missed (mend in commit 9fd5502, not yet run) | 0 pins over; worst 143.8 ps |
+| IR drop | at most 3% per rail | VDD 1.35% (9.45 mV), VSS 0.90% (6.33 mV), static, estimate | 1.42% / 1.04% |
+| power |  | 116.2 mW at TT on the workload, estimate | 116.1 mW |
+| DRC, LVS, router rules | no violation | all pass; router rules 0 markers | all pass |
+| signal layers | M2 to M7 | M2 to M7 | M2 to M7 |
+| scan shift | every chain | 8 of 8 chains on the final netlist | 8 of 8 chains |
+| cells | about 116,000 after synthesis | 117,575 after synthesis (15,595.3 um2, core unchanged), 147,712 final | 116,324 and 147,353 |
+| SLVT share | at most 32% | 4.23% | 4.04% |
+| hold-buffer area | under 8% of cell area | 6.08% (13,034 buffers) | 6.38% |
+| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | the same |
+| RTL proof, equivalence with synthesis | proved | both pass (34 of 71,211 compare points rest on 20,000 random cycles, as sign-off notes) | both pass |
+| bench runs | all pass | 12 of 12 runs (16 of 16 items) | 9 of 9 runs (13 of 13 items) |
+| headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 (headers as the sustained rate) | 500 / 1000 |
+| first write latency | at most 12 cycles | 9 | 9 |
+| line and branch coverage | 90% | 99.9% (1,942 of 1,944 lines), 99.8% (812 of 814 branches) | 100%, 100% |
+| mutants (all, control) | 26 of 30, 14 of 20 | 28 of 30 (93.3%) and 20 of 20 | 96.7% and 100% |
+| gate-level bench | passes | 24 of 24 items on R16's netlist | 18 of 18 items |
+| protocol models | no error | pipeline 1,599,117 states, no error (RTL of 295492c, `make model`) | the same |
 
-B0 (10 ps hold uncertainty, 110 ps data transition), by `make b0` on R15's
-final database in R15's folder (B6, two passes with the detour session, commit
-1ec2fd0) and on E2 (B5, one pass, commit aa8bc7e):
+B0 (10 ps hold uncertainty, 110 ps data transition) of the RTL before the
+mends, by `make b0` on R15's final database in R15's folder (B6, two passes
+with the detour session, commit 1ec2fd0) and on E2 (B5, one pass, commit
+aa8bc7e). B0 of the mended RTL is to be made on A0's next final database;
+these figures are not of the mended RTL:
 
 | target | specification | B6 (on R15) | B5 (on E2) |
 |---|---|---|---|
@@ -109,22 +104,15 @@ final database in R15's folder (B6, two passes with the detour session, commit
 | hold-buffer area | under 8% of cell area | 6.26%, `make check-eco` | 6.28% (13,652 buffers), `make check-eco` |
 | detailed route | no DRC marker | 0 markers, every net, in both passes' whole reroutes (46.7 and 46.3 GB) | 0 markers, every net, 5,012 s, 45.9 GB |
 
-Runs are listed in `runs/runs.rst`: E2 in `runs/e2_a0_eco_mend.rst`, B5 in
-`runs/b5_b0_on_e2.rst`, E1 and B4 in `runs/e1_a0_eco_new_cells.rst` and
-`runs/b4_b0_on_e1.rst`, R14 in `runs/r14_clean_build.rst`, D1 in
-`runs/d1_b0_detours.rst`, R15 in `runs/r15_release_build.rst`, B6 in
-`runs/b6_b0_release_build.rst`.
-`runs/signoff.csv` holds A0's figures as E2's `--record` run wrote them,
-which R15's `--release` run matched exactly, and B6's rows for `rxm_b0` as its
-`--record` run wrote them. The figures of E2 and B5 come from commit aa8bc7e;
-later commits change the mending session's guard into a procedure with a test
-of its own (no change in what it does), add B0's detour session and its second
-pass (commits 93a530f and 91aaa14, which B5 did not run), the view figures
-script, and records, README and pending list. R15 was built at commit 1de2f52
-and signed off at 1ec2fd0; B6 was built and signed off at 1ec2fd0. Both
-commits have the flow and constraints of this commit; since then the Makefile
-gained only the view-figures targets, and `signoff/pending` only new figures
-in its reasons.
+Runs are listed in `runs/runs.rst`: R16 in `runs/r16_mended_rtl.rst`, R15
+in `runs/r15_release_build.rst`, B6 in `runs/b6_b0_release_build.rst`, E2 in
+`runs/e2_a0_eco_mend.rst`, B5 in `runs/b5_b0_on_e2.rst`, E1 and B4 in
+`runs/e1_a0_eco_new_cells.rst` and `runs/b4_b0_on_e1.rst`, R14 in
+`runs/r14_clean_build.rst`, D1 in `runs/d1_b0_detours.rst`.
+`runs/signoff.csv` holds A0's figures as R16's `--record` run wrote them
+(commit cb0fdc5), and B6's rows for `rxm_b0` as its `--record` run wrote them
+(commit 1ec2fd0, RTL before the mends). R16's flow and constraints are this
+commit's but for the ECO's port step (commit 9fd5502), which R16 did not run.
 
 ## What is closed and what is open
 
@@ -146,14 +134,20 @@ Closed:
   bars met (28 of 30, 20 of 20 control) on the mended RTL
   (`doc/verification.rst`).
 - Full RTL, one module per file, mended as above. At this commit the mended
-  RTL passes the bench, coverage and mutants (`make ci`). On R15's final
-  netlist, of the RTL before the mends, sign-off passed those and the
-  gate-level bench, equivalence with synthesis and the RTL proof.
+  RTL passes the bench, coverage and mutants (`make ci`). On R16's final
+  netlist of the mended RTL, sign-off passed those and the gate-level bench,
+  equivalence with synthesis and the RTL proof.
 - `make signoff` from a clean checkout with an empty build folder runs to a
   sign-off verdict in one command (R15: 4 h 52 min to the GDS, then about an
-  hour of sign-off and 8 minutes of own checks).
-- A0 closure for the RTL before the mends: SIGNOFF PASS with `--release` on R15 (29 checks, the same figures as E2's `--record` run): setup at SS (+16.3 ps), hold at FF (+6.1 ps), port skew (44.8 ps of 53.33), data and clock-pin slew, port buffers, router rules, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. E1's two misses are closed: E2's route has no router-rule marker, and the mending session put the latest port registers 8.5 ps inside the port skew limit.
-- A0's hand-off views, of R15's final database (RTL before the mends), by `make views` (each corner
+  hour of sign-off and 8 minutes of own checks; R16 ran the same stages in
+  three invocations: `make groute`, `make gds`, `make signoff`).
+- Clock nets at 90 ps: on R16's final database every pin of the clock network
+  is within 90 ps at SS, TT and FF (worst 79.1 ps at SS), after the tree
+  stage's slew pass and the ECO's clock step (5 driver steps and 4 relays).
+  On R16's global route the same check had read 9 pins over 90 ps at SS
+  (worst 143.9 ps).
+- A0 closure for the RTL before the mends (superseded by the mends): SIGNOFF PASS with `--release` on R15 (29 checks, the same figures as E2's `--record` run): setup at SS (+16.3 ps), hold at FF (+6.1 ps), port skew (44.8 ps of 53.33), data and clock-pin slew, port buffers, router rules, routing on M2 to M7, DRC, LVS, IR drop, power, crossings, parasitics, the sign-off constraints, macros, grid, and the SRAM clock advance of the own checks. E1's two misses are closed: E2's route has no router-rule marker, and the mending session put the latest port registers 8.5 ps inside the port skew limit.
+- A0's hand-off views of R15's final database (RTL before the mends), by `make views` (each corner
   in a session of its own, from constraints without driving cells): abstract
   LEF, Liberty and SPEF at SS, TT and FF, netlist and SDC; `make check-views`
   read them back, 13 of 13. `make view-figures` prints the figures of the
@@ -169,24 +163,28 @@ Closed:
   (`tests/README.rst`); no file is taken from elsewhere, so there is no
   `tests/fixtures/`.
 
-Open (each layout miss is listed in `signoff/pending`, with its best figure):
-- A0 and B0 of the mended RTL: run R16 (`make groute` from an empty build
-  folder, record `runs/r16_mended_rtl_global_route.rst`) reached global route
-  with no overflow, setup -15.7 ps and hold +12.2 ps after that stage's repair
-  (R15: +21.7 ps), and one data pin at 325.1 ps; detailed routing, the ECO,
-  sign-off, B0 and the views have not run. Until they pass neither revision is
-  signed off at this commit.
-- Clock nets at 90 ps on every pin: the tree stage now holds every clock pin
-  to 72 ps on its estimate (no pin over 90 ps at SS, TT or FF on R15's
-  placement, where the stock tree had 44) and the A0 ECO holds clock wires to
-  81 ps. On R16's global route the new check reads 9 pins over 90 ps at SS
-  (worst 143.9 ps, the input of a driver copy that the pass made) and 7 at TT
-  and FF, which the ECO has still to act on. An
-  earlier version of the tree left 7 pins over 90 ps after global routing
-  (worst 152.5 ps on an SRAM tap wire, which the tree stage now sizes, and
-  147.0 ps on a feed routed round an SRAM column, which only the routed
-  extraction shows), with setup at -23.3 ps at that stage.
-- Clock spread after routing: 99.1 ps at SS and 74.3 ps at FF on E1, 97.7 and 73.1 ps on R14 (R8: 155.5 and 129.4), against 60 and 50 ps. Attempts: R8's stock tree, R9's
+Open (each layout miss that stands after its attempts is listed in
+`signoff/pending`, with its best figure; R16's two new misses below have a
+mend to run and are not listed there):
+- A0 of the mended RTL: R16 (record `runs/r16_mended_rtl.rst`) is SIGNOFF
+  FAIL on one data pin, `wire17213/A` at 283.2 ps at SS (263.7 at TT, 254.7
+  at FF), against 150 ps: the input port `cmd_data[2]` drives its own buffer
+  97 um away, on a held port net that no repair touches. Commit 9fd5502 adds
+  a relay at the pin of such a port to the ECO (283.5 to 13.8 ps on the port
+  net in a trial of the repair session); the ECO stage, about two hours with
+  the whole reroute, then A0's sign-off, have to run again.
+- SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
+  register leaves at FF on R16, against at least 60 ps (every SRAM had at
+  least 62.4 ps at global route). Its tap path took one of the ECO's clock
+  relays, on a tap wire that read 112.2 ps; how much of the loss that relay
+  made, and how much the route, was not measured. Sign-off's hold passed with
+  A0's 5 ps uncertainty; B0's 10 ps rests on this advance.
+- B0 of the mended RTL has not been made; it follows A0's next final
+  database (about four hours for two passes, then its sign-off). The
+  hand-off views and the integration notes are R15's until A0 of the mended
+  RTL is signed off; `make views` on R16's database ran and is not yet
+  carried into `doc/integration.rst`.
+- Clock spread after routing: 82.8 ps at SS and 62.9 ps at FF on R16, 99.8 and 74.6 ps on R15, 99.1 and 74.3 ps on E1, 97.7 and 73.1 ps on R14 (R8: 155.5 and 129.4), against 60 and 50 ps. Attempts: R8's stock tree, R9's
   wider wires on the nets across the SRAM columns (not routable at that
   width), and R10's loads moved off the columns. What limits it now is long
   branches through the channels and along the columns' ends, which the tree
@@ -195,9 +193,17 @@ Open (each layout miss is listed in `signoff/pending`, with its best figure):
 - B0's limits of 10 ps hold uncertainty and 110 ps data transition are held by
   B0's own SDCs; the configuration cannot tighten a limit that the locked file
   sets per clock, so the `sdc` check holds those SDCs to A0's limits.
-- No release and no tag `v1.0`: the mended RTL is not laid out, and B0 was
-  not signed off on the RTL before the mends either (3 slew pins on B6).
-- Weaknesses found and not yet answered: setup repair at the
+- No release and no tag `v1.0`: A0 of the mended RTL is not signed off (R16),
+  B0 of it is not made, and B0 was not signed off on the RTL before the mends
+  either (3 slew pins on B6).
+- Weaknesses found and not yet answered: the detailed placement stage takes a
+  port whose net already ends in one buffer as buffered wherever that buffer
+  stands, and the port check counts it as the port's own (R16: `cmd_data[2]`
+  97 um, `cmd_data[0]` 82 um), so a held port net can carry a long wire that
+  only the ECO's port step now answers, and only once its slew is over the
+  limit less the margin; the ECO's clock relay on an SRAM tap wire lengthens
+  that SRAM's clock path, and nothing in the ECO restores the SRAM's clock
+  advance; setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
   register for both corners at once where sign-off picks one a corner, which
