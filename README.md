@@ -24,9 +24,9 @@ out ahead of it or rejected, and every message whose overflow beats are
 awaited watches its own last beat.
 
 **Neither revision is signed off at this commit.** Run R16 laid out A0 of the
-mended RTL from an empty build folder (`make gds`, commits 58111dd and
-cb0fdc5, whose flow and constraints are this commit's but for the ECO's port
-step below) and ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27
+mended RTL from an empty build folder (`make groute` at commit 58111dd,
+then `make gds` at cb0fdc5 in the same folder; their flow and constraints are
+this commit's but for the ECO's port step below) and ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27
 checks passed and one failed. The failure is one data pin: the input port
 `cmd_data[2]` drives its port buffer `wire17213`, which global placement put
 97 um from the pin, and that buffer's input reads 283.2 ps at SS against 150
@@ -43,8 +43,8 @@ made on R16 yet; its figures below are from run B6, on the layout of the RTL
 before the mends.
 
 There is no release and no tag `v1.0`. A0 figures in this README come from
-R16 (sign-off and own checks at commit cb0fdc5, views by `make views` on the
-same database). B0 figures come from B6 (commit 1ec2fd0, RTL before the
+R16 (sign-off and own checks at commit cb0fdc5). The integration notes and
+hand-off views are still R15's. B0 figures come from B6 (commit 1ec2fd0, RTL before the
 mends). Bench, coverage and mutant figures of the mended RTL come from R16's
 sign-off run, and equal those of the function run at commit 376151d.
 
