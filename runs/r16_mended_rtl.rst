@@ -199,9 +199,14 @@ um left and then 87 um up to the SRAM's corner. The ECO's relay on
 to that path, and its advance at FF is now 35.9 ps, against at least 62.4 ps
 for every SRAM at global route. Sign-off's hold at the SRAM inputs passed at
 A0's 5 ps uncertainty, but the advance is what the plan keeps for B0's 10 ps.
-Whether the relay alone took the 26.5 ps or more, or the route as well, was
-not measured in this session. The ECO is to run again for the data slew
-(below), and the tap relay's cost to the advance has to be answered there.
+The same clock check at FF on the detailed route's database, before the
+ECO, read ``u_tag0`` at 48.8 ps (arrival 201.8 ps) and ``u_tag1`` at 51.5 ps
+(199.1 ps), with the register mean at 250.6 ps (250.9 ps on the final
+database). So the route took at least 13.6 ps of ``u_tag0``'s advance and the
+ECO another 13.2 ps, through the relay on its tap path; ``u_tag1``'s arrival
+came 10.5 ps earlier in the ECO (62.3 ps). The ECO is to run again for the
+data slew (below), and it has to keep the SRAMs' advance there: nothing in it
+reads the advance now.
 
 The data slew miss and its mend
 -------------------------------

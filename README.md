@@ -176,8 +176,10 @@ mend to run and are not listed there):
 - SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
   register leaves at FF on R16, against at least 60 ps (every SRAM had at
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
-  relays, on a tap wire that read 112.2 ps; how much of the loss that relay
-  made, and how much the route, was not measured. Sign-off's hold passed with
+  relays, on a tap wire that read 112.2 ps. On the detailed route's database,
+  before the ECO, the same check read 48.8 ps for `u_tag0` and 51.5 ps for
+  `u_tag1`: the route took at least 13.6 ps and the relay 13.2 ps more.
+  Sign-off's hold passed with
   A0's 5 ps uncertainty; B0's 10 ps rests on this advance.
 - B0 of the mended RTL has not been made; it follows A0's next final
   database (about four hours for two passes, then its sign-off). The
