@@ -208,6 +208,23 @@ came 10.5 ps earlier in the ECO (62.3 ps). The ECO is to run again for the
 data slew (below), and it has to keep the SRAMs' advance there: nothing in it
 reads the advance now.
 
+The clock path of ``u_tag0`` at FF on the final database, read with the FF
+view's SPEF (``make views``) in a session of its own, arrival at each output::
+
+  clkbuf_0_clk_core/Y       BUFx12   83.6 ps
+  sram_clock_tap_4/Y        BUFx24  101.9 ps  (+18.3)
+  eco_clock_relay_146113/Y  BUFx24  133.6 ps  (+31.8)
+  clock_relay_0/Y           BUFx12  181.0 ps  (+47.3, 16.9 fF)
+  sram_clock_buffer_4/Y     BUFx6f  223.8 ps  (+42.9, 25.2 fF)
+  u_match.u_tag0.u_ram/clk          227.9 ps
+
+``u_tag1``'s path has the same stages and arrives at 200.0 ps: its relay
+stages take 22 ps each, where ``u_tag0``'s last two, which drive the wires
+across to the SRAM's column and up its side, take 47 and 43 ps. The hold of
+``u_tag0``'s input ``addr_in[7]`` from ``u_match.m0_set[7]`` on the same
+reading has 69.5 ps of slack over the view's 50 ps hold time and A0's 5 ps
+uncertainty.
+
 The data slew miss and its mend
 -------------------------------
 
