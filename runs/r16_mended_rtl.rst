@@ -225,6 +225,22 @@ across to the SRAM's column and up its side, take 47 and 43 ps. The hold of
 reading has 69.5 ps of slack over the view's 50 ps hold time and A0's 5 ps
 uncertainty.
 
+A trial step for the ECO, run in the repair session alone on R16's routed
+database into a scratch folder and not kept: after the clock relays, each
+SRAM whose advance at FF read under 75 ps (the session's early arrivals,
+with both corners loaded) took the weakest buffer of its own clock path one
+size up, and the advances were read again, until none was under or every
+buffer was at BUFx24. It made 68 steps and left 8 of the 12 SRAMs under 75
+ps; the advances moved up and down by a few picoseconds from step to step
+(``u_tag0``: 59.4, 54.7, 57.7, 56.3, 59.6, 70.0, 66.4 and 64.0 ps), since a
+larger buffer loads the stage before it as much as it speeds its own. The
+session read ``u_tag0`` at 59.4 ps before any step, with the relay's new
+nets on placement estimates, where the routed database gives 35.9 ps: the
+estimate of the relay's wires is far faster than their route. Sizing alone
+does not restore the advance; the placement of the tap path's relays, and
+reading the advance on the routed extraction, are what the next attempt has
+to take up.
+
 The data slew miss and its mend
 -------------------------------
 
