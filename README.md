@@ -178,7 +178,9 @@ mend to run and are not listed there):
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
   relays, on a tap wire that read 112.2 ps. On the detailed route's database,
   before the ECO, the same check read 48.8 ps for `u_tag0` and 51.5 ps for
-  `u_tag1`: the route took at least 13.6 ps and the relay 13.2 ps more.
+  `u_tag1`: the route took at least 13.6 ps and the relay 13.2 ps more. A
+  trial that sized up the SRAMs' own clock buffers in the ECO moved the
+  advances by a few picoseconds either way and was not kept (record R16).
   Sign-off's hold passed with
   A0's 5 ps uncertainty; B0's 10 ps rests on this advance.
 - B0 of the mended RTL has not been made; it follows A0's next final
