@@ -10,7 +10,10 @@ same clone, pulled to commit cb0fdc5 (whose changes after 58111dd are the
 bench's and the records'; make found every stage up to global route up to
 date), ran ``make gds THREADS=8`` (detailed route, the ECO and the final
 stage), then ``make signoff SIGNOFF_ARGS=--record THREADS=8`` and ``make
-views``. Nothing else large ran while it routed in detail or rerouted.
+views``. Nothing else large ran while it routed in detail or rerouted; the
+sign-off run shared the machine with ``make views``, the ECO trials below and
+a CI run of its own clone, so its check times are not those of a machine to
+itself.
 
 Stage by stage
 --------------
