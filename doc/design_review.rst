@@ -277,3 +277,24 @@ Changes to the architecture
        behind the slots' notices when the next no-slot frame loads is counted
        as dropped too, so ``CNT_NOTICE_DROPPED`` can take two in one cycle.
      - bench ``limits`` (no-slot notices behind a stalled event port)
+   * - AC-8
+     - The overflow buffer was kept in pages of 32 beats, so beats freed by a
+       claim stayed unused while a listed message held a beat of their page,
+       and an abort decided after the next header was listed left a dead
+       entry that only the walker could remove. The change links every beat
+       and takes a frame that has failed by M2 out of the list. A review of
+       its first form, which unlinked late aborts through a record of each
+       entry's predecessor, found four faults: a rollback of a message without
+       beats moved the cursor onto a beat in use while the buffer was full; a
+       record unlink and a rollback in one cycle took one entry from the count
+       instead of two; a claim that met a record unlink wrote a link to the
+       freed entry; and an aborted entry whose successor was taken back waited
+       for the next message, while a search held on it.
+     - high
+     - adopted in the second form: failed frames are not listed, every other
+       outcome comes before the next allocation, so an abort always takes
+       back the newest message whole and no record unlink remains. A rollback
+       of a message without beats leaves the cursor where it is.
+     - bench ``unexpected_space`` and ``unexpected_links``; the bench checks
+       bound into the list, which a planted fault (a failed frame listed)
+       must trip

@@ -302,24 +302,15 @@ A message is aborted when any of these holds:
        (below), or a payload beat found no room in the write FIFO (see
        Ordering)
 
-The unexpected list has room for 256 messages. The overflow buffer holds 512
-beats in 16 pages of 32 beats. The ``ceil(n/32)`` payload beats of a message of
-``n`` bytes follow those of the previous listed message, first in the page being
-filled and then in free pages. A page is free when no listed message has a beat
-in it and it is not the page being filled, and the page being filled is used
-from its first beat again once no listed message has a beat in it. A message is
-listed only when its beats fit in the rest of the page being filled plus 32
-beats for each free page, and is otherwise aborted with reason 4. An aborted
-message gives its entry and beats back at once, and a claimed one after its
-drain has read them. The exception is a message whose abort is decided in the
-cycle in which the next header is listed (a frame of one or two beats followed
-at once by the next frame): its entry and beats come back when the block has
-walked the list to it, and while two such entries wait the list takes no
-message. Messages that are claimed or aborted in arrival order thus leave all
-512 beats to new messages. A listed message of ``b`` beats holds at most
-``ceil(b/32) + 1`` pages, so a message is always listed when it and the listed
-messages together hold at most 16 pages counted this way. In the worst case 16
-unclaimed messages, or 8 that each cross a page boundary, fill the buffer.
+The unexpected list has room for 256 messages and the overflow buffer for 512
+beats. A message of ``n`` bytes takes ``ceil(n/32)`` beats. A message that
+matches nothing is listed when the list has a free entry and at least its beats
+are free, and is otherwise aborted with reason 4. An entry or a beat that is
+given back can be taken by any later message. A frame that has already failed
+(MAC error, CRC or length) when its header is looked up takes neither. An
+aborted message gives its entry and beats back in the cycle after its abort is
+decided. A claimed message gives its beats back one a cycle as its drain walks
+them, and its entry when the claim unlinks it.
 
 A frame that runs past its expected last beat is ended there. Its CRC is
 checked at that beat, its ``mac_tuser`` is never seen, and its further beats up

@@ -64,12 +64,9 @@ Sizes and rates
      - 256 headers
      - two 256x64 SRAMs; a free entry is used again wherever it lies
    * - overflow buffer
-     - 512 beats, 16 KB, in 16 pages of 32 beats
-     - two 256x256 SRAMs, banks interleaved by beat address; space is counted
-       in pages, with the rule and the capacity it gives under Interface, MAC
-       stream. Pages of 16 beats would let twice as many unclaimed messages
-       stay listed, but their page state and selects add about 300 um2 of
-       cells, more than the die's area goal leaves
+     - 512 beats, 16 KB
+     - two 256x256 SRAMs, banks interleaved by beat address; a free beat is
+       used again wherever it lies, through a 9-bit link per beat in flops
    * - tracker slots
      - 16
      - a slot lives from the lookup (for a drain, from the claim) to the last
@@ -356,31 +353,36 @@ write is done.
 The append search walks the chain, reading each entry for its compare and its
 link, and keeps the hi word of the entry before it. A claim removes its entry
 by writing that word back with the claimed entry's link, or by moving the head.
-An abort normally hits the newest entry, which becomes the spare again, since
-its predecessor's link already names it, and a search that may have passed it
-starts again from the head. A frame of one or two beats can be decided in the
-cycle in which the next header reaches M2, so its abort can arrive when a newer
-entry is taken. Such an entry joins a set of four dead entries and stays in the
-chain until the walker reaches it and unlinks it like a claim, during a search
-or in a sweep from the head that runs whenever no search does. A message is
-listed only while at most one dead entry waits, which leaves room in the set
-for the entries whose outcome is still open. The SRAM port serves, in order,
-the allocation write, the tail's link, the link write of an unlink and the
-walker's reads.
 
-The overflow buffer is cut into 16 pages of 32 beats. Free pages wait in a
-queue, and each page pushed there is linked from the page pushed before it, so
-the pages that an allocation pops are already linked in the order its beats
-fill them. An allocation takes its first beat in the page being filled and pops
-as many pages as its beats need past it, the last of which becomes the page
-being filled. Each page counts the listed messages with a beat in it. A drained
-claim or an unlinked dead entry walks its pages one per cycle and takes one
-from each count, and a page whose count runs out goes back to the queue, unless
-it is the page being filled, which then starts again from its first beat. An
-abort of the newest entry undoes its allocation's pops and its place in the
-page being filled. The payload unit numbers the overflow beats of a message
-from its first one and marks the first, and a count that reaches a new page
-follows the link of the page before. The drain follows the links the same way.
+An aborted message never needs the walker. A frame that has already failed
+when its header reaches M2 is not listed, and the outcome of any other listed
+message is decided at least one cycle before the next header reaches M2, since
+the tracker decides a message at its frame's end and the next header is still
+in M0 or M1 then. An abort therefore always hits the newest entry, which becomes
+the spare again, because its predecessor's link already names it, and a search
+that may have passed it starts again from the head. The four newest listed
+messages have a record in flops (entry, first beat and beat count) until their
+outcome and their last overflow beat. By the timing above at most two are held
+at once, and no message is listed while four are. The SRAM port serves, in order, the allocation write, the tail's link, the
+link write of an unlink and the walker's reads.
+
+Every overflow beat has a 9-bit link in flops, and the free beats form a chain
+through these links from a cursor to the free tail, with a count beside it. A
+link is stored as its exclusive-or with the number of the next beat up, so the
+reset, which chains the beats in order, clears every link. An allocation of
+``n`` beats takes the cursor as its first beat and ``n`` from the count. The
+cursor then follows the links one beat a cycle until it has passed the ``n``
+beats, and each beat it passes joins a queue of four ahead of the writer. A
+header never follows the header before it by fewer cycles than that frame has
+beats, and a frame that ends short is aborted before the next header reaches
+M2, so the cursor is always done when the next allocation comes. An abort
+moves the cursor back to the message's first beat and returns its ``n`` beats
+to the count. A drain walks every beat of its message through the links and
+appends each one to the free tail as it leaves it, reading only those that the
+receive takes. When the count has run out, the cursor has passed the free tail,
+and the next appended beat becomes the cursor. The payload unit names the first
+beat of each message, and the writer takes exactly the message's beats from
+the queue, so the beats of a message need not be consecutive.
 
 Memories
 --------
@@ -411,8 +413,8 @@ Memories
      - overflow buffer, 512 beats
 
 SRAM contents have no reset. The valid bits, the unexpected list's head, spare
-entry, flags and dead entries, and the overflow buffer's free-page queue, page
-links and page counts are flops, so a core reset needs no sweep.
+entry, flags and records, and the overflow buffer's links, cursor and free count
+are flops, so a core reset needs no sweep.
 The kit's SRAM model drives unknown read data when ``ce_in`` is low, so read
 data is captured only in the cycle after a read. In test mode every SRAM enable
 is held low.

@@ -695,7 +695,7 @@ module rxm_match
     end
 
     m2_any = (cand_win != '0);
-    m2_fits = ux_room & (m2_beats <= ovf_free);
+    m2_fits = ux_room & (m2_beats <= ovf_free) & ~(m2_end & (m2_reason != REASON_OK));
     if (m2_any & slot_free_valid) begin
       m2_kind = KIND_MATCHED;
     end else if (~m2_any & slot_free_valid & m2_fits) begin
@@ -706,7 +706,9 @@ module rxm_match
     m2_take = m2_valid & slot_free_valid;
   end
 
-  // A message that has already ended when it reaches M2 sets no mark on a managed-offset receive.
+  // A message whose frame has already failed takes no room in the unexpected list, since it can
+  // only be aborted. A message that has already ended when it reaches M2 sets no mark on a
+  // managed-offset receive.
   // The next header is in M1 one cycle later and must see the receive free. It takes the new
   // descriptor from the commit bypass, which the tracker loads in the next cycle.
   assign m2_mark = m2_take & (m2_kind == KIND_MATCHED)

@@ -118,37 +118,17 @@ module rxm_unexpected
     .rdata    (ovf_rdata[1])
   );
 
-  // overflow pages of 32 beats
-  localparam int OFFSET_W = 5;
-  localparam int PAGE_W = 9 - OFFSET_W;
-  localparam int PAGES = 1 << PAGE_W;
-  localparam int PAGE_BEATS = 1 << OFFSET_W;
-
   // per-entry flags
   logic [UHDR_ENTRIES-1:0] vacant;
   logic [UHDR_ENTRIES-1:0] committed;
   logic [UHDR_ENTRIES-1:0] written;
   logic [UHDR_ENTRIES-1:0] hit;
 
-  // outcome of unexpected messages. An abort normally hits the newest entry, which is taken
-  // back at once. The abort of a frame of one or two beats can come as the next header is
-  // listed, and its entry then stays in the list as dead until the walker unlinks it.
-  logic       fin_commit_now;
-  logic       fin_abort_now;
-  logic       rollback;
-  logic       dead_add;
-  logic [7:0] newest;
-  logic [3:0] dead_valid;
-  logic [7:0] dead_entry [4];
-  logic [3:0] dead_match;
-  logic       dead_hit;
-  logic       dead_any;
-  logic [2:0] dead_count_next;
+  logic fin_commit_now;
+  logic fin_abort_now;
 
   assign fin_commit_now = ufin_valid & ufin_commit;
   assign fin_abort_now = ufin_valid & ~ufin_commit;
-  assign rollback = fin_abort_now & (ufin_entry == newest) & ~ua_valid;
-  assign dead_add = fin_abort_now & ~rollback;
 
   // list state
   logic [8:0] count;
@@ -156,42 +136,6 @@ module rxm_unexpected
   logic [7:0] spare;
   logic       spare_valid;
   logic       relink_pend;
-
-  // drain state
-  logic             wr_push;
-  logic             wr_pop;
-  logic             wr_full_next;
-  logic [2:0]       wr_count_next;
-  logic [7:0]       wr_entry [4];
-  logic [8:0]       wr_last [4];
-  logic [3:0]       wr_aborted;
-  logic [3:0]       wr_hit;
-  logic [3:0]       wr_written;
-  logic [1:0]       wr_offset [4];
-  logic [2:0]       wr_count;
-  logic [1:0]       wr_rd;
-  logic [1:0]       wr_wr;
-  logic             drain_active;
-  logic [8:0]       drain_beat;
-  logic [9:0]       drain_left;
-  logic [LEN_W-1:0] drain_bytes_left;
-  logic             drain_first;
-  logic             drain_read;
-  logic             drain_done;
-  logic             read_pending;
-  logic             read_bank;
-  logic [5:0]       read_bytes;
-  logic             read_first;
-  logic             read_last;
-  logic [1:0]       buf_count;
-  logic             buf_rd;
-  logic             buf_wr;
-  logic [255:0]     buf_data [2];
-  logic [5:0]       buf_bytes [2];
-  logic             buf_first [2];
-  logic             buf_last [2];
-  logic             buf_pop;
-  logic [1:0]       buf_space;
 
   // allocation, written to the sram one cycle later. The alloc registers keep the
   // tail's hi word for as long as it is the tail, so that its link can be written again.
@@ -201,10 +145,47 @@ module rxm_unexpected
   logic [63:0]       alloc_match;
   logic [LEN_W-1:0]  alloc_length;
   logic [8:0]        alloc_first;
-  logic [9:0]        alloc_beats;
   logic              alloc_hit;
 
-  // walker: append search and sweep of dead entries
+  // Records of the newest listed messages, oldest first, until their outcome and their last
+  // overflow beat. Outcomes come in arrival order. A frame that has failed by M2 is not listed,
+  // and any other is decided before the next header reaches M2, so an abort always finds its
+  // message the newest one and takes it back whole.
+  localparam int RECORDS = 4;
+  localparam int REC_W = 2;
+
+  logic               rollback;
+  logic [RECORDS-1:0] rec_valid;
+  logic [RECORDS-1:0] rec_committed;
+  logic [RECORDS-1:0] rec_written;
+  logic [7:0]         rec_entry [RECORDS];
+  logic [8:0]         rec_first [RECORDS];
+  logic [9:0]         rec_beats [RECORDS];
+  logic [REC_W-1:0]   rec_rd;
+  logic [REC_W-1:0]   rec_newest;
+  logic [REC_W-1:0]   rec_wr;
+  logic [REC_W:0]     rec_count;
+  logic               rec_push;
+  logic               rec_pop;
+  logic [REC_W:0]     rec_count_next;
+
+  assign rollback = fin_abort_now;
+  assign rec_newest = rec_wr - REC_W'(1);
+  assign rec_push = ua_valid;
+  assign rec_count_next = rec_count + (REC_W+1)'(rec_push) - (REC_W+1)'(rec_pop) - (REC_W+1)'(rollback);
+
+  // overflow writer
+  logic             writer_active;
+  logic [REC_W-1:0] writer_slot;
+  logic [7:0]       writer_entry;
+  logic [9:0]       writer_left;
+  logic [8:0]       write_beat;
+  logic             write_ok;
+  logic             writer_done;
+  logic [RECORDS-1:0] first_found;
+  logic [REC_W-1:0] first_slot;
+
+  // walker: append search
   typedef enum logic [2:0] {
     W_IDLE,
     W_SCAN,
@@ -218,9 +199,6 @@ module rxm_unexpected
   logic [7:0]       scan_entry;
   logic             fresh;
   logic             restart;
-  logic             sweep;
-  logic             unlink_dead;
-  logic             unlink_released;
   logic             prev_valid;
   logic [7:0]       prev_entry;
   logic [15:0]      prev_source;
@@ -243,14 +221,11 @@ module rxm_unexpected
   logic       unlink_write;
   logic       unlink_done;
   logic       relink_write;
-  logic       release_need;
-  logic       release_take;
   logic       leave_hold;
   logic       claim_ready;
   logic [LEN_W-1:0] claim_limit;
   logic       drain_idle;
   logic       hold_ready;
-  logic [PAGE_W:0] found_span;
 
   // spare entry: taken by the next allocation and already named by the tail's link
   logic [7:0] cand_low;
@@ -319,58 +294,6 @@ module rxm_unexpected
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      newest <= 8'd0;
-    end else if (ua_valid) begin
-      newest <= spare;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      dead_match[i] = dead_valid[i] & (dead_entry[i] == scan_entry);
-    end
-    dead_hit = dead_match != 4'd0;
-    dead_any = dead_valid != 4'd0;
-    dead_count_next = 3'(dead_valid[0]) + 3'(dead_valid[1]) + 3'(dead_valid[2]) + 3'(dead_valid[3])
-                    + 3'(dead_add) - 3'(unlink_done & unlink_dead);
-  end
-
-  // a dead entry takes the first free place of the set
-  logic [3:0] dead_put;
-
-  always_comb begin
-    dead_put = 4'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (~dead_valid[i]) begin
-        dead_put = 4'b0001 << i;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dead_valid <= 4'd0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (dead_add & dead_put[i]) begin
-          dead_valid[i] <= 1'b1;
-        end else if (unlink_done & unlink_dead & dead_match[i]) begin
-          dead_valid[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (dead_add & dead_put[i]) begin
-        dead_entry[i] <= ufin_entry;
-      end
-    end
-  end
-
   // a refill after the list was full names the new spare in the tail's link
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -384,231 +307,196 @@ module rxm_unexpected
 
   assign relink_write = relink_pend & ~alloc_q;
 
-  // overflow pages: a free queue, a link to the next page, and the live messages of each page
-  // less one. A page is pushed with a link from the page pushed before it, so the pages that
-  // an allocation pops are linked already.
-  logic [PAGE_W-1:0]   pool [PAGES];
-  logic [PAGE_W:0]     pool_rd;
-  logic [PAGE_W:0]     pool_wr;
-  logic [PAGE_W-1:0]   pool_last;
-  logic [PAGE_W-1:0]   page_next [PAGES];
-  logic [OFFSET_W:0]   page_refs [PAGES];
-  logic [PAGE_W-1:0]   front_page;
-  logic [OFFSET_W:0]   front_used;
-  logic       front_empty;
+  // overflow beats: a link per beat, with the free beats chained from the cursor to the free
+  // tail. An allocation takes the first free beat and the cursor then follows the links, one a
+  // cycle, past as many beats as it reserved, queueing each beat for the writer. A header comes
+  // no sooner than the beats of the frame before it, so the cursor is done before the next
+  // allocation, and a frame that ends short is taken back before it.
+  logic [8:0]   link [OVF_BEATS];
+  logic [8:0]   cursor;
+  logic         cursor_lost;
+  logic [9:0]   chase_left;
+  logic [8:0]   free_tail;
+  logic [9:0]   free_count;
 
-  logic       pw_active;
-  logic [PAGE_W-1:0] pw_page;
-  logic [PAGE_W:0]   pw_left;
+  // each beat that the drain leaves goes to the free tail
+  logic         drain_step;
+  logic [8:0]   drain_beat;
 
-  // allocation position: the front page rewinds once no message holds a beat in it
-  logic [OFFSET_W:0] alloc_start;
-  logic [9:0]        alloc_span;
-  logic [PAGE_W:0]   alloc_pops;
-  logic [PAGE_W-1:0] alloc_last_page;
-  logic              alloc_moves;
-  logic              alloc_adds;
-  logic [PAGE_W:0]   pool_free;
+  // A link is kept as its difference from the next beat up, so that a reset, which chains
+  // the beats in order, clears every link through the write enable and needs no data of its own.
+  logic [8:0]   link_data;
 
-  assign alloc_start = front_empty ? '0 : front_used;
-  assign alloc_span = 10'(alloc_start) + ua_beats - 10'd1;
-  assign alloc_pops = alloc_span[9:OFFSET_W];
-  assign alloc_last_page = pool[PAGE_W'(pool_rd[PAGE_W-1:0] + alloc_pops[PAGE_W-1:0] - PAGE_W'(1))];
-  assign alloc_moves = ua_valid & (ua_beats != 10'd0) & (alloc_pops != '0);
-  assign alloc_adds = ua_valid & (ua_beats != 10'd0) & ~alloc_start[OFFSET_W] & ~front_empty;
-  assign pool_free = pool_wr - pool_rd;
-  assign ovf_tail = alloc_start[OFFSET_W] ? {pool[pool_rd[PAGE_W-1:0]], OFFSET_W'(0)}
-                                          : {front_page, alloc_start[OFFSET_W-1:0]};
-
-  // what an abort of the newest message gives back: the pages popped after its first one,
-  // and its place in the front page
-  logic              undo_valid;
-  logic              undo_adds;
-  logic [PAGE_W:0]   undo_pages;
-  logic              undo_now;
-  logic [PAGE_W-1:0] undo_page;
+  assign link_data = rst ? 9'd0 : drain_beat ^ (free_tail + 9'd1);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      undo_valid <= 1'b0;
-    end else if (ua_valid) begin
-      undo_valid <= ua_beats != 10'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ua_valid) begin
-      undo_adds <= alloc_adds;
-      undo_pages <= alloc_pops - (PAGE_W+1)'(alloc_start[OFFSET_W]);
-    end
-  end
-
-  assign undo_now = rollback & undo_valid;
-  assign undo_page = alloc_first[8:OFFSET_W];
-
-  // page release, one page a cycle
-  logic [PAGES-1:0] page_dec;
-  logic [PAGES-1:0] page_inc;
-  logic [PAGES-1:0] page_empty;
-  logic [PAGE_W-1:0] front_next;
-  logic              push;
-  logic [PAGE_W-1:0] push_page;
-  logic              front_emptied;
-  logic              dec_valid;
-
-  always_comb begin
-    front_next = alloc_moves ? alloc_last_page : front_page;
-    dec_valid = pw_active;
-    push_page = pw_page;
-    if (rollback) begin
-      front_next = undo_now ? undo_page : front_page;
-      dec_valid = undo_now & undo_adds;
-      push_page = undo_page;
-    end
-    push = 1'b0;
-    front_emptied = 1'b0;
-    for (int p = 0; p < PAGES; p++) begin
-      page_dec[p] = dec_valid & (push_page == PAGE_W'(p));
-      page_inc[p] = alloc_adds & (front_page == PAGE_W'(p));
-      page_empty[p] = page_dec[p] & ~page_inc[p] & (page_refs[p] == '0);
-    end
-    if (page_empty != '0) begin
-      if (push_page == front_next) begin
-        front_emptied = 1'b1;
-      end else begin
-        push = 1'b1;
+    for (int b = 0; b < OVF_BEATS; b++) begin
+      if (rst | (drain_step & (free_tail == 9'(b)))) begin
+        link[b] <= link_data;
       end
     end
   end
 
+  // beats ahead of the writer, in the order that the writer takes them
+  localparam int AHEAD = 4;
+
+  logic [8:0] ahead [AHEAD];
+  logic [1:0] ahead_rd;
+  logic [1:0] ahead_wr;
+  logic [2:0] ahead_count;
+  logic       ahead_pop;
+
+  // cursor step, through a link written in this cycle when the cursor stands on the free tail
+  logic       step;
+  logic [8:0] step_next;
+
+  assign step = ((ua_valid & (ua_beats != 10'd0)) | (~ua_valid & ~rollback & (chase_left != 10'd0)))
+              & ((ahead_count != 3'(AHEAD)) | ahead_pop);
+  assign step_next = (drain_step & (cursor == free_tail)) ? drain_beat : link[cursor] ^ (cursor + 9'd1);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int p = 0; p < PAGES; p++) begin
-        pool[p] <= PAGE_W'(p + 1);
-        page_next[p] <= PAGE_W'(p + 1);
-        page_refs[p] <= '0;
-      end
-      pool_rd <= '0;
-      pool_wr <= (PAGE_W+1)'(PAGES - 1);
-      pool_last <= PAGE_W'(PAGES - 1);
-      front_page <= '0;
-      front_used <= '0;
-      front_empty <= 1'b1;
+    if (rst | rollback) begin
+      ahead_rd <= 2'd0;
+      ahead_wr <= 2'd0;
+      ahead_count <= 3'd0;
     end else begin
-      for (int p = 0; p < PAGES; p++) begin
-        if (page_inc[p] & ~page_dec[p]) begin
-          page_refs[p] <= page_refs[p] + (OFFSET_W+1)'(1);
-        end else if (page_dec[p] & ~page_inc[p] & (page_refs[p] != '0)) begin
-          page_refs[p] <= page_refs[p] - (OFFSET_W+1)'(1);
+      if (step) begin
+        ahead_wr <= ahead_wr + 2'd1;
+      end
+      if (ahead_pop) begin
+        ahead_rd <= ahead_rd + 2'd1;
+      end
+      ahead_count <= ahead_count + 3'(step) - 3'(ahead_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      ahead[ahead_wr] <= cursor;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cursor <= 9'd0;
+      cursor_lost <= 1'b0;
+      chase_left <= 10'd0;
+      free_tail <= 9'(OVF_BEATS - 1);
+      free_count <= 10'(OVF_BEATS);
+    end else begin
+      if (rollback) begin
+        if (rec_beats[rec_newest] != 10'd0) begin
+          cursor <= rec_first[rec_newest];
+          cursor_lost <= 1'b0;
+        end
+        chase_left <= 10'd0;
+      end else if (step) begin
+        cursor <= step_next;
+        cursor_lost <= (cursor == free_tail) & ~drain_step;
+        chase_left <= (ua_valid ? ua_beats : chase_left) - 10'd1;
+      end else begin
+        if (cursor_lost & drain_step) begin
+          cursor <= drain_beat;
+          cursor_lost <= 1'b0;
+        end
+        if (ua_valid) begin
+          chase_left <= ua_beats;
         end
       end
-      if (push) begin
-        pool[pool_wr[PAGE_W-1:0]] <= push_page;
-        page_next[pool_last] <= push_page;
-        pool_last <= push_page;
-        pool_wr <= pool_wr + (PAGE_W+1)'(1);
+      if (drain_step) begin
+        free_tail <= drain_beat;
       end
-      if (alloc_moves) begin
-        pool_rd <= pool_rd + alloc_pops;
-      end else if (undo_now) begin
-        pool_rd <= pool_rd - undo_pages;
-      end
-      front_page <= front_next;
-      if (ua_valid & (ua_beats != 10'd0)) begin
-        front_used <= (OFFSET_W+1)'(alloc_span[OFFSET_W-1:0]) + (OFFSET_W+1)'(1);
-        front_empty <= 1'b0;
-      end else if (undo_now) begin
-        front_used <= (OFFSET_W+1)'(alloc_first[OFFSET_W-1:0]);
-        front_empty <= ~undo_adds | front_emptied;
-      end else if (front_emptied) begin
-        front_empty <= 1'b1;
-      end
+      free_count <= free_count - (ua_valid ? ua_beats : 10'd0) + (rollback ? rec_beats[rec_newest] : 10'd0)
+                  + 10'(drain_step);
     end
   end
 
-  // beats that the next allocation can take
-  logic [PAGE_W:0]   free_next;
-  logic              empty_next;
-  logic [OFFSET_W:0] used_next;
+  assign ovf_tail = cursor;
+  assign ovf_free = free_count;
+
+  // records
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid <= '0;
+      rec_committed <= '0;
+      rec_written <= '0;
+      rec_rd <= '0;
+      rec_wr <= '0;
+      rec_count <= '0;
+    end else begin
+      if (fin_commit_now) begin
+        rec_committed[rec_newest] <= 1'b1;
+      end
+      if (writer_done) begin
+        rec_written[ovf_wr_first ? first_slot : writer_slot] <= 1'b1;
+      end
+      if (rec_pop) begin
+        rec_valid[rec_rd] <= 1'b0;
+        rec_rd <= rec_rd + REC_W'(1);
+      end
+      if (rollback) begin
+        rec_valid[rec_newest] <= 1'b0;
+        rec_wr <= rec_newest;
+      end else if (rec_push) begin
+        rec_valid[rec_wr] <= 1'b1;
+        rec_committed[rec_wr] <= 1'b0;
+        rec_written[rec_wr] <= ua_beats == 10'd0;
+        rec_wr <= rec_wr + REC_W'(1);
+      end
+      rec_count <= rec_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_push) begin
+      rec_entry[rec_wr] <= spare;
+      rec_first[rec_wr] <= cursor;
+      rec_beats[rec_wr] <= ua_beats;
+    end
+  end
+
+  assign rec_pop = rec_valid[rec_rd] & rec_committed[rec_rd] & rec_written[rec_rd];
+
+  // overflow writes: the payload marks the first beat of a message and names its first beat,
+  // and each later beat follows the link of the one before
 
   always_comb begin
-    free_next = pool_free + (PAGE_W+1)'(push) - (alloc_moves ? alloc_pops : '0) + (undo_now ? undo_pages : '0);
-    empty_next = front_empty | front_emptied;
-    used_next = front_used;
-    if (ua_valid & (ua_beats != 10'd0)) begin
-      empty_next = 1'b0;
-      used_next = (OFFSET_W+1)'(alloc_span[OFFSET_W-1:0]) + (OFFSET_W+1)'(1);
-    end else if (undo_now) begin
-      empty_next = ~undo_adds | front_emptied;
-      used_next = (OFFSET_W+1)'(alloc_first[OFFSET_W-1:0]);
+    first_slot = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      first_found[r] = rec_valid[r] & (rec_beats[r] != 10'd0)
+                     & (rec_first[r] == ovf_wr_beat);
+      if (first_found[r]) begin
+        first_slot = REC_W'(r);
+      end
     end
   end
+
+  assign write_beat = ahead[ahead_rd];
+  assign write_ok = ovf_wr_valid & (ovf_wr_first ? (first_found != '0) : writer_active) & (ahead_count != 3'd0);
+  assign ahead_pop = write_ok;
+  assign writer_done = write_ok & (ovf_wr_first ? (rec_beats[first_slot] == 10'd1) : (writer_left == 10'd1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ovf_free <= 10'(OVF_BEATS);
-    end else begin
-      ovf_free <= (empty_next ? 10'(PAGE_BEATS) : 10'(PAGE_BEATS) - 10'(used_next)) + {free_next, OFFSET_W'(0)};
-    end
-  end
-
-  // releases wait for the page walker: a drained claim first, then a dead entry
-  logic              drel_pend;
-  logic [PAGE_W-1:0] drel_page;
-  logic [PAGE_W:0]   drel_count;
-  logic              drel_take;
-
-  assign drel_take = ~pw_active & drel_pend & ~drain_active & ~rollback;
-  assign release_need = (wstate == W_UNLINK) & unlink_dead & ~unlink_released & (found_span != '0);
-  assign release_take = release_need & ~pw_active & ~drel_take & ~rollback;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pw_active <= 1'b0;
-    end else if (drel_take | release_take) begin
-      pw_active <= 1'b1;
-    end else if (~rollback & (pw_left == (PAGE_W+1)'(1))) begin
-      pw_active <= 1'b0;
+      writer_active <= 1'b0;
+    end else if (write_ok) begin
+      writer_active <= ~writer_done;
+    end else if ((ovf_wr_valid & ovf_wr_first) | (fin_abort_now & (ufin_entry == writer_entry))) begin
+      writer_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drel_take) begin
-      pw_page <= drel_page;
-      pw_left <= drel_count;
-    end else if (release_take) begin
-      pw_page <= found_first[8:OFFSET_W];
-      pw_left <= found_span;
-    end else if (pw_active & ~rollback) begin
-      pw_page <= page_next[pw_page];
-      pw_left <= pw_left - (PAGE_W+1)'(1);
+    if (write_ok) begin
+      if (ovf_wr_first) begin
+        writer_slot <= first_slot;
+        writer_entry <= rec_entry[first_slot];
+        writer_left <= rec_beats[first_slot] - 10'd1;
+      end else begin
+        writer_left <= writer_left - 10'd1;
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drel_pend <= 1'b0;
-    end else if (claim_ready & (found_span != '0)) begin
-      drel_pend <= 1'b1;
-    end else if (drel_take) begin
-      drel_pend <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (claim_ready) begin
-      drel_page <= found_first[8:OFFSET_W];
-      drel_count <= found_span;
-    end
-  end
-
-  // pages from a first beat to the last of its message
-  logic [9:0]  found_beats;
-  logic [10:0] found_end;
-
-  assign found_beats = beat_count(found_length);
-  assign found_end = 11'(found_first[OFFSET_W-1:0]) + 11'(found_beats) - 11'd1;
-  assign found_span = (found_beats == 10'd0) ? '0 : found_end[9:OFFSET_W] + (PAGE_W+1)'(1);
 
   // allocation
   always_ff @(posedge clk) begin
@@ -635,8 +523,7 @@ module rxm_unexpected
       alloc_source <= ua_source;
       alloc_match <= ua_match;
       alloc_length <= ua_length;
-      alloc_first <= ovf_tail;
-      alloc_beats <= ua_beats;
+      alloc_first <= cursor;
     end else if (unlink_done & unlink_tail) begin
       alloc_source <= prev_source;
       alloc_length <= prev_length;
@@ -664,8 +551,8 @@ module rxm_unexpected
       ux_room <= 1'b0;
     end else begin
       ux_room <= (rollback | ((ua_valid | refill) ? pick_valid : spare_valid))
-               & ~(refill & (count != 9'd0)) & ~(relink_pend & ~relink_write & ~rollback) & ~wr_full_next
-               & (dead_count_next < 3'd2);
+               & ~(refill & (count != 9'd0)) & ~(relink_pend & ~relink_write & ~rollback)
+               & (rec_count_next < (REC_W+1)'(RECORDS));
     end
   end
 
@@ -687,132 +574,37 @@ module rxm_unexpected
     end
   end
 
-  // messages whose overflow beats are still arriving
-  assign wr_push = alloc_q & (alloc_beats != 10'd0);
-  // every held message watches its own last beat, since a later message's last beat can be
-  // written while an earlier one still waits for its abort
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      wr_offset[i] = 2'(i) - wr_rd;
-      wr_hit[i] = ovf_wr_valid & ({1'b0, wr_offset[i]} < wr_count) & ~wr_aborted[i] & (ovf_wr_beat == wr_last[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_written <= 4'd0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (wr_push & (wr_wr == 2'(i))) begin
-          wr_written[i] <= 1'b0;
-        end else if (wr_hit[i]) begin
-          wr_written[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  assign wr_pop = (wr_count != 3'd0) & (wr_hit[wr_rd] | wr_written[wr_rd] | wr_aborted[wr_rd]);
-  assign wr_count_next = wr_count + {2'd0, wr_push} - {2'd0, wr_pop};
-  assign wr_full_next = (wr_count_next >= 3'd3);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_count <= 3'd0;
-      wr_rd <= 2'd0;
-      wr_wr <= 2'd0;
-    end else begin
-      wr_count <= wr_count_next;
-      if (wr_push) begin
-        wr_wr <= wr_wr + 2'd1;
-      end
-      if (wr_pop) begin
-        wr_rd <= wr_rd + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wr_push) begin
-      wr_entry[wr_wr] <= alloc_entry;
-      wr_last[wr_wr] <= alloc_first + alloc_beats[8:0] - 9'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wr_aborted <= 4'd0;
-    end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (wr_push & (wr_wr == 2'(i))) begin
-          wr_aborted[i] <= 1'b0;
-        end else if (fin_abort_now & (wr_entry[i] == ufin_entry)) begin
-          wr_aborted[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // overflow write page: the payload counts beats from the first one, and a count that
-  // reaches a new page follows the link of the page before
-  logic [PAGE_W-1:0] write_page;
-  logic [PAGE_W-1:0] write_page_q;
-
-  always_comb begin
-    write_page = write_page_q;
-    if (ovf_wr_first) begin
-      write_page = ovf_wr_beat[8:OFFSET_W];
-    end else if (ovf_wr_beat[OFFSET_W-1:0] == '0) begin
-      write_page = page_next[write_page_q];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_page_q <= '0;
-    end else if (ovf_wr_valid) begin
-      write_page_q <= write_page;
-    end
-  end
-
   // walker
   assign scan_entry = scan_ptr[7:0];
   assign scan_end = scan_ptr[8] | (alloc_q ? (scan_entry == alloc_entry) : (spare_valid & (scan_entry == spare)));
-  assign walk_begin = (srch_start & (wstate != W_UNLINK))
-                    | ((wstate == W_IDLE) & ((restart & srch_active) | (~srch_active & dead_any)));
-  assign walk_read = (wstate == W_SCAN) & (srch_active | sweep) & ~scan_end & ~alloc_q & ~relink_pend;
+  assign walk_begin = (srch_start & (wstate != W_UNLINK)) | ((wstate == W_IDLE) & restart & srch_active);
+  assign walk_read = (wstate == W_SCAN) & srch_active & ~scan_end & ~alloc_q & ~relink_pend;
   assign read_hit = (({uh_rdata_hi[15:0], uh_rdata_lo} & ap_list_care) ^ ap_list_key) == 80'd0;
-  assign read_take = srch_active & ~sweep & (fresh ? hit[scan_entry] : read_hit);
+  assign read_take = srch_active & (fresh ? hit[scan_entry] : read_hit);
 
   // past the tail the next entry is the spare, or none while the list is full
   assign unlink_tail = scan_entry == alloc_entry;
   assign read_next = unlink_tail ? {~spare_valid, spare} : {1'b0, uh_rdata_hi[57:50]};
   assign unlink_next = unlink_tail ? {~spare_valid, spare} : {1'b0, found_link};
-  assign unlink_done = (wstate == W_UNLINK) & (~prev_valid | (~alloc_q & ~relink_pend))
-                     & (~release_need | release_take);
+  assign unlink_done = (wstate == W_UNLINK) & (~prev_valid | (~alloc_q & ~relink_pend));
   assign unlink_write = unlink_done & prev_valid;
 
-  assign leave_hold = ~srch_active | rollback | dead_hit | claim_ready;
+  assign leave_hold = ~srch_active | rollback | claim_ready;
   assign claim_limit = (found_length < ap_rem) ? found_length : ap_rem;
 
-  // A walk that may have passed an entry taken back starts again from the head. Without a
-  // search the walker sweeps the list for dead entries.
+  // a walk that may have passed an entry taken back starts again from the head
   always_ff @(posedge clk) begin
     if (rst) begin
       wstate <= W_IDLE;
       scan_ptr <= 9'd0;
       fresh <= 1'b0;
       restart <= 1'b0;
-      sweep <= 1'b0;
       prev_valid <= 1'b0;
-      unlink_dead <= 1'b0;
-      unlink_released <= 1'b0;
     end else if (walk_begin) begin
       wstate <= W_SCAN;
       scan_ptr <= {1'b0, (count == 9'd0) ? spare : head};
       fresh <= 1'b0;
       restart <= 1'b0;
-      sweep <= ~srch_start & ~srch_active;
       prev_valid <= 1'b0;
     end else begin
       if (srch_start | (rollback & (wstate != W_IDLE))) begin
@@ -820,27 +612,19 @@ module rxm_unexpected
       end
       case (wstate)
         W_SCAN: begin
-          if (~(srch_active | sweep) | rollback) begin
+          if (~srch_active | rollback) begin
             wstate <= W_IDLE;
           end else if (scan_ptr[8] & spare_valid) begin
             scan_ptr <= {1'b0, spare};
           end else if (scan_end) begin
             fresh <= 1'b1;
-            if (sweep) begin
-              wstate <= W_IDLE;
-              sweep <= 1'b0;
-            end
           end else if (walk_read) begin
             wstate <= W_READ;
           end
         end
         W_READ: begin
-          if (~(srch_active | sweep) | rollback) begin
+          if (~srch_active | rollback) begin
             wstate <= W_IDLE;
-          end else if (dead_hit) begin
-            wstate <= W_UNLINK;
-            unlink_dead <= 1'b1;
-            unlink_released <= 1'b0;
           end else if (read_take) begin
             wstate <= W_HOLD;
           end else begin
@@ -850,18 +634,13 @@ module rxm_unexpected
           end
         end
         W_HOLD: begin
-          if (claim_ready | dead_hit) begin
+          if (claim_ready) begin
             wstate <= W_UNLINK;
-            unlink_dead <= ~claim_ready;
-            unlink_released <= 1'b0;
           end else if (leave_hold) begin
             wstate <= W_IDLE;
           end
         end
         W_UNLINK: begin
-          if (release_take) begin
-            unlink_released <= 1'b1;
-          end
           if (unlink_done) begin
             scan_ptr <= unlink_next;
             if (restart | srch_start | rollback) begin
@@ -880,7 +659,7 @@ module rxm_unexpected
 
   // the predecessor's hi word, written back with a new link when its successor leaves
   always_ff @(posedge clk) begin
-    if ((wstate == W_READ) & ~dead_hit & ~read_take) begin
+    if ((wstate == W_READ) & ~read_take) begin
       prev_entry <= scan_entry;
       prev_source <= uh_rdata_hi[15:0];
       prev_length <= uh_rdata_hi[39:16];
@@ -923,7 +702,7 @@ module rxm_unexpected
 
   // an empty list is at its tail from the first cycle of the search, since no entry can then be
   // waiting for its write either
-  assign srch_at_tail = (((wstate == W_SCAN) & ~srch_start & ~sweep & ~restart & ~rollback & scan_end)
+  assign srch_at_tail = (((wstate == W_SCAN) & ~srch_start & ~restart & ~rollback & scan_end)
                        | (srch_start & (count == 9'd0)))
                       & ~(alloc_q & alloc_hit);
 
@@ -950,8 +729,7 @@ module rxm_unexpected
   assign taken_entry = entry_bit((ua_valid | refill) & pick_valid, pick);
   assign compared_entry = entry_bit(alloc_q, alloc_entry);
   assign commit_entry = entry_bit(fin_commit_now, ufin_entry);
-  assign written_entry = entry_bit(wr_hit[0], wr_entry[0]) | entry_bit(wr_hit[1], wr_entry[1])
-                       | entry_bit(wr_hit[2], wr_entry[2]) | entry_bit(wr_hit[3], wr_entry[3]);
+  assign written_entry = entry_bit(writer_done, ovf_wr_first ? rec_entry[first_slot] : writer_entry);
   assign unlinked_entry = entry_bit(unlink_done, scan_entry);
   assign returned_entry = entry_bit(rollback & spare_valid, spare);
 
@@ -969,23 +747,53 @@ module rxm_unexpected
     end
   end
 
-  // drain: overflow reads into a two-entry buffer ahead of the stream
+  // drain: overflow reads into a two-entry buffer ahead of the stream. The drain walks every
+  // beat of the message and hands each to the free tail, reading only those the receive takes.
+  logic             drain_active;
+  logic             drain_look;
+  logic [8:0]       drain_next;
+  logic [8:0]       drain_ahead;
+  logic [9:0]       walk_left;
+  logic [9:0]       read_left;
+  logic [LEN_W-1:0] drain_bytes_left;
+  logic             drain_first;
+  logic             drain_read;
+  logic             drain_done;
+  logic             read_pending;
+  logic             read_bank;
+  logic [5:0]       read_bytes;
+  logic             read_first;
+  logic             read_last;
+  logic [1:0]       buf_count;
+  logic             buf_rd;
+  logic             buf_wr;
+  logic [255:0]     buf_data [2];
+  logic [5:0]       buf_bytes [2];
+  logic             buf_first [2];
+  logic             buf_last [2];
+  logic             buf_pop;
+  logic [1:0]       buf_space;
+  logic [9:0]       found_beats;
+
+  assign found_beats = beat_count(found_length);
+  assign drain_ahead = drain_look ? drain_beat : drain_next;
   assign buf_pop = drn_valid & drn_ready;
   assign buf_space = 2'd2 - buf_count - {1'b0, read_pending} + {1'b0, buf_pop};
-  assign drain_read = drain_active & (buf_space != 2'd0)
-                    & ~(ovf_wr_valid & (ovf_wr_beat[0] == drain_beat[0]));
-  assign drain_done = drain_read & (drain_left == 10'd1);
-  assign drain_idle = ~drain_active & ~read_pending & (buf_count == 2'd0) & ~drel_pend;
+  assign drain_read = drain_active & ~drain_look & (read_left != 10'd0) & (buf_space != 2'd0)
+                    & ~(write_ok & (write_beat[0] == drain_beat[0]));
+  assign drain_step = drain_read | (drain_active & ~drain_look & (read_left == 10'd0));
+  assign drain_done = drain_step & (walk_left == 10'd1);
+  assign drain_idle = ~drain_active & ~read_pending & (buf_count == 2'd0);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ovf_ce[b] = 1'b0;
       ovf_we[b] = 1'b0;
       ovf_addr[b] = drain_beat[8:1];
-      if (ovf_wr_valid & (ovf_wr_beat[0] == 1'(b))) begin
+      if (write_ok & (write_beat[0] == 1'(b))) begin
         ovf_ce[b] = 1'b1;
         ovf_we[b] = 1'b1;
-        ovf_addr[b] = {write_page, ovf_wr_beat[OFFSET_W-1:1]};
+        ovf_addr[b] = write_beat[8:1];
       end else if (drain_read & (drain_beat[0] == 1'(b))) begin
         ovf_ce[b] = 1'b1;
       end
@@ -995,16 +803,18 @@ module rxm_unexpected
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_active <= 1'b0;
+      drain_look <= 1'b0;
       read_pending <= 1'b0;
       buf_count <= 2'd0;
       buf_rd <= 1'b0;
       buf_wr <= 1'b0;
     end else begin
-      if (claim_ready & (claim_limit != '0)) begin
+      if (claim_ready & (found_beats != 10'd0)) begin
         drain_active <= 1'b1;
       end else if (drain_done) begin
         drain_active <= 1'b0;
       end
+      drain_look <= claim_ready & (found_beats != 10'd0);
       read_pending <= drain_read;
       buf_count <= buf_count + {1'b0, read_pending} - {1'b0, buf_pop};
       if (read_pending) begin
@@ -1017,20 +827,26 @@ module rxm_unexpected
   end
 
   always_ff @(posedge clk) begin
+    if (drain_look | drain_step) begin
+      drain_next <= link[drain_ahead] ^ (drain_ahead + 9'd1);
+    end
     if (claim_ready) begin
       drain_beat <= found_first;
-      drain_left <= beat_count(claim_limit);
+      walk_left <= found_beats;
+      read_left <= beat_count(claim_limit);
       drain_bytes_left <= found_length;
       drain_first <= 1'b1;
       drn_addr <= ap_addr;
       drn_limit <= claim_limit;
       drn_slot <= slot_free;
-    end else if (drain_read) begin
-      drain_beat <= (drain_beat[OFFSET_W-1:0] == '1) ? {page_next[drain_beat[8:OFFSET_W]], OFFSET_W'(0)}
-                                                    : drain_beat + 9'd1;
-      drain_left <= drain_left - 10'd1;
-      drain_bytes_left <= drain_bytes_left - LEN_W'(32);
-      drain_first <= 1'b0;
+    end else if (drain_step) begin
+      drain_beat <= drain_next;
+      walk_left <= walk_left - 10'd1;
+      if (drain_read) begin
+        read_left <= read_left - 10'd1;
+        drain_bytes_left <= drain_bytes_left - LEN_W'(32);
+        drain_first <= 1'b0;
+      end
     end
   end
 
@@ -1039,7 +855,7 @@ module rxm_unexpected
       read_bank <= drain_beat[0];
       read_bytes <= (drain_bytes_left > LEN_W'(32)) ? 6'd32 : drain_bytes_left[5:0];
       read_first <= drain_first;
-      read_last <= (drain_left == 10'd1);
+      read_last <= (read_left == 10'd1);
     end
   end
 
