@@ -54,7 +54,6 @@
       "tb/sram/fakeram_256x64.sv",
       "tb/sram/fakeram7_256x256.sv",
       "model/rxm_model_pkg.sv",
-      "tb/rxm_unexpected_checks.sv",
       "tb/rxm_tb.sv"
     ],
     "inc": [],

@@ -295,6 +295,6 @@ Changes to the architecture
        outcome comes before the next allocation, so an abort always takes
        back the newest message whole and no record unlink remains. A rollback
        of a message without beats leaves the cursor where it is.
-     - bench ``unexpected_space`` and ``unexpected_links``; the bench checks
-       bound into the list, which a planted fault (a failed frame listed)
-       must trip
+     - bench ``unexpected_space`` and ``unexpected_links``; the list's
+       assertions on that timing, which a planted fault (a failed frame
+       listed) must trip

@@ -20,6 +20,9 @@ foreach param $::env(RTL_PARAMS) { lappend slang_args -G $param }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# assertions are for simulation
+chformal -remove
+
 # arrays become flops word by word, as written, before any memory pass can reshape them
 yosys proc
 flatten

@@ -498,6 +498,18 @@ module rxm_unexpected
     end
   end
 
+  // The list takes back an aborted message whole only because its outcome comes before the next
+  // allocation and the cursor is done with each chase in time.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      outcome_newest: assert (!ufin_valid || (rec_valid[rec_newest] && (rec_entry[rec_newest] == ufin_entry)));
+      abort_alone: assert (!(fin_abort_now && ua_valid));
+      chase_done: assert (!ua_valid || (chase_left == 10'd0));
+      beat_queued: assert (!(ovf_wr_valid && (ovf_wr_first ? (first_found != '0) : writer_active)) || (ahead_count != 3'd0));
+      first_beat: assert (!(ovf_wr_valid && ovf_wr_first && (first_found != '0)) || (write_beat == ovf_wr_beat));
+    end
+  end
+
   // allocation
   always_ff @(posedge clk) begin
     if (rst) begin
