@@ -512,3 +512,14 @@ check-mend-bad:
 	mkdir -p $(BUILD)/bad
 	IN=$(FINAL) $(OPENROAD) tests/cases/mend_spoil.tcl > $(BUILD)/bad/mend_spoil.log 2>&1 || { tail -n 20 $(BUILD)/bad/mend_spoil.log; exit 1; }
 	@grep -E "^(spoil|mend guard)" $(BUILD)/bad/mend_spoil.log
+
+# The ECO's SRAM advance guard on a copy of a database with one SRAM clocked from a register
+# leaf (tests/cases/sram_advance_spoil.tcl), which it must name. Any database from the clock
+# tree on will do, and the routed one is the ECO's.
+ADVANCE_DB ?= $(ROUTE)
+
+.PHONY: check-sram-advance-bad
+check-sram-advance-bad:
+	mkdir -p $(BUILD)/bad
+	BUILD=$(BUILD) IN=$(ADVANCE_DB) SDC=$(FLOW_SDC) $(OPENROAD) tests/cases/sram_advance_spoil.tcl > $(BUILD)/bad/sram_advance.log 2>&1 || { tail -n 20 $(BUILD)/bad/sram_advance.log; exit 1; }
+	@grep -E "^(spoil|sram advance guard)" $(BUILD)/bad/sram_advance.log

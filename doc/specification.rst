@@ -455,13 +455,31 @@ round and has no more loads than the level's largest net. Loads in a channel
 between two columns, which no driver of their level reaches directly, get a
 copy of their driver amid them, fed by the driver's own input net, so that
 they keep their depth in the tree and only one buffer input goes round the
-column. Each SRAM's tap is chosen by the same length round the columns.
+column.
 
 The SRAM clock pins are taken off the tree before it is built and are hung on
-it afterwards, each through one buffer at the tap and one at the pin, at least
-60 ps ahead of the mean register arrival at the FF corner, about 100 ps at SS.
-The advance helps the SRAM read setup and covers the SRAMs' 50 ps input hold
-with B0's 10 ps hold uncertainty.
+it afterwards, at least 60 ps ahead of the mean register arrival at the FF
+corner, about 100 ps at SS. The advance helps the SRAM read setup and covers
+the SRAMs' 50 ps input hold with B0's 10 ps hold uncertainty.
+
+Each SRAM is clocked through a chain of BUFx12 buffers: one at its tap on the
+register tree, one at its clock pin and relays between them. The chain runs
+along the tap's row to the SRAM's channel and then along the channel to the
+pin, with at most 50 um of that path per stage. A tap that the chain would
+reach only round a column is not used. Routed clock wires of about 100 um read
+up to 85 ps of slew at SS in run R16, whose route drew single tap wires at up
+to 1.8 times their planned length, so a 50 um stage stays under 90 ps even
+when it is drawn round.
+
+The tap is chosen on the tree stage's placement estimate so that the SRAM
+leads the registers by at least 74.3 ps at FF. That is the 60 ps above and
+the 14.3 ps by which R16's detailed route cut the advance that its global
+route gave (``u_match.u_tag0``, 63.1 to 48.8 ps). The chain is planned at
+22 ps a buffer. The stage reads the advance once the chains are built, hangs
+each SRAM that falls short again with its own reading in place of the plan,
+and fails if one is still short. The ECO puts no relay on an SRAM's clock
+path, undoes a larger driver there that leaves an SRAM under 60 ps, and fails
+where an SRAM stays under 60 ps or a net of such a path over 90 ps.
 
 The plan's 30 ps of spread and about 300 ps of insertion were drawn for about
 13,000 flops. For the 22,600 flops of the block they are derived again from the

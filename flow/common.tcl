@@ -108,4 +108,52 @@ proc report_cells {} {
   puts [format "cells %d, area %.1f um2, SLVT %d (%.1f%%)" $cells $area $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
 }
 
+# arrival of a clock's rising edge at a pin in one corner, midway between early and late, in ps
+proc clock_arrival {pin scene clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_scene path_clock]} continue
+      if {$path_scene eq $scene && $path_clock eq $clock} { lappend times [$path arrival] }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { return "" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# flop clock pins of a clock, without SRAMs and clock gates
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [[[$pin instance] cell] name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# mean arrival at a set of pins in one corner, in ps
+proc mean_arrival {pins scene clock} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene $clock]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# each SRAM's clock pin ahead of the mean clk_core register arrival in one corner, in ps
+proc sram_clock_advances {scene} {
+  set mean [mean_arrival [register_clock_pins clk_core] $scene clk_core]
+  set advances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set time [clock_arrival [get_pins "[$inst getName]/clk"] $scene clk_core]
+    if {$time eq ""} { error "[$inst getName]/clk has no clk_core arrival at $scene" }
+    dict set advances [$inst getName] [expr {$mean - $time}]
+  }
+  return $advances
+}
+
 set stage_started [clock seconds]

@@ -271,40 +271,6 @@ move_column_loads
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# arrival of a clock's rising edge at a pin in one corner, midway between early and late, in ps
-proc clock_arrival {pin scene clock} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_scene path_clock]} continue
-      if {$path_scene eq $scene && $path_clock eq $clock} { lappend times [$path arrival] }
-    }
-    $paths finish
-  }
-  if {![llength $times]} { return "" }
-  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc mean_arrival {pins scene clock} {
-  set sum 0.0
-  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene $clock]}] }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# flop clock pins of a clock, without SRAMs and clock gates
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [[[$pin instance] cell] name]
-    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
-    lappend pins $pin
-  }
-  return $pins
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -622,51 +588,174 @@ proc tree_taps {} {
   return $taps
 }
 
-# length of wire between two pins, round the SRAM columns where they stand between
-proc distance {first second} {
-  lassign [$first getAvgXY] ok x1 y1
-  lassign [$second getAvgXY] ok x2 y2
-  return [route_length $x1 $y1 $x2 $y2]
+# Each SRAM clock pin hangs on a tap of the register tree through a chain of BUFx12: one at
+# the tap, so that the tree sees one input, one at the pin, whose 25 fF would be slow at the
+# end of a wire, and relays between them. The chain runs along the tap's row to the SRAM's
+# channel and up or down the channel to the pin, with at most sram_clock_segment_um of that
+# L per stage. Run R16 hung each SRAM on one or two wires of 66 to 118 um, and the route drew
+# the two that crossed the match logic at up to 1.8 times their length (sram_clock_tap_5:
+# 127 um for 72 um, sram_clock_tap_4: 138 um for 93 um with 19 um on M2 and M3), which read
+# 88.7 and 112.2 ps of slew at SS and cost u_tag0 32 ps of its advance between this stage
+# and the route. Its routed clock wires of 66 to 80 um read 29 to 55 ps at SS and those of
+# about 100 um 42 to 85 ps, so a segment of 50 um stays under 90 ps even at that detour.
+set sram_clock_segment_um 50
+set sram_clock_cell BUFx12_ASAP7_75t_L
+
+# the L from a tap to an SRAM pin as its length and the x of the channel, or nothing where
+# an SRAM column stands in the way
+proc sram_clock_route {tx ty pin} {
+  global columns
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] ok px py
+  if {$px - [$box xMin] < [$box xMax] - $px} {
+    set cx [expr {[$box xMin] - 2 * $dbu}]
+  } else {
+    set cx [expr {[$box xMax] + 2 * $dbu}]
+  }
+  foreach column $columns {
+    lassign $column x0 y0 x1 y1
+    if {$ty > $y0 && $ty < $y1 && $x1 > min($tx, $cx) && $x0 < max($tx, $cx)} { return "" }
+    if {$cx > $x0 && $cx < $x1 && $y1 > min($ty, $py) && $y0 < max($ty, $py)} { return "" }
+  }
+  return [list [expr {abs($cx - $tx) + abs($py - $ty) + abs($px - $cx)}] $cx]
 }
 
-# Each SRAM gets a clock buffer at its clock pin, since its 25 fF at the end of a long wire
-# would be slow, and another one at the tap, so that the long wire loads neither the tap
-# nor the SRAM. The two buffers and the wire between them are taken as 30 ps and 1.6 ps
-# per 1000 um2 of length squared at FF, and the tap is the one whose SRAM would then
-# arrive latest while still 85 ps ahead of the registers.
+proc sram_clock_stages {length} {
+  global sram_clock_segment_um
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {max(1, int(ceil($length / ($sram_clock_segment_um * double($dbu)))))}]
+}
+
+# the chain from a pin of the tap net to the SRAM pin, built from the pin back
+proc build_sram_clock {pin tap_net output index} {
+  global sram_clock_cell
+  lassign [$output getAvgXY] ok tx ty
+  lassign [$pin getAvgXY] ok px py
+  lassign [sram_clock_route $tx $ty $pin] length cx
+  set stages [sram_clock_stages $length]
+  set across [expr {abs($cx - $tx)}]
+  $pin connect $tap_net
+  set next [insert_clock_buffer $pin $sram_clock_cell sram_clock_buffer_$index $px $py]
+  for {set k [expr {$stages - 1}]} {$k >= 1} {incr k -1} {
+    set along [expr {$length * $k / double($stages)}]
+    if {$along <= $across} {
+      set x [expr {round($tx + ($cx > $tx ? $along : -$along))}]
+      set y $ty
+    } else {
+      set x $cx
+      set y [expr {round($ty + ($py > $ty ? 1 : -1) * min($along - $across, abs($py - $ty)))}]
+    }
+    set next [insert_clock_buffer [$next findITerm A] $sram_clock_cell sram_clock_relay_${index}_$k $x $y]
+  }
+  insert_clock_buffer [$next findITerm A] $sram_clock_cell sram_clock_tap_$index $tx $ty
+  return $stages
+}
+
+# the chain's cells and nets are removed and the SRAM pin is left unconnected
+proc remove_sram_clock {pin} {
+  set cells {}
+  set nets {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sram_clock_* [$inst getName]]} break
+    lappend cells $inst
+    lappend nets $net
+    set net [[$inst findITerm A] getNet]
+  }
+  $pin disconnect
+  foreach inst $cells { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+}
+
+# Each buffer of the chain is taken as 22 ps at FF (at R16's global route a BUFx12 relay took
+# 18.2 ps into 66 um of wire and the wire 8.2 ps more, about 22 ps for 50 um), and the tap is
+# the one whose SRAM would then arrive latest while still sram_advance_aim_ps ahead of the
+# registers. The specification asks for 60 ps at FF on the routed design, and R16's detailed
+# route took up to 14.3 ps of the advance that its global route gave (u_match.u_tag0, 63.1 to
+# 48.8 ps), so the aim is 60 ps plus that loss. The chain may start at the driver or at any
+# load of a tap net, but not where its L would go round an SRAM column.
+set sram_stage_ps 22
+set sram_advance_min_ps 60
+set sram_route_loss_ps 14.3
+set sram_advance_aim_ps [expr {$sram_advance_min_ps + $sram_route_loss_ps}]
+
+# the tap point that gives the latest planned arrival no later than latest, or else the
+# earliest one, as net, pin, arrival there, length and planned arrival at the SRAM
+proc choose_sram_tap {pin latest error} {
+  global taps sram_stage_ps
+  set best ""
+  set earliest ""
+  foreach tap $taps {
+    lassign $tap tap_net output time
+    lassign [$output getAvgXY] ok tx ty
+    set route [sram_clock_route $tx $ty $pin]
+    if {$route eq ""} continue
+    set length [lindex $route 0]
+    set arrival [expr {$time + ([sram_clock_stages $length] + 1) * $sram_stage_ps + $error}]
+    set entry [list $tap_net $output $time $length $arrival]
+    if {$earliest eq "" || $arrival < [lindex $earliest 4]} { set earliest $entry }
+    if {$arrival > $latest} continue
+    if {$best eq "" || $arrival > [lindex $best 4] || ($arrival == [lindex $best 4] && $length < [lindex $best 3])} {
+      set best $entry
+    }
+  }
+  if {$best ne ""} { return $best }
+  return $earliest
+}
+
 set register_mean [dict get [report_clock_tree "registers"] clk_core ff]
 set taps {}
 foreach {net output} [tree_taps] {
-  set time [clock_arrival [get_pins "[[$output getInst] getName]/Y"] ff clk_core]
-  if {$time ne ""} { lappend taps [list $net $output $time] }
+  foreach iterm [$net getITerms] {
+    set time [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ff clk_core]
+    if {$time ne ""} { lappend taps [list $net $iterm $time] }
+  }
 }
 
-set sram_advance_min_ps 60
-set latest_sram [expr {$register_mean - 85}]
+# The stage model is a few ps off for each chain, so the advance is read on the placement
+# estimate, and an SRAM short of the aim is hung again with the model corrected by the
+# difference between its planned and its estimated arrival.
+set sram_indices {}
+set sram_error {}
 set index 0
 foreach {pin net} $sram_clock_pins {
-  set best ""
-  set best_arrival 0
-  foreach tap $taps {
-    lassign $tap tap_net output time
-    set length [expr {[distance $output $pin] / double($dbu)}]
-    set arrival [expr {$time + 30 + 0.0016 * $length * $length}]
-    if {$arrival > $latest_sram} continue
-    if {$best eq "" || $arrival > $best_arrival} {
-      set best $tap
-      set best_arrival $arrival
+  dict set sram_indices [[$pin getInst] getName] [list $pin $index]
+  dict set sram_error [[$pin getInst] getName] 0.0
+  incr index
+}
+set hang [dict keys $sram_indices]
+set planned {}
+for {set round 0} {$round < 4 && [llength $hang]} {incr round} {
+  foreach name $hang {
+    lassign [dict get $sram_indices $name] pin index
+    if {[$pin getNet] ne "NULL"} { remove_sram_clock $pin }
+    set latest [expr {$register_mean - $sram_advance_aim_ps}]
+    set tap [choose_sram_tap $pin $latest [dict get $sram_error $name]]
+    if {$tap eq ""} { fail "no tap reaches $name without going round an SRAM column" }
+    lassign $tap tap_net output time length arrival
+    dict set planned $name [expr {$arrival - [dict get $sram_error $name]}]
+    set stages [build_sram_clock $pin $tap_net $output $index]
+    puts [format "%s: tap %s at %s, %.1f ps, %.1f um, %d stages, %.1f ps planned at ff%s" $name [$tap_net getName] \
+      [[$output getInst] getName] $time [expr {$length / double($dbu)}] $stages $arrival \
+      [expr {$arrival > $latest ? " (no tap early enough)" : ""}]]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set register_mean [mean_arrival [register_clock_pins clk_core] ff clk_core]
+  set hang {}
+  dict for {name advance} [sram_clock_advances ff] {
+    puts [format "SRAM clock round %d: %s %.1f ps ahead at ff" $round $name $advance]
+    if {$advance < $sram_advance_aim_ps} {
+      dict set sram_error $name [expr {$register_mean - $advance - [dict get $planned $name]}]
+      lappend hang $name
     }
   }
-  if {$best eq ""} { fail [format "no tap arrives %.0f ps before the registers" [expr {$register_mean - $latest_sram}]] }
-  lassign $best tap_net output time
-  $pin connect $tap_net
-  lassign [$pin getAvgXY] ok x y
-  set local [insert_clock_buffer $pin BUFx6f_ASAP7_75t_L sram_clock_buffer_$index $x $y]
-  lassign [$output getAvgXY] ok x y
-  insert_clock_buffer [$local findITerm A] BUFx4_ASAP7_75t_L sram_clock_tap_$index $x $y
-  puts [format "%s: tap %s at %.1f ps, %.1f um away" [[$pin getInst] getName] [$tap_net getName] $time \
-    [expr {[distance $output $pin] / double($dbu)}]]
-  incr index
 }
 global_connect
 detailed_placement
@@ -702,9 +791,9 @@ report_clock_skew -scenes ff -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 dict for {name advance} [dict get $figures sram ff] {
-  if {$advance < $sram_advance_min_ps} {
+  if {$advance < $sram_advance_aim_ps} {
     write_db [file rootname $::env(OUT)]_failed.odb
-    fail [format "%s is only %.1f ps ahead of the registers at ff" $name $advance]
+    fail [format "%s is only %.1f ps ahead of the registers at ff, aim %.1f ps" $name $advance $sram_advance_aim_ps]
   }
 }
 

@@ -126,9 +126,13 @@ set clock_buffer_sizes {BUFx2 BUFx4 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 # The driver of a clock net with a load over limit_ps takes the next size up in its own
 # flavour, and the slew is read again before the next step, so that no branch gets a stronger
 # driver, and arrives earlier against the rest of its level, than it needs. The steps keep
-# every wire, and the nets keep their extracted parasitics.
+# every wire, and the nets keep their extracted parasitics. A step on an SRAM's clock path
+# is undone where it leaves an SRAM under the specification's advance and lower than before,
+# since a larger buffer also loads the stage in front of it.
 proc size_clock_drivers {limit_ps} {
-  global clock_buffer_sizes
+  global clock_buffer_sizes sram_advance_min_ps
+  set sram_paths [sram_clock_paths]
+  set refused {}
   set stepped 0
   for {set round 0} {$round < 2 * [llength $clock_buffer_sizes]} {incr round} {
     lassign [clock_network] clock_cells clock_nets
@@ -136,7 +140,7 @@ proc size_clock_drivers {limit_ps} {
     foreach entry [slow_clock_loads $clock_nets $limit_ps] {
       lassign $entry net load slew count
       set driver [net_driver_inst $net]
-      if {$driver eq "" || [$driver isDoNotTouch]} continue
+      if {$driver eq "" || [$driver isDoNotTouch] || [dict exists $refused [$net getName]]} continue
       set master [[$driver getMaster] getName]
       if {![regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> drive flavour]} continue
       set next ""
@@ -148,7 +152,27 @@ proc size_clock_drivers {limit_ps} {
         }
       }
       if {$next eq "" || $next eq "NULL"} continue
+      set sram_path [dict exists $sram_paths [$net getName]]
+      if {$sram_path} {
+        sta::worst_slack_cmd max
+        set before [sram_clock_advances ff]
+      }
       $driver swapMaster $next
+      if {$sram_path} {
+        sta::worst_slack_cmd max
+        set lost ""
+        dict for {sram advance} [sram_clock_advances ff] {
+          if {$advance < $sram_advance_min_ps && $advance < [dict get $before $sram]} {
+            set lost [format "%s from %.1f to %.1f ps" $sram [dict get $before $sram] $advance]
+          }
+        }
+        if {$lost ne ""} {
+          $driver swapMaster [[ord::get_db] findMaster $master]
+          dict set refused [$net getName] 1
+          puts "clock driver [$driver getName] on [$net getName]: kept at $master, since [$next getName] took $lost at ff"
+          continue
+        }
+      }
       set after [lindex [slow_clock_loads [list $net] 0] 0 2]
       puts [format "clock driver %s on %s: %s to %s, %.1f to %.1f ps at %s/%s, %d loads" [$driver getName] \
         [$net getName] $master [$next getName] $slew $after [[$load getInst] getName] [[$load getMTerm] getName] $count]
@@ -164,12 +188,24 @@ proc size_clock_drivers {limit_ps} {
 # along its wire toward the slowest load, and only the loads over the limit move to it: a
 # repeater in front of a whole branch delays every load, and a trial on run R14's database
 # that did so on four branches lost setup to -47.8 ps.
+# No relay goes on an SRAM's clock path. Its new wires are read from placement until the
+# route, and in run R16 the relay on sram_clock_tap_4_clk left u_tag0 59.4 ps ahead at FF
+# on that reading and 35.9 ps once routed. Such a net is reported instead, and the session
+# fails where it stays over the specification's 90 ps.
 proc relay_clock_loads {limit_ps} {
+  set sram_paths [sram_clock_paths]
   lassign [clock_network] clock_cells clock_nets
   set relays 0
+  set unmended {}
   foreach entry [slow_clock_loads $clock_nets $limit_ps] {
     lassign $entry net load slew count
     set driver [net_driver_inst $net]
+    if {[dict exists $sram_paths [$net getName]]} {
+      puts [format "clock relay: none on %s, the clock path of %s, left at %.1f ps at %s/%s" [$net getName] \
+        [join [lsort -unique [dict get $sram_paths [$net getName]]] ", "] $slew [[$load getInst] getName] [[$load getMTerm] getName]]
+      if {$slew > 90.0} { lappend unmended [format "%s %.1f ps" [$net getName] $slew] }
+      continue
+    }
     if {$driver eq "" || [$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} continue
     set loads [list $load]
     foreach iterm [$net getITerms] {
@@ -182,6 +218,9 @@ proc relay_clock_loads {limit_ps} {
     puts [format "clock relay %s on %s: %d of %d loads, %.1f to %.1f ps at %s/%s" [$relay getName] [$net getName] \
       [llength $loads] $count $slew $after [[$load getInst] getName] [[$load getMTerm] getName]]
     incr relays
+  }
+  if {[llength $unmended]} {
+    fail "clock nets on SRAM clock paths left over 90 ps, which take no relay and which no larger driver mended without losing SRAM advance: [join $unmended {, }]"
   }
   return $relays
 }
@@ -208,6 +247,7 @@ set before [snapshot]
 set wired_before [routed_nets]
 set clean [eco_clean $revision $eco_hold_margin_ps $port_hold_gap_ps]
 if {$revision eq "a0"} {
+  report_sram_advances "routed"
   lassign [clock_network] clock_cells clock_nets
   set slow_clocks [slow_clock_loads $clock_nets $eco_clock_wire_slew_ps]
   puts "eco state: [llength $slow_clocks] clock nets with a load over $eco_clock_wire_slew_ps ps"
@@ -262,6 +302,8 @@ if {!$clean && $add_cells} {
   timing_summary "parasitics read again"
   if {$revision eq "a0"} {
     puts "clock relays: [relay_clock_loads $eco_clock_wire_slew_ps]"
+    set short [report_sram_advances "clock step"]
+    if {[llength $short]} { fail "the clock step left SRAMs under $sram_advance_min_ps ps ahead at ff: [join $short {, }]" }
   }
   puts "port relays: [relay_port_nets [expr {$eco_data_slew_ps * (100 - $eco_slew_margin_pct) / 100.0}]]"
   # Pin swaps and buffer removal rewire cells in place, which the comparison below would
@@ -394,6 +436,11 @@ if {$route} {
   }
   tee -variable route_log {global_route -end_incremental -allow_congestion -verbose}
   puts "overflow eco: [count_overflow $route_log [file join $folder congestion_eco.rpt]]"
+}
+
+if {$revision eq "a0"} {
+  set short [report_sram_advances "repaired"]
+  if {[llength $short]} { fail "SRAMs under $sram_advance_min_ps ps ahead at ff after the repair: [join $short {, }]" }
 }
 
 # The router of an ECO loads the whole block, and beside this session's timing data and

@@ -16,6 +16,38 @@ set eco_swap_hold_guard_ps 15
 # least this above the setup margin
 set eco_swap_setup_guard_ps 20
 
+# Every SRAM must stay at least 60 ps ahead of the mean register arrival at FF, the
+# specification's clock advance, on the parasitics that this session reads.
+set sram_advance_min_ps 60
+
+# every SRAM's advance at FF, printed, and those short of it as a list
+proc report_sram_advances {label} {
+  global sram_advance_min_ps
+  sta::worst_slack_cmd max
+  set short {}
+  dict for {sram advance} [sram_clock_advances ff] {
+    puts [format "sram advance %s: %s %.1f ps at ff" $label $sram $advance]
+    if {$advance < $sram_advance_min_ps} { lappend short [format "%s %.1f ps" $sram $advance] }
+  }
+  return $short
+}
+
+# the nets from each SRAM clock pin back to the clock port, each with the SRAMs below it
+proc sram_clock_paths {} {
+  set paths {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL"} {
+      dict lappend paths [$net getName] [$inst getName]
+      set driver [net_driver_inst $net]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $paths
+}
+
 # The kit has one set of extraction rules, so one extraction serves both corners. Cut
 # layers take the kit's via resistances, which its technology LEF lacks.
 proc set_via_resistances {} {

@@ -48,6 +48,7 @@ if {$route} {
   foreach corner $corners { read_spef -corner $corner $spef }
 }
 report_eco_state "repaired, extracted" "after the repair"
+report_sram_advances "rerouted"
 
 check_port_buffers
 check_supplies 1

@@ -8,31 +8,12 @@ read_constraints $::env(SDC)
 set_wire_parasitics
 apply_dont_use
 
-# signals on M2 to M7 and clocks from M4 up; M8 and M9 belong to the top
+# Signals take M2 to M7 and clocks M4 up, since M8 and M9 belong to the top. Clock nets keep
+# the default width: the kit's width tables allow 0.024 um and then 0.12 um on M4 and M5,
+# and a rule of twice the width left run R9's detailed route with some 200 Rect Only markers
+# after 21 iterations.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-
-# Each SRAM's clock runs from its tap buffer to the buffer at its pin over 100 to 200 um of
-# wire. In run R8 u_match.u_tag1's BUFx4 left 243 ps of slew at the far end at SS, and the
-# SRAM only 33.8 ps ahead of the registers at FF, so the tap buffers that the tree stage left
-# weaker than BUFx12 are sized up to it.
-# Clock nets keep the default width: the kit's width tables allow 0.024 um and then 0.12 um
-# on M4 and M5, and a rule of twice the width left run R9's detailed route with some 200
-# Rect Only markers after 21 iterations.
-set block [ord::get_db_block]
-set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set sram_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { incr sram_count }
-}
-set taps 0
-foreach inst [$block getInsts] {
-  if {![string match sram_clock_tap_* [$inst getName]]} continue
-  if {[regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] && $drive < 12} { $inst swapMaster $tap_master }
-  incr taps
-}
-puts "SRAM tap buffers sized up: $taps"
-if {!$sram_count || $taps != $sram_count} { fail "found $taps SRAM tap buffers for $sram_count SRAMs" }
 
 # Runs R11 and R13 put a repeater halfway along each SRAM tap wire longer than 120 um by an
 # L. In R13 it took the slew miss of u_match.u_tag1's tap wire away and, after routing, put

@@ -356,6 +356,18 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 21,296
      - 146,526
+   * - C3
+     - fda7b04 with the SRAM clock chains, tree and global route on R16's
+       placed database
+     - global route, no overflow; SRAM advance at FF at least 78.2 ps, SRAM
+       clock wires at most 57.6 ps at SS; 4 clock pins over 90 ps (180.6 ps)
+     - -21.4
+     - -775.7
+     - +0.5
+     - 0
+     - not run
+     - 21,483
+     - 147,980
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -368,7 +380,8 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 (B2), :doc:`b3_b0_added_cells` (B3), :doc:`e1_a0_eco_new_cells` (E1),
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
-:doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16).
+:doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16),
+:doc:`c3_sram_clock_chains` (C3).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, as written by ``signoff run --record``: A0's rows from run R16,

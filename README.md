@@ -182,7 +182,11 @@ mend to run and are not listed there):
   trial that sized up the SRAMs' own clock buffers in the ECO moved the
   advances by a few picoseconds either way and was not kept (record R16).
   Sign-off's hold passed with
-  A0's 5 ps uncertainty; B0's 10 ps rests on this advance.
+  A0's 5 ps uncertainty; B0's 10 ps rests on this advance. The tree stage now
+  clocks each SRAM through BUFx12 stages at most 50 um apart, aimed at 74.3 ps
+  at FF; run C3 took it to global route on R16's placement, with every SRAM at
+  least 78.2 ps ahead at FF and its clock wires at most 57.6 ps at SS. C3 was
+  not routed in detail.
 - B0 of the mended RTL has not been made; it follows A0's next final
   database (about four hours for two passes, then its sign-off). The
   hand-off views and the integration notes are R15's until A0 of the mended
@@ -205,9 +209,9 @@ mend to run and are not listed there):
   stands, and the port check counts it as the port's own (R16: `cmd_data[2]`
   97 um, `cmd_data[0]` 82 um), so a held port net can carry a long wire that
   only the ECO's port step now answers, and only once its slew is over the
-  limit less the margin; the ECO's clock relay on an SRAM tap wire lengthens
-  that SRAM's clock path, and nothing in the ECO restores the SRAM's clock
-  advance; setup repair at the
+  limit less the margin; the ECO puts no relay on an SRAM's clock path and
+  fails where an SRAM is left under 60 ps of advance, but nothing in it
+  restores an advance that the route took; setup repair at the
   global route stage stops short of its 40 ps aim (R9: +3.7 ps; R10 and R14:
   +25.3 ps before hold repair); the flow picks the port budgets' reference
   register for both corners at once where sign-off picks one a corner, which
@@ -272,10 +276,11 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 | command | result |
 |---|---|
 | `make synth floorplan scan global stitch place` | each stage's checkpoint under `build/rxm/` |
-| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, where each clock net over 81 ps gets a larger driver step by step and a relay where the largest is not enough, and every signal net routed again but the clock nets it left alone, then a mending session of threshold flavours on the routed database, which in A0 also sets the flavour of the clock buffers in front of late or early port registers; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
+| `make cts groute route eco final` | clock tree, global routing with repair (hold with the HB delay cells), detailed routing, ECO on extracted parasitics (threshold flavours first, then new cells, where each clock net over 81 ps gets a larger driver step by step and a relay where the largest is not enough, except on an SRAM's clock path, where a step that leaves an SRAM under 60 ps of advance at FF is undone, no relay is put, and the stage fails if a net stays over 90 ps or an SRAM under 60 ps, and every signal net routed again but the clock nets it left alone, then a mending session of threshold flavours on the routed database, which in A0 also sets the flavour of the clock buffers in front of late or early port registers; `ECO_ADD_CELLS=0` keeps to flavours, `ECO_REROUTE=touched` routes only the changed nets), final database, DEF, netlist and GDS |
 | `make b0`, `make signoff-b0`, `make views-b0` | B0's ECO on A0's final database in two passes, the second from the first's routed database (each a detour session of its own with repeaters on data nets that the extraction reads at least 1.5 times slower than the resizer's estimate, then the ECO's sessions as in A0; the second acts only on misses and leaves the route out where the first left none), its sign-off run with the share check, its views |
 | `make check-eco`, `make check-eco-bad` | B0's changed-cell and hold-buffer shares and its frozen registers, clock gates and SRAMs, each failing on a spoilt copy |
 | `make check-mend-bad` | the guard of the ECO's mending session (flavour swaps only, every wire kept), failing on five spoilt copies of A0's final database |
+| `make check-sram-advance-bad` | the ECO's SRAM advance guard, failing on a copy of a database with one SRAM clocked from a register leaf (`ADVANCE_DB=...`, the routed database by default) |
 | `scripts/b0_reserve.tcl` | report of the endpoints under 5 ps of hold at FF and their setup slack, the reserve that A0 keeps for B0 |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/rxm.toml` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `SIGNOFF_ARGS=--release` judges a release against that file, and refuses `--record` in the same run), the own checks, the floorplan check, the feed-point check and the four-state check |
 | `make views` | hand-off views under `build/rxm/views/`; `make check-views` reads them back; `make view-figures` (and `view-figures-b0`) prints the pin, strap, insertion and port-arc figures of the integration notes from them into `figures.txt` |
