@@ -128,8 +128,9 @@ one taken from the events.
        unexpected list or the overflow buffer can be full (below)
    * - a full unexpected list or overflow buffer
      - abort with reason 4 required when the unclaimed unexpected messages
-       leave no room; abort or the normal outcome allowed when the entries
-       that can still hold space leave no room, learned from the events
+       whose outcome is known leave no room; abort or the normal outcome
+       allowed when the entries that can still hold space leave no room,
+       learned from the events
    * - a notice while the event port stalls
      - the notice may be missing; the number missing must equal
        ``CNT_NOTICE_DROPPED``, and no notice may be missing in a stretch
@@ -148,20 +149,18 @@ one taken from the events.
        new seed, the sequence loaded before its post) or rejected with its
        ``STATUS`` bit, learned from ``STATUS``
 
-The model bounds the space of the unexpected list (256 headers) and the
-overflow buffer (512 beats) at each lookup that can place an entry, which is
-every lookup that finds no receive, every lookup that meets a receive whose
-append has not been answered, and every lookup that races an unlink. The lower
-bound counts the unclaimed unexpected messages with their payload beats. The
-upper bound counts every entry from its lookup until its completion or abort
-notice, wherever it stands in arrival order. Listed messages take their
-overflow beats one after another, so each run of such entries with no released
-entry inside, holding ``b`` payload beats in all, is counted as
-``ceil(b/32) + 1`` pages of 32 beats. A frame of one or two beats that is
-aborted with the next header taken within four cycles of its last beat also
-counts for 2,048 cycles after its end, and two such frames leave no room.
-A resource abort is accepted only for a message whose lookup found the upper
-bound full. An append's search of the unexpected list holds at a matching
+The model bounds the space of the unexpected list (256 entries) and the
+overflow buffer (512 beats, of which a message of ``n`` bytes takes
+``ceil(n/32)``) at each lookup that can place an entry, which is every lookup
+that finds no receive, every lookup that meets a receive whose append has not
+been answered, and every lookup that races an unlink. The lower bound counts
+the unclaimed unexpected messages whose outcome is known, with their payload
+beats, and a message that it leaves without room must be aborted with reason
+4. The upper bound counts every entry from its lookup until 8 cycles after its
+completion or abort notice, wherever it stands in arrival order, because the
+block may give the space back a few cycles after its decision. A resource
+abort is accepted only for a message whose lookup found the upper bound full.
+An append's search of the unexpected list holds at a matching
 message whose outcome is open, and later searches wait behind it, as in the
 block.
 
@@ -256,23 +255,46 @@ Runs
        reset alone during traffic
    * - ``+test=unexpected_space``
      - a one-beat message that stays listed, and behind it: 24 messages of
-       1,000 bytes, each claimed by a use-once append before the next is
-       sent; 20 frames of 200 bytes that abort (CRC, ``mac_tuser``, ended
-       after 4 of 8 beats, 2 beats long), then 15 messages of 1,024 bytes
-       (481 beats with the first), all listed and then claimed with their
-       payload; 270 messages without payload, each claimed before the next. No
-       message may be aborted for resource, and the first message is claimed
-       at the end of each case. Then, in 17 rounds that move through all 16
-       pages, two messages of 8 beats behind a spacer of 32 beats share the
-       page being filled, the older one is claimed, and a message of 16 beats
-       is listed before the newer one is claimed; 8 rounds of four aborted
-       frames of 96 bytes and a listed message of 160 bytes, which is claimed;
-       12 one-beat frames announcing 1 to 12 beats, each with a listed
-       message right behind it, and a full list of 256 entries whose last two
-       are such a frame and its successor, all claimed after 2,100 cycles; a
-       core reset with messages sharing pages. After the shared pages, after
-       each part with one-beat frames and twice after the reset, an empty
-       buffer must list 16 messages of 32 beats without a resource abort.
+       1,000 bytes, each claimed by a use-once append before the next is sent;
+       20 frames of 200 bytes that abort (CRC, ``mac_tuser``, ended after 4 of
+       8 beats, 2 beats long), then 15 messages of 1,024 bytes (481 beats with
+       the first), all listed and then claimed with their payload; 270
+       messages without payload, each claimed before the next. No message may
+       be aborted for resource, and the first message is claimed at the end of
+       each case. Then, with every port ready: 16 rounds of a one-byte message
+       that stays listed and a 992-byte message claimed after its last beat,
+       after which 15 messages of 1,024 bytes sent 2 cycles apart must all be
+       listed (496 beats); 8 rounds of two two-beat frames that abort (CRC,
+       ``mac_tuser``) and six listed two-beat messages of 0 to 28 bytes, all
+       back to back; a claim of a 400-beat message whose drain stalls with
+       ``host_wready`` low and an append whose search waits behind it, while
+       two aborting two-beat frames and then 20 two-beat messages with headers
+       8 cycles apart arrive, all 20 listed and both claims complete once
+       ``host_wready`` rises; 16 pairs of 24 and 8 beats that fill the buffer,
+       whose 24-beat messages are claimed and whose 384 freed beats must take
+       12 messages of 32 beats, after which the emptied buffer must take 512
+       beats; 8 rounds of four aborted frames of 96 bytes and a listed message
+       of 160 bytes, which is claimed; 12 one-beat frames announcing 1 to 12
+       beats, each with a listed message right behind it, after which the rest
+       of the 512 beats must take new messages at once; 254 messages without
+       payload, such a frame and its successor, after which one more message
+       must be listed as the 256th; a core reset with listed messages, after
+       which an empty list must take 512 beats in 16 messages and then 256
+       messages without payload, twice. Each time the buffer or the list is
+       filled, one more message must be aborted with reason 4.
+       ``CNT_UNEXPECTED`` and ``CNT_ABORT_RESOURCE`` are checked after each
+       part. Last, six cases around take-backs: a message without payload
+       aborted while all 512 beats are listed, after which a claim and a new
+       message must leave the listed payloads intact; aborting frames back to
+       back before a claim; a claim whose append is taken 0 to 160 cycles
+       (every fourth) after a 2,000-byte and a 100-byte message are listed,
+       with aborting frames arriving meanwhile; an aborting frame with nothing
+       behind it while a search waits on it; streams of one-beat frames that
+       announce payload, after which the buffer must take 512 beats; and a
+       core reset at 20 points of a drain, after which the buffer must take
+       512 beats. The list's assertions (outcome of the newest message, no
+       abort in an allocation cycle, reservation done at each allocation, a
+       beat queued for every overflow write) are checked in every run.
    * - ``+test=contention``
      - an unlink of a use-once receive, in the table and in the wildcard
        list, taken from one cycle before to three cycles after the header of

@@ -6,9 +6,7 @@ package rxm_model_pkg;
   localparam int DEFAULT_WILDCARD_DEPTH = 4;
   localparam int UNEXPECTED_ENTRIES = 256;
   localparam int OVERFLOW_BEATS = 512;
-  localparam int PAGE_BEATS = 32;
-  localparam int OVERFLOW_PAGES = OVERFLOW_BEATS / PAGE_BEATS;
-  localparam int DEAD_CYCLES = 2048;
+  localparam int RELEASE_CYCLES = 8;
   localparam int EVENT_FIFO_DEPTH = 16;
   localparam int RACE_MARGIN = 6;
   localparam longint unsigned SEQ_MASK = 64'h0000_1FFF_FFFF_FFFF;
@@ -195,6 +193,7 @@ package rxm_model_pkg;
     bit capacity_abort;
     bit capacity_open;
     bit released;
+    longint release_cycle = -1;
     bit claimed;
     bit completion_seen;
     bit notice_seen;
@@ -221,6 +220,11 @@ package rxm_model_pkg;
 
     function bit will_commit();
       return abort_reasons() == 0;
+    endfunction
+
+    function void release_space(longint at);
+      released = 1'b1;
+      release_cycle = at;
     endfunction
 
     function rxm_beat_t beat_at(int index);
@@ -451,10 +455,6 @@ package rxm_model_pkg;
     rxm_receive closed[$];
     rxm_message aborted_messages[$];
     rxm_message held[$];
-    rxm_message dead[$];
-    longint dead_cycle[$];
-    bit dead_followed[$];
-    longint last_header = -1;
     longint removal_cycle[$];
     int removal_handle[$];
 
@@ -500,10 +500,6 @@ package rxm_model_pkg;
       unexpected.delete();
       inflight.delete();
       held.delete();
-      dead.delete();
-      dead_cycle.delete();
-      dead_followed.delete();
-      last_header = -1;
       commands.delete();
       jobs.delete();
       notices.delete();
@@ -626,6 +622,10 @@ package rxm_model_pkg;
         end
       end
       return !may_refuse(match_bits, ignore_bits);
+    endfunction
+
+    function bit listing_open(rxm_message message);
+      return message.open || (!message.ended && (message.capacity_open || stress || stress_seen));
     endfunction
 
     function int unexpected_beats();
@@ -773,7 +773,7 @@ package rxm_model_pkg;
         message = unexpected[i];
         if (!receive.accepts(message.source, message.match_bits) || !message.will_commit()) begin
           i++;
-        end else if (message.open || (!message.ended && (message.capacity_open || stress || stress_seen))) begin
+        end else if (listing_open(message)) begin
           command.blocked_by = message;
           held_here = 1'b1;
         end else begin
@@ -1157,12 +1157,6 @@ package rxm_model_pkg;
 
     function void header_taken(rxm_message message, longint at);
       cycle = at;
-      foreach (dead[i]) begin
-        if (at > dead[i].last_cycle && at <= dead[i].last_cycle + 4) begin
-          dead_followed[i] = 1'b1;
-        end
-      end
-      last_header = at;
       message.taken = 1'b1;
       message.header_cycle = at;
       count_frames++;
@@ -1231,8 +1225,7 @@ package rxm_model_pkg;
         end
       end else begin
         message.unexpected = 1'b1;
-        if (unexpected.size() >= UNEXPECTED_ENTRIES ||
-            unexpected_beats() + (message.length + 31) / 32 > OVERFLOW_BEATS) begin
+        if (surely_full(message)) begin
           message.capacity_abort = 1'b1;
         end else begin
           unexpected.push_back(message);
@@ -1246,61 +1239,40 @@ package rxm_model_pkg;
       end
     endfunction
 
-    // The unexpected list and the overflow buffer may be full for a message when the entries that
-    // can still hold space leave no room for it, wherever those entries sit in arrival order. An
-    // entry holds from its lookup until its completion or abort notice. Listed messages take
-    // their beats one after another, so a run of b beats with no released entry inside holds at
-    // most ceil(b / PAGE_BEATS) + 1 pages. A frame of one or two beats whose abort meets the next
-    // header (one taken within four cycles of its last beat) can keep its entry until the block
-    // walks the list to it, and two of them stop the list, so such frames count for DEAD_CYCLES
-    // after their end.
-    function bit may_be_full(rxm_message message);
+    // The list is surely full for a message when the listed messages whose outcome is known leave
+    // it too few beats or no entry. One that may still be aborted for resource is not counted.
+    function bit surely_full(rxm_message message);
       int entries;
-      int dead_count;
-      int pages;
-      int run_beats;
-      bit in_run;
-      while (held.size() > 0 && held[0].released) begin
-        void'(held.pop_front());
+      int beats;
+      entries = 0;
+      beats = 0;
+      foreach (unexpected[i]) begin
+        if (!listing_open(unexpected[i])) begin
+          entries++;
+          beats += (unexpected[i].length + 31) / 32;
+        end
       end
-      for (int i = 1; i < held.size(); ) begin
-        if (held[i].released && held[i - 1].released) begin
+      return entries >= UNEXPECTED_ENTRIES || beats + (message.length + 31) / 32 > OVERFLOW_BEATS;
+    endfunction
+
+    // The unexpected list and the overflow buffer may be full for a message when the entries that
+    // can still hold space leave it too few beats or no entry. An entry holds from its lookup until
+    // RELEASE_CYCLES after its completion or abort notice, because the block may give the space
+    // back a few cycles after it has decided the outcome.
+    function bit may_be_full(rxm_message message);
+      int beats;
+      for (int i = 0; i < held.size(); ) begin
+        if (held[i].released && held[i].release_cycle + RELEASE_CYCLES < cycle) begin
           held.delete(i);
         end else begin
           i++;
         end
       end
-      while (dead.size() > 0 && dead_cycle[0] + DEAD_CYCLES < cycle) begin
-        void'(dead.pop_front());
-        void'(dead_cycle.pop_front());
-        void'(dead_followed.pop_front());
-      end
-      dead_count = 0;
-      foreach (dead_followed[i]) begin
-        dead_count += dead_followed[i];
-      end
-      entries = dead_count;
-      pages = 0;
-      run_beats = 0;
-      in_run = 1'b0;
+      beats = 0;
       foreach (held[i]) begin
-        if (held[i].released) begin
-          if (in_run) begin
-            pages += (run_beats + PAGE_BEATS - 1) / PAGE_BEATS + 1;
-          end
-          run_beats = 0;
-          in_run = 1'b0;
-        end else begin
-          entries++;
-          run_beats += (held[i].length + 31) / 32;
-          in_run = 1'b1;
-        end
+        beats += (held[i].length + 31) / 32;
       end
-      if (in_run) begin
-        pages += (run_beats + PAGE_BEATS - 1) / PAGE_BEATS + 1;
-      end
-      return entries + 1 > UNEXPECTED_ENTRIES || dead_count >= 2 ||
-             pages + ((message.length + 31) / 32 + PAGE_BEATS - 1) / PAGE_BEATS + 1 > OVERFLOW_PAGES;
+      return held.size() + 1 > UNEXPECTED_ENTRIES || beats + (message.length + 31) / 32 > OVERFLOW_BEATS;
     endfunction
 
     function void message_end(rxm_message message, longint at);
@@ -1354,11 +1326,6 @@ package rxm_model_pkg;
             unexpected.delete(i);
             break;
           end
-        end
-        if (message.end_beat < 2) begin
-          dead.push_back(message);
-          dead_cycle.push_back(cycle);
-          dead_followed.push_back(last_header > message.last_cycle);
         end
       end
       add_notice(EVT_ABORT, message, reasons, 1'b0);
@@ -1414,7 +1381,7 @@ package rxm_model_pkg;
       end
       message.aborted = 1'b1;
       message.open = 1'b0;
-      message.released = 1'b1;
+      message.release_space(cycle);
       message.abort_reason = reason;
       aborted_messages.push_back(message);
       resource_aborts++;
@@ -1734,7 +1701,7 @@ package rxm_model_pkg;
 
       found.completed = 1'b1;
       found.completion_cycle = cycle;
-      found.message.released = 1'b1;
+      found.message.release_space(cycle);
       found.message.completion_seen = 1'b1;
       if (found.drain) begin
         claims_seen++;
@@ -1928,7 +1895,7 @@ package rxm_model_pkg;
                          notices[index].reasons));
         end
         message.abort_reason = reason;
-        message.released = 1'b1;
+        message.release_space(cycle);
       end
       message.notice_seen = 1'b1;
       notices.delete(index);
@@ -2120,7 +2087,7 @@ package rxm_model_pkg;
       notices.delete();
 
       // at a quiet point only the unclaimed list entries hold space
-      foreach (held[i]) begin
+      for (int i = 0; i < held.size(); ) begin
         bit listed;
         listed = 1'b0;
         foreach (unexpected[k]) begin
@@ -2128,8 +2095,11 @@ package rxm_model_pkg;
             listed = 1'b1;
           end
         end
-        if (!listed) begin
-          held[i].released = 1'b1;
+        if (listed) begin
+          i++;
+        end else begin
+          held[i].release_space(cycle);
+          held.delete(i);
         end
       end
       foreach (bursts[id]) begin

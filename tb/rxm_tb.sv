@@ -3446,29 +3446,31 @@ module rxm_tb;
     close_round(errors_before, "space after aborts", failures);
   endtask
 
+  task automatic read_space(output bit [31:0] listed, output bit [31:0] aborted);
+    read_register(REG_CNT_UNEXPECTED, listed);
+    read_register(REG_CNT_ABORT_RESOURCE, aborted);
+  endtask
 
-  // An empty buffer takes 16 messages of 32 beats, and claims in arrival order give all 512 beats
-  // back, so none of them may be aborted for resource.
-  task automatic fill_pages(string label);
-    rxm_message listed[16];
-    bit [31:0] aborts_before;
-    bit [31:0] aborts_after;
-    bit [31:0] unexpected_before;
-    bit [31:0] unexpected_after;
+  // CNT_UNEXPECTED and CNT_ABORT_RESOURCE since the given readings
+  task automatic expect_space(string label, bit [31:0] listed_before, bit [31:0] aborted_before, int listed,
+                              int aborted);
+    bit [31:0] listed_after;
+    bit [31:0] aborted_after;
+    read_space(listed_after, aborted_after);
+    $display("%s: CNT_UNEXPECTED rose by %0d, CNT_ABORT_RESOURCE by %0d", label, listed_after - listed_before,
+             aborted_after - aborted_before);
+    if (listed_after - listed_before != listed || aborted_after - aborted_before != aborted) begin
+      fail($sformatf("%s: %0d messages listed and %0d aborted for resource, expected %0d and %0d", label,
+                     listed_after - listed_before, aborted_after - aborted_before, listed, aborted));
+    end
+  endtask
+
+  function automatic int payload_beats(rxm_message message);
+    return (message.length + 31) / 32;
+  endfunction
+
+  task automatic sweep_listed(rxm_message listed[$], string label);
     int claimed;
-    read_register(REG_CNT_ABORT_RESOURCE, aborts_before);
-    read_register(REG_CNT_UNEXPECTED, unexpected_before);
-    foreach (listed[k]) begin
-      listed[k] = new_message(16'h0727, {16'h5BB1, 16'(k), 32'(random.next())}, 1024);
-      send(listed[k]);
-    end
-    wait_quiet();
-    read_register(REG_CNT_ABORT_RESOURCE, aborts_after);
-    read_register(REG_CNT_UNEXPECTED, unexpected_after);
-    if (unexpected_after - unexpected_before != 16 || aborts_after != aborts_before) begin
-      fail($sformatf("%s: %0d of 16 messages of 32 beats listed in an empty buffer, CNT_ABORT_RESOURCE rose by %0d",
-                     label, unexpected_after - unexpected_before, aborts_after - aborts_before));
-    end
     sweep_unexpected();
     claimed = 0;
     foreach (listed[k]) begin
@@ -3476,9 +3478,64 @@ module rxm_tb;
         claimed++;
       end
     end
-    if (claimed != 16) begin
-      fail($sformatf("%s: the sweep claimed %0d of 16 listed messages", label, claimed));
+    if (claimed != listed.size()) begin
+      fail($sformatf("%s: the sweep claimed %0d of %0d listed messages", label, claimed, listed.size()));
     end
+  endtask
+
+  // Messages that together take exactly the beats still free, then a one-beat message that must
+  // be aborted for resource.
+  task automatic fill_beats(string label, int free_beats, ref rxm_message listed[$]);
+    rxm_message extra;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int count;
+    read_space(listed_before, aborted_before);
+    count = 0;
+    while (free_beats > 0) begin
+      rxm_message message;
+      int beats;
+      beats = (free_beats > 32) ? 32 : free_beats;
+      message = new_message(16'h0727, {16'h5BB1, 16'(count), 32'(random.next())}, 32 * beats - random.below(32));
+      listed.push_back(message);
+      send(message);
+      free_beats -= beats;
+      count++;
+    end
+    extra = new_message(16'h0727, {16'h5BB2, 48'(random.next())}, 1 + random.below(32));
+    send(extra);
+    wait_quiet();
+    expect_space($sformatf("%s, buffer filled", label), listed_before, aborted_before, count, 1);
+    if (!extra.aborted) begin
+      fail($sformatf("%s: a message found room in a full overflow buffer", label));
+    end
+  endtask
+
+  // An empty list takes 512 beats and, without payload, 256 messages, and nothing more.
+  task automatic fill_space(string label, bit entries);
+    rxm_message listed[$];
+    rxm_message extra;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    fill_beats(label, OVERFLOW_BEATS, listed);
+    sweep_listed(listed, label);
+    if (!entries) begin
+      return;
+    end
+    listed.delete();
+    read_space(listed_before, aborted_before);
+    for (int k = 0; k < UNEXPECTED_ENTRIES; k++) begin
+      listed.push_back(new_message(16'h0727, {16'h5BB3, 16'(k), 32'(random.next())}, 0));
+      send(listed[k]);
+    end
+    extra = new_message(16'h0727, {16'h5BB4, 48'(random.next())}, 0);
+    send(extra);
+    wait_quiet();
+    expect_space($sformatf("%s, list filled", label), listed_before, aborted_before, UNEXPECTED_ENTRIES, 1);
+    if (!extra.aborted) begin
+      fail($sformatf("%s: a message found room in a full unexpected list", label));
+    end
+    sweep_listed(listed, label);
   endtask
 
   task automatic claim_listed(rxm_message message, string label);
@@ -3490,58 +3547,57 @@ module rxm_tb;
     end
   endtask
 
-  // Two messages share the page being filled and the older one is claimed. The page must keep
-  // the newer one's beats, so a message listed next starts behind them. A spacer of 32 beats
-  // ahead of each round moves the shared page on through all 16 pages.
-  task automatic space_shared_page(ref int failures);
+  // 16 pairs of 24 and 8 beats fill the buffer, and the 24-beat messages are claimed. The 384
+  // freed beats lie between listed ones and must take 12 messages of 32 beats.
+  task automatic space_scattered(ref int failures);
+    rxm_message kept[$];
+    rxm_message claimed[$];
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
     int errors_before;
     errors_before = total_errors();
-    for (int round = 0; round < 17; round++) begin
-      rxm_message spacer;
-      rxm_message older;
-      rxm_message newer;
-      rxm_message later;
-      spacer = new_message(16'h0728, {16'h5BB2, 16'(round), 32'(random.next())}, 1024);
-      older = new_message(16'h0728, {16'h5BB3, 16'(round), 32'(random.next())}, 256);
-      newer = new_message(16'h0728, {16'h5BB4, 16'(round), 32'(random.next())}, 256);
-      later = new_message(16'h0728, {16'h5BB5, 16'(round), 32'(random.next())}, 512);
-      send(spacer);
-      send(older);
-      send(newer);
-      wait_quiet();
-      claim_listed(spacer, "shared page");
-      claim_listed(older, "shared page");
-      send(later);
-      wait_quiet();
-      claim_listed(newer, "shared page");
-      claim_listed(later, "shared page");
-      if (total_errors() > errors_before) begin
-        $display("[%0d] shared page: round %0d of 17 failed", cycle, round + 1);
-        break;
-      end
+    read_space(listed_before, aborted_before);
+    for (int k = 0; k < 16; k++) begin
+      claimed.push_back(new_message(16'h0728, {16'h5BB5, 16'(k), 32'(random.next())}, 24 * 32 - random.below(32)));
+      kept.push_back(new_message(16'h0728, {16'h5BB6, 16'(k), 32'(random.next())}, 8 * 32 - random.below(32)));
+      send(claimed[k]);
+      send(kept[k]);
     end
-    fill_pages("shared page");
-    close_round(errors_before, "shared page", failures);
+    wait_quiet();
+    expect_space("scattered space, pairs", listed_before, aborted_before, 32, 0);
+    foreach (claimed[k]) begin
+      claim_listed(claimed[k], "scattered space");
+    end
+    if (total_errors() == errors_before) begin
+      fill_beats("scattered space", 16 * 24, kept);
+    end
+    if (total_errors() == errors_before) begin
+      sweep_listed(kept, "scattered space");
+      fill_space("scattered space", 1'b0);
+    end
+    close_round(errors_before, "scattered space", failures);
   endtask
 
-  // page counts after a core reset that hit listed messages sharing pages
-  task automatic space_pages_after_reset(ref int failures);
+  // messages listed before a core reset hold no space after it
+  task automatic space_after_reset(ref int failures);
     int errors_before;
     errors_before = total_errors();
     for (int k = 0; k < 3; k++) begin
-      send(new_message(16'h0729, {16'h5BB6, 16'(k), 32'(random.next())}, 100));
+      send(new_message(16'h0729, {16'h5BB7, 16'(k), 32'(random.next())}, 100));
     end
+    send(header_only(16'h0729, {16'h5BB8, 48'(random.next())}, 100));
+    send(new_message(16'h0729, {16'h5BB9, 48'(random.next())}, 700));
     wait_quiet();
     core_reset();
     wait_ready();
     cycles(4);
-    fill_pages("pages after a reset");
-    fill_pages("pages after a reset");
-    close_round(errors_before, "pages after a reset", failures);
+    fill_space("after a reset", 1'b1);
+    fill_space("after a reset", 1'b1);
+    close_round(errors_before, "after a reset", failures);
   endtask
 
   // A one-beat frame whose header announces payload, with the header of a listed message right
-  // behind it, stays listed as a dead entry until the sweep unlinks it and frees its beats.
+  // behind it, so that its abort is decided after the next message was listed.
   function automatic rxm_message header_only(bit [15:0] source, bit [63:0] match_bits, int unsigned length);
     rxm_message message;
     message = new_message(source, match_bits, length, FAULT_SHORT);
@@ -3550,70 +3606,72 @@ module rxm_tb;
     return message;
   endfunction
 
-  task automatic space_dead_entries(ref int failures);
+  // one-beat frames, two writers in flight, in each writer place
+  task automatic space_header_only(ref int failures);
     rxm_message behind[$];
-    rxm_message head;
-    bit [31:0] aborts_before;
-    bit [31:0] aborts_after;
-    int claimed;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int beats;
     int errors_before;
     errors_before = total_errors();
-
-    // dead entries with payload, two writers in flight, in each writer place
+    read_space(listed_before, aborted_before);
+    beats = 0;
     for (int round = 0; round < 12; round++) begin
       rxm_message message;
       for (int k = 0; k < round % 4; k++) begin
-        message = new_message(16'h072A, {16'h5BB7, 16'(round), 16'(k), 16'(random.next())}, 64);
+        message = new_message(16'h072A, {16'h5BBA, 16'(round), 16'(k), 16'(random.next())}, 64);
         behind.push_back(message);
         send(message);
       end
-      send(header_only(16'h072A, {16'h5BB8, 16'(round), 32'(random.next())}, 32 * (round + 1)));
-      message = new_message(16'h072A, {16'h5BB9, 16'(round), 32'(random.next())}, 200 + 40 * round);
+      send(header_only(16'h072A, {16'h5BBB, 16'(round), 32'(random.next())}, 32 * (round + 1)));
+      message = new_message(16'h072A, {16'h5BBC, 16'(round), 32'(random.next())}, 200 + 40 * round);
       behind.push_back(message);
       send(message);
       wait_quiet();
     end
-    cycles(2100);
-    sweep_unexpected();
-    claimed = 0;
     foreach (behind[k]) begin
-      if (behind[k].completion_seen) begin
-        claimed++;
-      end
+      beats += payload_beats(behind[k]);
     end
-    if (claimed != behind.size()) begin
-      fail($sformatf("dead entries: %0d of %0d messages behind one-beat frames claimed", claimed, behind.size()));
+    expect_space("one-beat frames", listed_before, aborted_before, behind.size(), 0);
+    if (total_errors() == errors_before) begin
+      fill_beats("one-beat frames", OVERFLOW_BEATS - beats, behind);
     end
-    fill_pages("dead entries");
+    if (total_errors() == errors_before) begin
+      sweep_listed(behind, "one-beat frames");
+    end
+    close_round(errors_before, "one-beat frames", failures);
+  endtask
 
-    // a full list whose newest entries are a dead one and its successor
-    behind.delete();
-    read_register(REG_CNT_ABORT_RESOURCE, aborts_before);
-    for (int k = 0; k < 254; k++) begin
-      head = new_message(16'h072B, {16'h5BBA, 16'(k), 32'(random.next())}, 0);
-      behind.push_back(head);
-      send(head);
+  // a full list whose last messages are such a frame and its successor
+  task automatic space_header_only_full(ref int failures);
+    rxm_message behind[$];
+    rxm_message extra;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int errors_before;
+    errors_before = total_errors();
+    read_space(listed_before, aborted_before);
+    for (int k = 0; k < UNEXPECTED_ENTRIES - 2; k++) begin
+      behind.push_back(new_message(16'h072B, {16'h5BBD, 16'(k), 32'(random.next())}, 0));
+      send(behind[k]);
     end
-    send(header_only(16'h072B, {16'h5BBB, 32'(random.next()), 16'd0}, 100));
-    head = new_message(16'h072B, {16'h5BBC, 32'(random.next()), 16'd0}, 0);
-    behind.push_back(head);
-    send(head);
+    send(header_only(16'h072B, {16'h5BBE, 48'(random.next())}, 100));
+    behind.push_back(new_message(16'h072B, {16'h5BBF, 48'(random.next())}, 0));
+    send(behind[UNEXPECTED_ENTRIES - 2]);
     wait_quiet();
-    read_register(REG_CNT_ABORT_RESOURCE, aborts_after);
-    cycles(2100);
-    sweep_unexpected();
-    claimed = 0;
-    foreach (behind[k]) begin
-      if (behind[k].completion_seen) begin
-        claimed++;
-      end
+    behind.push_back(new_message(16'h072B, {16'h5BC0, 48'(random.next())}, 0));
+    extra = new_message(16'h072B, {16'h5BC1, 48'(random.next())}, 0);
+    send(behind[UNEXPECTED_ENTRIES - 1]);
+    send(extra);
+    wait_quiet();
+    expect_space("one-beat frame in a full list", listed_before, aborted_before, UNEXPECTED_ENTRIES, 1);
+    if (!extra.aborted) begin
+      fail("one-beat frame in a full list: a message found room in a full unexpected list");
     end
-    if (claimed != behind.size() || aborts_after != aborts_before) begin
-      fail($sformatf("dead entries: %0d of %0d messages of a full list claimed, CNT_ABORT_RESOURCE rose by %0d",
-                     claimed, behind.size(), aborts_after - aborts_before));
+    if (total_errors() == errors_before) begin
+      sweep_listed(behind, "one-beat frame in a full list");
     end
-    fill_pages("dead entries in a full list");
-    close_round(errors_before, "dead entries", failures);
+    close_round(errors_before, "one-beat frame in a full list", failures);
   endtask
 
   // Aborted messages that were all taken back leave their list entry number in every writer
@@ -3640,9 +3698,151 @@ module rxm_tb;
     close_round(errors_before, "writer marks", failures);
   endtask
 
+  // Each round leaves a one-beat message listed and claims 31 beats behind it, so every 32-beat
+  // stretch of the buffer keeps one listed beat. The 480 beats claimed must take 15 messages.
+  task automatic space_claimed_between(ref int failures);
+    rxm_message kept[$];
+    rxm_message later[$];
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    bit [31:0] listed_start;
+    bit [31:0] aborted_start;
+    int errors_before;
+    errors_before = total_errors();
+    read_space(listed_start, aborted_start);
+    record_events = 1'b1;
+    for (int round = 0; round < 16; round++) begin
+      rxm_message claimed;
+      rxm_tb_command command;
+      kept.push_back(new_message(16'h0730, {16'h5BC2, 16'(round), 32'(random.next())}, 1));
+      claimed = new_message(16'h0730, {16'h5BC3, 16'(round), 32'(random.next())}, 992);
+      send(kept[round]);
+      send(claimed);
+      wait_frames_sent();
+      command = append_command(1'b1, 1'b0, claimed.source, claimed.match_bits, 64'd0, allocate(992, 0), 992);
+      issue(command);
+      wait_accepted(command);
+      wait_replies();
+      wait_quiet();
+      if (reply_status(command) != APPEND_CLAIMED || !claimed.completion_seen) begin
+        fail($sformatf("claimed between: round %0d of 16, reply %0d, completion %0d", round + 1,
+                       reply_status(command), claimed.completion_seen));
+        break;
+      end
+    end
+    record_events = 1'b0;
+    events_seen.delete();
+    event_cycles.delete();
+    read_space(listed_before, aborted_before);
+    for (int k = 0; k < 15; k++) begin
+      later.push_back(new_message(16'h0730, {16'h5BC4, 16'(k), 32'(random.next())}, 1024));
+      send(later[k], 2);
+    end
+    wait_quiet();
+    expect_space("claimed between, 15 messages of 32 beats", listed_before, aborted_before, 15, 0);
+    expect_space("claimed between, whole case", listed_start, aborted_start, 47, 0);
+    if (total_errors() == errors_before) begin
+      foreach (later[k]) begin
+        kept.push_back(later[k]);
+      end
+      sweep_listed(kept, "claimed between");
+    end
+    close_round(errors_before, "claimed between", failures);
+  endtask
+
+  // Two frames of two beats abort back to back, each followed at once by the next header, in 8
+  // rounds with 6 listed messages after each pair.
+  task automatic space_short_aborts(ref int failures);
+    rxm_message listed[$];
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int errors_before;
+    errors_before = total_errors();
+    read_space(listed_before, aborted_before);
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < 2; k++) begin
+        send(new_message(16'h0731, {16'h5BC5, 16'(round), 16'(k), 16'(random.next())}, random.below(29),
+                         ((round + k) % 2 == 0) ? FAULT_CRC : FAULT_MAC));
+      end
+      for (int k = 0; k < 6; k++) begin
+        rxm_message message;
+        message = new_message(16'h0731, {16'h5BC6, 16'(round), 16'(k), 16'(random.next())}, random.below(29));
+        listed.push_back(message);
+        send(message);
+      end
+    end
+    wait_quiet();
+    expect_space("short aborts", listed_before, aborted_before, 48, 0);
+    if (total_errors() == errors_before) begin
+      sweep_listed(listed, "short aborts");
+    end
+    close_round(errors_before, "short aborts", failures);
+  endtask
+
+  // A claim's drain stalls at the host with a second append's search held behind it, while two
+  // aborted frames and 20 messages arrive.
+  task automatic space_held_search(ref int failures);
+    rxm_message first;
+    rxm_message second;
+    rxm_message listed[$];
+    rxm_tb_command drain;
+    rxm_tb_command waiting;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int errors_before;
+    errors_before = total_errors();
+    first = new_message(16'h0732, {16'h5BC7, 48'(random.next())}, 12800);
+    second = new_message(16'h0732, {16'h5BC8, 48'(random.next())}, 100);
+    send(first);
+    send(second);
+    wait_quiet();
+
+    host.wready_low_from = cycle;
+    host.wready_low_until = cycle + 1000000;
+    drain = append_command(1'b1, 1'b0, first.source, first.match_bits, 64'd0, allocate(12800, 0), 12800);
+    waiting = append_command(1'b1, 1'b0, second.source, second.match_bits, 64'd0, allocate(100, 0), 100);
+    record_events = 1'b1;
+    issue(drain);
+    issue(waiting);
+    wait_accepted(waiting);
+    cycles(40);
+    $display("held search: replies %0d and %0d before the frames", reply_status(drain), reply_status(waiting));
+
+    read_space(listed_before, aborted_before);
+    for (int k = 0; k < 2; k++) begin
+      send(new_message(16'h0732, {16'h5BC9, 16'(k), 32'(random.next())}, random.below(29),
+                       (k == 0) ? FAULT_CRC : FAULT_MAC));
+    end
+    for (int k = 0; k < 20; k++) begin
+      listed.push_back(new_message(16'h0732, {16'h5BCA, 16'(k), 32'(random.next())}, random.below(29)));
+      send(listed[k], (k == 0) ? 0 : 6);
+    end
+    wait_frames_sent();
+    cycles(100);
+    if (first.completion_seen) begin
+      fail("held search: the drain completed while host_wready was low");
+    end
+    expect_space("held search", listed_before, aborted_before, 20, 0);
+
+    host.wready_low_until = cycle;
+    wait_quiet();
+    record_events = 1'b0;
+    events_seen.delete();
+    event_cycles.delete();
+    if (!first.completion_seen || !second.completion_seen) begin
+      fail($sformatf("held search: claims completed %0d and %0d after host_wready rose", first.completion_seen,
+                     second.completion_seen));
+    end
+    if (total_errors() == errors_before) begin
+      sweep_listed(listed, "held search");
+    end
+    close_round(errors_before, "held search", failures);
+  endtask
+
   task automatic test_unexpected_space();
     int failures;
-    cycle_limit = 150000;
+    int errors_before;
+    cycle_limit = 200000;
     failures = 0;
     bring_up();
     begin_case("claims out of arrival order");
@@ -3652,16 +3852,48 @@ module rxm_tb;
     space_after_aborts(failures);
     begin_case("list entries");
     space_claim_rounds("list entries", 270, 0, 16'h0725, 1'b0, 16'h5BB0, "two entries listed", failures);
-    begin_case("shared page");
-    space_shared_page(failures);
+    begin_case("claimed between listed beats");
+    space_claimed_between(failures);
+    begin_case("short aborts back to back");
+    space_short_aborts(failures);
+    begin_case("aborts during a held search");
+    space_held_search(failures);
+    begin_case("scattered space");
+    space_scattered(failures);
     begin_case("writer marks");
     space_writer_marks(failures);
-    begin_case("dead entries");
-    space_dead_entries(failures);
-    begin_case("pages after a reset");
-    space_pages_after_reset(failures);
+    begin_case("one-beat frames");
+    space_header_only(failures);
+    begin_case("one-beat frame in a full list");
+    space_header_only_full(failures);
+    begin_case("after a reset");
+    space_after_reset(failures);
+    begin_case("rollback of a message without beats, buffer full");
+    errors_before = total_errors();
+    links_zero_rollback_full();
+    close_round(errors_before, "rollback without beats", failures);
+    begin_case("aborts back to back, then a claim");
+    errors_before = total_errors();
+    links_aborts_then_claim();
+    close_round(errors_before, "aborts then a claim", failures);
+    begin_case("claim beside an abort");
+    errors_before = total_errors();
+    links_claim_beside_abort();
+    close_round(errors_before, "claim beside an abort", failures);
+    begin_case("abort with nothing behind it");
+    errors_before = total_errors();
+    links_abort_alone();
+    close_round(errors_before, "abort with nothing behind", failures);
+    begin_case("one-beat frames at line rate");
+    errors_before = total_errors();
+    links_short_frames();
+    close_round(errors_before, "one-beat frames at line rate", failures);
+    begin_case("core reset during a drain");
+    errors_before = total_errors();
+    links_reset_in_drain();
+    close_round(errors_before, "reset during a drain", failures);
     check_counters();
-    $display("unexpected space: %0d of 7 cases failed", failures);
+    $display("unexpected space: %0d of 17 cases failed", failures);
   endtask
 
   // An unlink of a use-once receive against the header of a two-beat message that consumes it.
@@ -4097,6 +4329,183 @@ module rxm_tb;
     case_write_back_overflow();
     check_counters();
   endtask
+
+  // list links and overflow beat links
+  task automatic links_zero_rollback_full();
+    rxm_message listed[16];
+    rxm_message zero;
+    rxm_message later;
+    foreach (listed[k]) begin
+      listed[k] = new_message(16'h0731, {16'h5BC1, 16'(k), 32'(random.next())}, 1024);
+      send(listed[k]);
+    end
+    wait_quiet();
+    zero = new_message(16'h0732, {16'h5BC2, 48'(random.next())}, 0, FAULT_CRC);
+    send(zero);
+    wait_quiet();
+    claim_listed(listed[5], "zero rollback");
+    later = new_message(16'h0733, {16'h5BC3, 48'(random.next())}, 64);
+    send(later);
+    wait_quiet();
+    sweep_unexpected();
+    foreach (listed[k]) begin
+      if (!listed[k].completion_seen) begin
+        fail($sformatf("zero rollback: listed message %0d not claimed", k));
+      end
+    end
+  endtask
+
+  task automatic links_aborts_then_claim();
+    rxm_message first;
+    rxm_message second;
+    rxm_message third;
+    rxm_message fourth;
+    first = new_message(16'h0741, {16'h5BC4, 48'(random.next())}, 8, FAULT_CRC);
+    second = new_message(16'h0742, {16'h5BC5, 48'(random.next())}, 8, FAULT_CRC);
+    send(first);
+    send(second);
+    wait_quiet();
+    third = new_message(16'h0743, {16'h5BC6, 48'(random.next())}, 8, FAULT_CRC);
+    fourth = new_message(16'h0744, {16'h5BC7, 48'(random.next())}, 20);
+    send(third);
+    send(fourth);
+    wait_quiet();
+    claim_listed(fourth, "unlink and rollback");
+    sweep_unexpected();
+  endtask
+
+  task automatic links_claim_beside_abort();
+    int first_delay;
+    int last_delay;
+    int delay_step;
+    bit bad_behind;
+    bit with_anchor;
+    bad_behind = $test$plusargs("bad_behind");
+    with_anchor = $test$plusargs("anchor");
+    first_delay = 0;
+    last_delay = 160;
+    delay_step = 4;
+    void'($value$plusargs("first=%d", first_delay));
+    void'($value$plusargs("last=%d", last_delay));
+    void'($value$plusargs("step=%d", delay_step));
+    for (int delay = first_delay; delay <= last_delay; delay += delay_step) begin
+      rxm_message big;
+      rxm_message follower;
+      rxm_message aborted;
+      rxm_message behind;
+      rxm_tb_command command;
+      bit [63:0] bits;
+      int errors_before;
+      errors_before = total_errors();
+      bits = {16'h5BD0, 16'(delay), 32'(random.next())};
+      big = new_message(16'h0751, bits, 2000);
+      follower = new_message(16'h0751, bits, 100);
+      if (with_anchor) begin
+        send(new_message(16'h0753, {16'h5BD3, 16'(delay), 32'(random.next())}, 20));
+      end
+      send(big);
+      send(follower);
+      wait_quiet();
+      command = append_command(1'b0, 1'b0, 16'h0751, bits, 64'd0, allocate(8000, 0), 8000);
+      issue(command);
+      cycles(delay);
+      aborted = new_message(16'h0752, {16'h5BD1, 16'(delay), 32'(random.next())}, 0, FAULT_CRC);
+      behind = new_message(16'h0752, {16'h5BD2, 16'(delay), 32'(random.next())}, 0,
+                           bad_behind ? FAULT_CRC : FAULT_NONE);
+      send(aborted);
+      send(behind);
+      wait_quiet();
+      if (command.receive != null && command.receive.live) begin
+        unlink(command.receive.handle);
+        wait_quiet();
+      end
+      if (bad_behind) begin
+        rxm_receive receive;
+        post(receive, 1'b1, 1'b0, aborted.source, aborted.match_bits, 64'd0, 64);
+        wait_quiet(3000);
+        if (receive != null && receive.live) begin
+          unlink(receive.handle);
+          wait_quiet();
+        end
+      end else begin
+        claim_listed(behind, $sformatf("claim beside unlink, delay %0d", delay));
+      end
+      if (with_anchor) begin
+        rxm_message later[6];
+        foreach (later[k]) begin
+          later[k] = new_message(16'h0754, {16'h5BD4, 16'(delay), 16'(k), 16'(random.next())}, 40);
+          send(later[k]);
+        end
+        wait_quiet();
+        sweep_unexpected();
+        foreach (later[k]) begin
+          if (!later[k].completion_seen) begin
+            fail($sformatf("claim beside unlink, delay %0d: message %0d listed after the round was not claimed", delay, k));
+          end
+        end
+      end
+      if (total_errors() > errors_before) begin
+        $display("[%0d] claim beside unlink failed at delay %0d", cycle, delay);
+        break;
+      end
+    end
+  endtask
+
+  task automatic links_abort_alone();
+    rxm_message first;
+    rxm_message header;
+    rxm_message third;
+    rxm_receive receive;
+    rxm_tb_command command;
+    first = new_message(16'h0761, {16'h5BE1, 48'(random.next())}, 8, FAULT_CRC);
+    header = header_only(16'h0762, {16'h5BE2, 48'(random.next())}, 8);
+    third = new_message(16'h0763, {16'h5BE3, 48'(random.next())}, 8, FAULT_CRC);
+    send(first);
+    send(header);
+    send(third);
+    wait_quiet();
+    command = append_command(1'b1, 1'b0, header.source, header.match_bits, 64'd0, allocate(64, 0), 64);
+    issue(command);
+    wait_replies(3000);
+  endtask
+
+  task automatic links_short_frames();
+    for (int round = 0; round < 8; round++) begin
+      send(new_message(16'h0771, {16'h5BF1, 16'(round), 32'(random.next())}, 100));
+      send(header_only(16'h0771, {16'h5BF2, 16'(round), 32'(random.next())}, 300));
+      send(header_only(16'h0771, {16'h5BF3, 16'(round), 32'(random.next())}, 64));
+      send(new_message(16'h0771, {16'h5BF4, 16'(round), 32'(random.next())}, 20));
+      send(new_message(16'h0771, {16'h5BF5, 16'(round), 32'(random.next())}, 8, FAULT_CRC));
+      send(new_message(16'h0771, {16'h5BF6, 16'(round), 32'(random.next())}, 40));
+      send(header_only(16'h0771, {16'h5BF7, 16'(round), 32'(random.next())}, 0));
+      send(new_message(16'h0771, {16'h5BF8, 16'(round), 32'(random.next())}, 0, FAULT_MAC));
+      send(new_message(16'h0771, {16'h5BF9, 16'(round), 32'(random.next())}, 500));
+      wait_quiet();
+    end
+    sweep_unexpected();
+    fill_space("short frames", 1'b0);
+  endtask
+
+  task automatic links_reset_in_drain();
+    for (int delay = 0; delay < 60; delay += 3) begin
+      rxm_tb_command command;
+      for (int k = 0; k < 6; k++) begin
+        send(new_message(16'h0781, {16'h5C01, 16'(delay), 16'(k), 16'(random.next())}, 40 + 300 * k));
+      end
+      wait_quiet();
+      command = append_command(1'b0, 1'b1, 16'd0, 64'd0, 64'hFFFF_FFFF_FFFF_FFFF, allocate(8000, 0), 8000);
+      issue(command);
+      send(new_message(16'h0782, {16'h5C02, 16'(delay), 32'(random.next())}, 200));
+      send(new_message(16'h0782, {16'h5C03, 16'(delay), 32'(random.next())}, 8, FAULT_CRC));
+      cycles(delay);
+      core_reset();
+      wait_ready();
+      cycles(4);
+      fill_space($sformatf("reset in drain, delay %0d", delay), 1'b0);
+      wait_quiet();
+    end
+  endtask
+
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
