@@ -6,8 +6,8 @@ from the MAC on a 256-bit stream, matches each message header against the
 posted receives in MPI order, and writes the payload cut-through into the host
 buffer over a 256-bit AXI4 write port. Messages that match nothing are kept in
 an unexpected list and an overflow buffer until a later append claims them.
-The block is one flat level in ASAP7 at 937.5 MHz, with about 116,000 cells
-(22,600 of them flops) and 12 SRAMs. Revision A0 is implemented and signed off first; revision B0 is a
+The block is one flat level in ASAP7 at 937.5 MHz, with about 151,000 cells
+(27,300 of them flops) and 12 SRAMs. Revision A0 is implemented and signed off first; revision B0 is a
 hold and transition ECO on the routed A0 database.
 
 What is seen at the ports is specified in :doc:`interface`. This chapter
@@ -49,13 +49,15 @@ Sizes and rates
      - 8 planned, 4 to 12 accepted; 4 is nearest the planned cell count after
        the first synthesis (run S1); capacity only
    * - size after synthesis
-     - about 116,000 cells, 22,600 flops
+     - about 151,000 cells, 27,300 flops
      - the first estimate of about 52,000 cells and 13,000 flops left out the
        write FIFO (16 entries of 329 bits, about 31,000 cells), the tracker
        slots (about 22,000), the flag arrays of the unexpected list (about
        16,000) and the valid bits of the table (about 34,000 with the wildcard
-       list), as measured in run S1; the specification's cell setting of
-       104,000 holds synthesis to 1.5 times that, 156,000 cells
+       list), as measured in run S1, and the links of the overflow beats
+       (about 33,000 with their two read ports, commit 65d868f); the
+       specification's cell setting of 104,000 holds synthesis to 1.5 times
+       that, 156,000 cells
    * - posting sequence
      - 45 bits
      - at one append every two cycles, a live span of ``2^44`` takes 10.4 hours

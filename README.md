@@ -7,46 +7,49 @@ in SRAM and a wildcard list in flops), and writes the payload into the host
 buffer over a 256-bit AXI4 write port while the frame is still arriving.
 Messages that match nothing wait in an unexpected list and an overflow buffer
 until an append claims them. The block is one flat level in ASAP7 at 937.5 MHz
-with 12 SRAMs, about 116,000 cells and 22,800 flops after synthesis. Revision
+with 12 SRAMs, about 151,000 cells and 27,300 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
 ![routed layout of run R16, A0 of the mended RTL: SRAMs by name, cell density shaded](runs/routed_r16_density_small.png)
 
 The RTL was mended after the layouts of the last release candidate (commits
-809fa47, 5ec4105 and 258f9b7): space of the unexpected list and the overflow
-buffer is now used again wherever a claim or an abort frees it (the list is a
-chain in arrival order, the buffer 16 pages of 32 beats), an unlink that meets
-the header of a message consuming its use-once receive answers NOT_FOUND,
-notices that find the event port full behind a waiting completion are dropped
-and counted, a seed write or sequence load that meets an append is carried
-out ahead of it or rejected, and every message whose overflow beats are
-awaited watches its own last beat.
+809fa47, 5ec4105 and 258f9b7): an unlink that meets the header of a message
+consuming its use-once receive answers NOT_FOUND, notices that find the event
+port full behind a waiting completion are dropped and counted, and a seed
+write or sequence load that meets an append is carried out ahead of it or
+rejected. Commits 65d868f and 8b7af45 then reworked the unexpected list and
+the overflow buffer: every overflow beat has a link, so a message is aborted
+for overflow space only when fewer beats are free than it needs; a frame that
+has already failed by the lookup's last stage is not listed; and every abort
+takes back the newest message, entry and beats, in the next cycle, whatever
+the list walker is doing. The list remains a chain in arrival order.
 
-**Neither revision is signed off at this commit.** Run R16 laid out A0 of the
-mended RTL from an empty build folder (`make groute` at commit 58111dd,
-then `make gds` at cb0fdc5 in the same folder; their flow and constraints are
-this commit's but for the ECO's port step below) and ran `make signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27
-checks passed and one failed. The failure is one data pin: the input port
-`cmd_data[2]` drives its port buffer `wire17213`, which global placement put
-97 um from the pin, and that buffer's input reads 283.2 ps at SS against 150
-ps. Port nets are held so that repair keeps each port's buffer, and so no
-repair stage touched it. Commit 9fd5502 gives the ECO a step that puts a
-relay at the pin of such a port; the ECO stage is to run again from R16's
-routed database with it, then A0's sign-off. Every other check passed on R16,
-with setup +2.7 ps at SS and hold +4.2 ps at FF. Every pin of the clock
-network is within 90 ps at SS, TT and FF. The project's own checks failed
-on the clock spread (82.8 ps at SS, listed as pending) and on one SRAM's
-clock advance (`u_match.u_tag0`, 35.9 ps at FF against at least 60 ps), whose
-clock path took one of the ECO's clock relays. B0 has not been
-made on R16 yet; its figures below are from run B6, on the layout of the RTL
-before the mends.
+**Neither revision is signed off at this commit, and no layout of this RTL
+has been finished yet.** Run R16 laid out A0 of the RTL before the rework
+(`make groute` at commit 58111dd, then `make gds` at cb0fdc5) and ran `make
+signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27 checks passed and one
+failed, a data pin (`wire17213/A`, 283.2 ps at SS against 150 ps) on the held
+net of the input port `cmd_data[2]`, whose port buffer global placement put
+97 um from the pin. Commit 9fd5502 gives the ECO a relay at the pin of such a
+port. Every other check passed on R16, with setup +2.7 ps at SS and hold +4.2
+ps at FF, and every pin of the clock network within 90 ps at SS, TT and FF.
+The project's own checks failed on the clock spread (82.8 ps at SS, listed as
+pending) and on one SRAM's clock advance (`u_match.u_tag0`, 35.9 ps at FF
+against at least 60 ps), which commit 315593e answers in the tree stage and
+the ECO (trial C3). The reworked RTL synthesises to 150,924 cells and
+34,613.6 um2, so the floorplan of commit 8b7af45 has a core of 328.320 x
+205.200 um and a die of 69,695 um2, over the die-area goal of 62,100 um2 that
+the outline rule gave for the RTL before the rework (pending row). B0 has
+not been made on this RTL or on R16; its figures below are from run B6, on
+the layout of the RTL before the mends.
 
 There is no release and no tag `v1.0`. A0 figures in this README come from
-R16 (sign-off and own checks at commit cb0fdc5). The integration notes and
-hand-off views are still R15's. B0 figures come from B6 (commit 1ec2fd0, RTL before the
-mends). Bench, coverage and mutant figures of the mended RTL come from R16's
-sign-off run, and equal those of the function run at commit 376151d.
+R16 (sign-off and own checks at commit cb0fdc5, RTL before the rework). The
+integration notes and hand-off views are still R15's. B0 figures come from B6
+(commit 1ec2fd0, RTL before the mends). Bench, coverage and mutant figures in
+the A0 table come from R16's sign-off run; those of the reworked RTL are given
+under "What is closed and what is open".
 
 ## Targets and results
 
@@ -166,13 +169,19 @@ Closed:
 Open (each layout miss that stands after its attempts is listed in
 `signoff/pending`, with its best figure; R16's two new misses below have a
 mend to run and are not listed there):
-- A0 of the mended RTL: R16 (record `runs/r16_mended_rtl.rst`) is SIGNOFF
-  FAIL on one data pin, `wire17213/A` at 283.2 ps at SS (263.7 at TT, 254.7
-  at FF), against 150 ps: the input port `cmd_data[2]` drives its own buffer
-  97 um away, on a held port net that no repair touches. Commit 9fd5502 adds
-  a relay at the pin of such a port to the ECO (283.5 to 13.8 ps on the port
-  net in a trial of the repair session); the ECO stage, about two hours with
-  the whole reroute, then A0's sign-off, have to run again.
+- A0 of the reworked RTL: run R17 was started with `make groute` from an
+  empty build folder at commit 315593e and has not reached a result at this
+  commit. The detailed route, the ECO (with the port step of commit 9fd5502
+  and the SRAM guard of commit 315593e), the final database and A0's sign-off
+  follow. R16 (record `runs/r16_mended_rtl.rst`, RTL before the rework) is
+  SIGNOFF FAIL on one data pin, `wire17213/A` at 283.2 ps at SS, on a held
+  port net that the ECO's port step now answers.
+- Die area: the floorplan of the reworked RTL (commit 8b7af45) has a die of
+  69,695 um2 (core 328.320 x 205.200 um at 51.8% of 19,478.3 um2 of cells and
+  15,417.4 um2 of SRAMs), against the goal of 62,100 um2 that the outline rule
+  gives for the RTL before the rework. The beat links of the overflow buffer
+  (512 links of 9 bits in flops with two read ports) add 3,883 um2 and 33,337
+  cells at synthesis; pending row `rxm:goals:die_area_um2`.
 - SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
   register leaves at FF on R16, against at least 60 ps (every SRAM had at
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
@@ -221,15 +230,19 @@ mend to run and are not listed there):
   overflow bank 1 enable on (reads that nothing samples) and one forcing bit 2
   of the spare entry where the list walker resumes after the list was full,
   which only a search whose post is held at that moment would show and no
-  case reaches; the overflow buffer is counted in pages of 32 beats, so in the
-  worst case 16 unclaimed messages, or 8 that each cross a page boundary, fill
-  it (pages of 16 beats cost about 300 um2 of cells, which the die-area goal
-  does not leave); an entry whose abort comes as the next header is listed
-  stays in the list until the walker unlinks it, and while two wait new
-  messages are aborted for resource; the bench model counts such aborted
-  entries for 2,048 cycles, a safe bound that was not measured; the bench runs
-  random seeds 1 and 2, and a sweep of seeds 1 to 300 (all pass at this
-  commit) found one fault of the block and five of the bench (record F3);
+  case reaches; the unexpected list takes an aborted message back whole only
+  because every outcome comes before the next allocation and each
+  reservation of beats is done before the next one, which the list's
+  assertions check in RTL simulation only (the gate-level bench cannot see
+  them) and which rests on the tracker deciding a message at its frame's end;
+  each take-back sends a running append search back to the list's head, so a
+  stream of aborted frames can hold an append for as long as it lasts; the
+  bench model lets a message's space come back up to 8 cycles after its
+  notice, a margin that the specification does not state; the random runs keep
+  the list under 150 entries and 300 beats, so only the directed cases reach a
+  full list or buffer; the bench runs random seeds 1 and 2, and sweeps of
+  seeds 1 to 2,000 on the reworked RTL passed (an earlier sweep of 1 to 300
+  found one fault of the block and five of the bench, record F3);
   the clock check cannot run in shift mode, where the held scan enable stops
   the clock at the gates in the timer, and shift uses the same tree; `repair_timing` on
   a routed database took the wires off 610 nets without a message (R11), so
