@@ -306,8 +306,9 @@ The unexpected list has room for 256 messages and the overflow buffer for 512
 beats. A message of ``n`` bytes takes ``ceil(n/32)`` beats. A message that
 matches nothing is listed when the list has a free entry and at least its beats
 are free, and is otherwise aborted with reason 4. An entry or a beat that is
-given back can be taken by any later message. A frame that has already failed
-(MAC error, CRC or length) when its header is looked up takes neither. An
+given back can be taken by any later message. A frame of one or two beats that
+fails (MAC error, CRC or length) takes neither, since its failure is known
+before the lookup of its header ends. An
 aborted message gives its entry and beats back in the cycle after its abort is
 decided. A claimed message gives its beats back one a cycle as its drain walks
 them, and its entry when the claim unlinks it.

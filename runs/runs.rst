@@ -381,7 +381,7 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
 :doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16),
-:doc:`c3_sram_clock_chains` (C3).
+:doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, as written by ``signoff run --record``: A0's rows from run R16,

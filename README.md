@@ -122,9 +122,11 @@ commit's but for the ECO's port step (commit 9fd5502), which R16 did not run.
 RTL freeze was declared at commit 60ab29d. Later RTL changes each have a
 reason and a record: F1 (`runs/f1_unlink_writeback.rst`, an unlink race and
 starved write-backs), F2 (`runs/f2_list_compare.rst`, the unexpected list
-compare on registers of its own) and F3 (`runs/f3_receive_mends.rst`, the
+compare on registers of its own), F3 (`runs/f3_receive_mends.rst`, the
 mends listed above, with the directed runs `unexpected_space`, `contention`
-and `register_race` that fail on the RTL before them).
+and `register_race` that fail on the RTL before them) and F4
+(`runs/f4_unexpected_links.rst`, the list and buffer without pages, whose
+new cases of `unexpected_space` fail on the RTL before it).
 
 Closed:
 - Specification of every port, command, event and register
@@ -133,13 +135,14 @@ Closed:
   integration notes (`doc/integration.rst`).
 - Design review table (`doc/design_review.rst`), Murphi models
   (`doc/protocol_models.rst`), reference model and self-checking bench with
-  twelve runs, coverage 99.9% of lines and 99.8% of branches, and both mutant
-  bars met (28 of 30, 20 of 20 control) on the mended RTL
-  (`doc/verification.rst`).
-- Full RTL, one module per file, mended as above. At this commit the mended
-  RTL passes the bench, coverage and mutants (`make ci`). On R16's final
-  netlist of the mended RTL, sign-off passed those and the gate-level bench,
-  equivalence with synthesis and the RTL proof.
+  twelve runs, coverage 99.8% of lines and 99.5% of branches, and both mutant
+  bars met (28 of 30, 20 of 20 control) on the reworked RTL at commit 4775d89
+  (`doc/verification.rst`, record F4).
+- Full RTL, one module per file, mended and reworked as above. At this
+  commit the RTL passes the bench, coverage and mutants (`make ci`). The
+  gate-level bench, equivalence with synthesis and the RTL proof last passed
+  on R16's final netlist, of the RTL before the rework; they run again with
+  R17's sign-off.
 - `make signoff` from a clean checkout with an empty build folder runs to a
   sign-off verdict in one command (R15: 4 h 52 min to the GDS, then about an
   hour of sign-off and 8 minutes of own checks; R16 ran the same stages in
@@ -167,8 +170,8 @@ Closed:
   `tests/fixtures/`.
 
 Open (each layout miss that stands after its attempts is listed in
-`signoff/pending`, with its best figure; R16's two new misses below have a
-mend to run and are not listed there):
+`signoff/pending`, with its best figure; R16's data pin and SRAM advance
+below have a mend that is still to run and are not listed there):
 - A0 of the reworked RTL: run R17 was started with `make groute` from an
   empty build folder at commit 315593e and has not reached a result at this
   commit. The detailed route, the ECO (with the port step of commit 9fd5502
@@ -179,9 +182,10 @@ mend to run and are not listed there):
 - Die area: the floorplan of the reworked RTL (commit 8b7af45) has a die of
   69,695 um2 (core 328.320 x 205.200 um at 51.8% of 19,478.3 um2 of cells and
   15,417.4 um2 of SRAMs), against the goal of 62,100 um2 that the outline rule
-  gives for the RTL before the rework. The beat links of the overflow buffer
-  (512 links of 9 bits in flops with two read ports) add 3,883 um2 and 33,337
-  cells at synthesis; pending row `rxm:goals:die_area_um2`.
+  gives for the RTL before the rework. The rework, mostly the beat links of
+  the overflow buffer (512 links of 9 bits in flops with two read ports), adds
+  3,883 um2 and 33,337 cells at synthesis; pending row
+  `rxm:goals:die_area_um2`.
 - SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
   register leaves at FF on R16, against at least 60 ps (every SRAM had at
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
@@ -196,9 +200,9 @@ mend to run and are not listed there):
   at FF; run C3 took it to global route on R16's placement, with every SRAM at
   least 78.2 ps ahead at FF and its clock wires at most 57.6 ps at SS. C3 was
   not routed in detail.
-- B0 of the mended RTL has not been made; it follows A0's next final
+- B0 of the reworked RTL has not been made; it follows A0's next final
   database (about four hours for two passes, then its sign-off). The
-  hand-off views and the integration notes are R15's until A0 of the mended
+  hand-off views and the integration notes are R15's until A0 of the reworked
   RTL is signed off; `make views` on R16's database ran and is not yet
   carried into `doc/integration.rst`.
 - Clock spread after routing: 82.8 ps at SS and 62.9 ps at FF on R16, 99.8 and 74.6 ps on R15, 99.1 and 74.3 ps on E1, 97.7 and 73.1 ps on R14 (R8: 155.5 and 129.4), against 60 and 50 ps. Attempts: R8's stock tree, R9's
