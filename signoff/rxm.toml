@@ -84,6 +84,12 @@ names = [
 ]
 reason = "AXI4 write address bits below the 32-byte beat and above the 40-bit buffer address, and burst length bits above the four-beat limit, are constant low by design"
 
+# a frame that has already failed is listed again, so that an abort can come after the next
+# allocation; the unexpected list's assertions must stop the bench
+[[fault]]
+patch = "tests/cases/failed_frame_listed.patch"
+fails = "bench"
+
 [[coverage.exclude]]
 module = "rxm_match"
 text = ["default: result = 1'b1;"]
