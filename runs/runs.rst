@@ -368,6 +368,17 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 21,483
      - 147,980
+   * - R17
+     - 8b7af45 (RTL) and 315593e (flow), ``make groute``, reworked RTL
+     - clock tree; SRAM advance at FF at least 78.1 ps; mean insertion 478.7
+       ps at SS. Global route running
+     - +1.8
+     - 0.0
+     - -20.6
+     - not run
+     - not run
+     - 25,698
+     - 179,164
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -381,7 +392,7 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
 :doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16),
-:doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages).
+:doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages), :doc:`r17_reworked_rtl` (R17).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, as written by ``signoff run --record``: A0's rows from run R16,
