@@ -1,4 +1,4 @@
-R17: A0 of the reworked RTL, up to the clock tree
+R17: A0 of the reworked RTL, up to global routing
 =================================================
 
 Run R17 is the first layout of the RTL with the linked overflow beats (record
@@ -40,9 +40,20 @@ Stage by stage
        30 drivers and split 12 nets, with no net left over 72 ps; 179,164
        cells, 25,697.6 um2
      - 2,571 s
+   * - global route and repair
+     - no overflow, no antenna violation. Before repair setup -177.6 ps (TNS
+       -124,406 ps) and hold -29.5 ps (R16: -104.2 and -39.5); the setup
+       repair started at -230.6 ps on ``rep_data[4]`` and ended at -23.9 ps
+       on ``host_wdata[219]`` with 1,392 endpoints still failing (R16: -15.7
+       ps), then hold repair on 810 endpoints. Final: setup -24.0 ps, TNS
+       -1,379.8 ps, hold +13.5 ps; 181,441 cells, 25,996.5 um2, SLVT 3.5%
+     - 5,192 s (R16: 2,797 s)
 
-Global routing was running when this record was written; its figures, the
-detailed route, the ECO and the sign-off follow in this record.
+The database of global routing is kept in the build folder. The detailed
+route, the ECO and the sign-off follow in this record. Setup at global route
+is 8 ps worse than R16's and the stage took 40 minutes longer; the worst
+paths before repair were not traced at this point, and their cause is the
+first thing to read before the detailed route.
 
 The tree stage's mean insertion is 44 ps above R16's at the same stage: the
 core is 7% wider and taller, and the tree has 4,428 more register sinks (the

@@ -370,15 +370,15 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 147,980
    * - R17
      - 8b7af45 (RTL) and 315593e (flow), ``make groute``, reworked RTL
-     - clock tree; SRAM advance at FF at least 78.1 ps; mean insertion 478.7
-       ps at SS. Global route running
-     - +1.8
-     - 0.0
-     - -20.6
+     - global route, no overflow; at the tree stage SRAM advance at FF at
+       least 78.1 ps and mean insertion 478.7 ps at SS
+     - -24.0
+     - -1,379.8
+     - +13.5
+     - 0
      - not run
-     - not run
-     - 25,698
-     - 179,164
+     - 25,997
+     - 181,441
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

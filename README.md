@@ -26,7 +26,7 @@ takes back the newest message, entry and beats, in the next cycle, whatever
 the list walker is doing. The list remains a chain in arrival order.
 
 **Neither revision is signed off at this commit, and no layout of this RTL
-has been finished yet** (run R17 has reached its clock tree). Run R16 laid out A0 of the RTL before the rework
+has been finished yet** (run R17 has reached global routing). Run R16 laid out A0 of the RTL before the rework
 (`make groute` at commit 58111dd, then `make gds` at cb0fdc5) and ran `make
 signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27 checks passed and one
 failed, a data pin (`wire17213/A`, 283.2 ps at SS against 150 ps) on the held
@@ -173,13 +173,14 @@ Open (each layout miss that stands after its attempts is listed in
 `signoff/pending`, with its best figure; R16's data pin and SRAM advance
 below have a mend that is still to run and are not listed there):
 - A0 of the reworked RTL: run R17 (`make groute`, RTL of commit 8b7af45,
-  flow of 315593e, record `runs/r17_reworked_rtl.rst`) has passed its tree
-  stage: every SRAM at least 78.1 ps ahead at FF, setup +1.8 ps and hold
-  -20.6 ps before global routing's repair, and a mean insertion of 478.7 ps at
-  SS, 44 ps above R16's at the same stage, which may miss the
-  specification's 450 ps after the route. Global routing, the detailed route,
-  the ECO (with the port step of commit 9fd5502 and the SRAM guard of commit
-  315593e), the final database and A0's sign-off follow. R16 (record `runs/r16_mended_rtl.rst`, RTL before the rework) is
+  flow of 315593e, record `runs/r17_reworked_rtl.rst`) has reached global
+  routing: no overflow, setup -24.0 ps at SS and hold +13.5 ps at FF after
+  repair (R16: -15.7 and +12.2). Its tree stage put every SRAM at least 78.1
+  ps ahead at FF, with a mean insertion of 478.7 ps at SS, 44 ps above R16's
+  at the same stage, which may miss the specification's 450 ps after the
+  route. The detailed route, the ECO (with the port step of commit 9fd5502
+  and the SRAM guard of commit 315593e), the final database and A0's
+  sign-off follow. R16 (record `runs/r16_mended_rtl.rst`, RTL before the rework) is
   SIGNOFF FAIL on one data pin, `wire17213/A` at 283.2 ps at SS, on a held
   port net that the ECO's port step now answers.
 - Die area: the floorplan of the reworked RTL (commit 8b7af45) has a die of
