@@ -233,14 +233,22 @@ module rxm_unexpected
   logic       cand_any;
   logic       took;
   logic [7:0] took_entry;
+  logic       freed;
+  logic [7:0] freed_entry;
   logic [7:0] pick;
   logic       pick_valid;
   logic       refill;
+  logic       refill_unlinked;
+  logic [7:0] refill_entry;
 
-  // the candidates come from the flags of the previous cycle, so the entry taken then is passed over
-  assign pick = (took & (cand_low == took_entry)) ? cand_high : cand_low;
-  assign pick_valid = cand_any & ~(took & (cand_low == took_entry) & (cand_high == took_entry));
-  assign refill = ~spare_valid & pick_valid & ~ua_valid & ~rollback;
+  // The candidates come from the flags of the previous cycle, so the entry taken then is passed
+  // over and an entry given back then is offered beside them. An entry that leaves a full list
+  // becomes the spare in the same cycle.
+  assign pick = freed ? freed_entry : (took & (cand_low == took_entry)) ? cand_high : cand_low;
+  assign pick_valid = freed | (cand_any & ~(took & (cand_low == took_entry) & (cand_high == took_entry)));
+  assign refill = ~spare_valid & ~ua_valid & ~rollback & (unlink_done | pick_valid);
+  assign refill_unlinked = refill & unlink_done;
+  assign refill_entry = unlink_done ? scan_entry : pick;
 
   // lowest or highest set flag, as a tree of two-way selects
   function automatic logic [7:0] first_set(input logic [UHDR_ENTRIES-1:0] bits, input logic high);
@@ -279,26 +287,33 @@ module rxm_unexpected
     if (rst) begin
       took <= 1'b0;
       took_entry <= 8'd0;
+      freed <= 1'b0;
+      freed_entry <= 8'd0;
       spare <= 8'd0;
       spare_valid <= 1'b1;
     end else begin
-      took <= (ua_valid | refill) & pick_valid;
+      took <= (ua_valid | (refill & ~unlink_done)) & pick_valid;
       took_entry <= pick;
+      freed <= (unlink_done & ~refill_unlinked) | (rollback & spare_valid);
+      freed_entry <= (unlink_done & ~refill_unlinked) ? scan_entry : spare;
       if (rollback) begin
         spare <= ufin_entry;
         spare_valid <= 1'b1;
-      end else if (ua_valid | refill) begin
+      end else if (ua_valid) begin
         spare <= pick;
         spare_valid <= pick_valid;
+      end else if (refill) begin
+        spare <= refill_entry;
+        spare_valid <= 1'b1;
       end
     end
   end
 
-  // a refill after the list was full names the new spare in the tail's link
+  // a refill names the new spare in the tail's link
   always_ff @(posedge clk) begin
     if (rst) begin
       relink_pend <= 1'b0;
-    end else if (refill & (count != 9'd0)) begin
+    end else if (refill) begin
       relink_pend <= 1'b1;
     end else if (relink_write | rollback) begin
       relink_pend <= 1'b0;
@@ -506,6 +521,7 @@ module rxm_unexpected
       abort_alone: assert (!(fin_abort_now && ua_valid));
       chase_done: assert (!ua_valid || (chase_left == 10'd0));
       beat_queued: assert (!(ovf_wr_valid && (ovf_wr_first ? (first_found != '0) : writer_active)) || (ahead_count != 3'd0));
+      spare_ready: assert (!(ua_valid && !spare_valid));
       first_beat: assert (!(ovf_wr_valid && ovf_wr_first && (first_found != '0)) || (write_beat == ovf_wr_beat));
     end
   end
@@ -562,8 +578,8 @@ module rxm_unexpected
     if (rst) begin
       ux_room <= 1'b0;
     end else begin
-      ux_room <= (rollback | ((ua_valid | refill) ? pick_valid : spare_valid))
-               & ~(refill & (count != 9'd0)) & ~(relink_pend & ~relink_write & ~rollback)
+      ux_room <= (rollback | refill | (ua_valid ? pick_valid : spare_valid))
+               & ~(relink_pend & ~relink_write & ~rollback)
                & (rec_count_next < (REC_W+1)'(RECORDS));
     end
   end
@@ -685,6 +701,14 @@ module rxm_unexpected
       found_source <= uh_rdata_hi[15:0];
       found_length <= uh_rdata_hi[39:16];
       found_first <= uh_rdata_hi[48:40];
+    end
+  end
+
+  // the held entry's link follows every later write of its word, such as the tail's relink
+  always_ff @(posedge clk) begin
+    if (uh_we & (uh_addr == scan_entry) & (wstate != W_IDLE) & (wstate != W_SCAN)) begin
+      found_link <= uh_wdata_hi[57:50];
+    end else if (wstate == W_READ) begin
       found_link <= uh_rdata_hi[57:50];
     end
   end
@@ -738,7 +762,7 @@ module rxm_unexpected
   endfunction
 
   assign new_entry = entry_bit(ua_valid, spare);
-  assign taken_entry = entry_bit((ua_valid | refill) & pick_valid, pick);
+  assign taken_entry = entry_bit((ua_valid | (refill & ~unlink_done)) & pick_valid, pick);
   assign compared_entry = entry_bit(alloc_q, alloc_entry);
   assign commit_entry = entry_bit(fin_commit_now, ufin_entry);
   assign written_entry = entry_bit(writer_done, ovf_wr_first ? rec_entry[first_slot] : writer_entry);
@@ -752,7 +776,7 @@ module rxm_unexpected
       written <= '0;
       hit <= '0;
     end else begin
-      vacant <= (vacant & ~taken_entry) | unlinked_entry | returned_entry;
+      vacant <= (vacant & ~taken_entry) | (unlinked_entry & {UHDR_ENTRIES{~refill_unlinked}}) | returned_entry;
       committed <= (committed & ~new_entry) | commit_entry;
       written <= (written & ~new_entry) | (new_entry & {UHDR_ENTRIES{ua_beats == 10'd0}}) | written_entry;
       hit <= (hit & ~compared_entry) | (compared_entry & {UHDR_ENTRIES{alloc_hit & srch_active}});
