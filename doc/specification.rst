@@ -347,14 +347,20 @@ that the next allocation will take, the spare, is chosen ahead of time, and
 every allocation writes it into the new entry's link. Appending therefore costs
 one SRAM write. Free entries are found in a flag per entry by two priority
 encoders on the flags of the previous cycle, lowest and highest, so that a
-lookup in every cycle still finds an entry the previous one did not take. When
-the 256th entry takes the last spare, the next entry that becomes free is made
-the spare and written into the tail's link, and no message is listed until that
-write is done.
+lookup in every cycle still finds an entry the previous one did not take. An
+entry given back in the previous cycle, by a claim or an abort, is not yet in
+those encoders and is offered beside them, so it can be the spare of the very
+next allocation. When the 256th entry takes the last spare, the next entry that
+becomes free is made the spare and written into the tail's link one cycle
+later. A claim from a full list makes its entry the spare in the cycle of the
+unlink, so the next message can be listed one cycle after the claim.
 
 The append search walks the chain, reading each entry for its compare and its
 link, and keeps the hi word of the entry before it. A claim removes its entry
 by writing that word back with the claimed entry's link, or by moving the head.
+The search keeps the link of the entry it holds, and every write of that
+entry's word while it holds (the tail's relink after the list was full) is
+copied into it.
 
 An aborted message never needs the walker. A frame that has already failed
 when its header reaches M2 is not listed, and the outcome of any other listed

@@ -294,7 +294,8 @@ Runs
        core reset at 20 points of a drain, after which the buffer must take
        512 beats. The list's assertions (outcome of the newest message, no
        abort in an allocation cycle, reservation done at each allocation, a
-       beat queued for every overflow write) are checked in every run.
+       spare entry at each allocation, a beat queued for every overflow
+       write) are checked in every run.
    * - ``+test=contention``
      - an unlink of a use-once receive, in the table and in the wildcard
        list, taken from one cycle before to three cycles after the header of

@@ -105,9 +105,13 @@ set barred_cells [concat [get_lib_cells */*_ASAP7_75t_SL] [get_lib_cells *_FF_*/
 set_dont_use $barred_cells
 # The tree builder takes the gates' clock pins as macro sinks, which it clusters in
 # fours up to 168 um across by default; in run R3 one such branch left its leaf 110 ps
-# late at FF.
+# late at FF. Left to itself it clustered the free registers in tens, which for the
+# 13,624 of run R17 took a seventh level of the H-tree; clusters of up to 20 keep six
+# (trial C4: 465.0 ps of mean insertion at SS where R17 had 479.8, spread 46.6 ps
+# where it had 58.5).
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -clk_nets {clk_core clk_reg} \
-  -sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 30
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 30
 unset_dont_use $barred_cells
 apply_dont_use
 detailed_placement
