@@ -283,7 +283,7 @@ Runs
        messages without payload, twice. Each time the buffer or the list is
        filled, one more message must be aborted with reason 4.
        ``CNT_UNEXPECTED`` and ``CNT_ABORT_RESOURCE`` are checked after each
-       part. Last, six cases around take-backs: a message without payload
+       part. Six cases around take-backs follow: a message without payload
        aborted while all 512 beats are listed, after which a claim and a new
        message must leave the listed payloads intact; aborting frames back to
        back before a claim; a claim whose append is taken 0 to 160 cycles
@@ -292,7 +292,19 @@ Runs
        behind it while a search waits on it; streams of one-beat frames that
        announce payload, after which the buffer must take 512 beats; and a
        core reset at 20 points of a drain, after which the buffer must take
-       512 beats. The list's assertions (outcome of the newest message, no
+       512 beats. Two cases start from 254 listed messages. In the first, a
+       frame of three beats that fails at its end (CRC, ``mac_tuser`` or
+       ``mac_tlast`` one beat early, 33 to 90 bytes) is followed without an
+       idle cycle by two two-beat messages, which must both be listed, the
+       second as the 256th. A 257th message must then be aborted with reason
+       4, and use-once appends for the two must be answered CLAIMED. In the
+       second, a 1,280-byte and an 8-byte message with the same match bits
+       complete the list, and a managed-offset append claims both while
+       ``host_wready`` is low, so that its search holds at the tail. A message
+       sent 1,500 to 2,500 cycles after the append must be listed in the entry
+       that the first claim gave back, each byte of the receive's buffer must
+       be written once, and the list must then be walked whole by later
+       appends. The list's assertions (outcome of the newest message, no
        abort in an allocation cycle, reservation done at each allocation, a
        spare entry at each allocation, a beat queued for every overflow
        write) are checked in every run.

@@ -162,6 +162,9 @@ package rxm_tb_pkg;
     bit trace;
     bit single_writes;
     bit written[longint unsigned];
+    bit [63:0] watched_base;
+    int unsigned watched_size;
+    int unsigned watched_bytes;
     longint w_beats;
     longint aw_count;
     longint errors_injected;
@@ -241,12 +244,21 @@ package rxm_tb_pkg;
 
     function void take_beat(longint cycle, rxm_host_burst burst, bit [255:0] data, bit [31:0] strobe,
                             bit last, longint w_cycle);
+      bit [63:0] offset;
       if (last != (burst.received == burst.beats - 1)) begin
         fail(cycle, $sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %h", last, burst.received,
                               burst.beats, burst.address));
       end
       if (single_writes) begin
         take_single_write(cycle, burst, strobe);
+      end
+
+      // strobed bytes inside the watched range
+      for (int j = 0; j < 32; j++) begin
+        offset = burst.address + 64'(burst.received * 32 + j) - watched_base;
+        if (strobe[j] && offset < watched_size) begin
+          watched_bytes++;
+        end
       end
       model.host_write(burst.id, burst.received, data, strobe, w_cycle, cycle);
       burst.received++;
@@ -3839,6 +3851,217 @@ module rxm_tb;
     close_round(errors_before, "held search", failures);
   endtask
 
+  // 254 listed messages that nothing claims
+  task automatic list_nearly_full(bit [15:0] source, bit [15:0] tag, int unsigned most_bytes,
+                                  ref rxm_message listed[$]);
+    for (int k = 0; k < UNEXPECTED_ENTRIES - 2; k++) begin
+      listed.push_back(new_message(source, {tag, 16'(k), 32'(random.next())}, random.below(most_bytes + 1)));
+      send(listed[k]);
+    end
+    wait_quiet();
+  endtask
+
+  // A frame of three beats as sent takes the 255th entry at its lookup and gives it back when it
+  // fails at its end. Two good messages follow it without an idle cycle, and the second of them
+  // is the 256th message.
+  task automatic space_behind_take_back(int fault, int unsigned length, string label);
+    rxm_message listed[$];
+    rxm_message failing;
+    rxm_message following[2];
+    rxm_message extra;
+    rxm_tb_command claims[2];
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int errors_before;
+    errors_before = total_errors();
+    events_seen.delete();
+    event_cycles.delete();
+    list_nearly_full(16'h0791, 16'h5C10, 2, listed);
+
+    failing = new_message(16'h0792, {16'h5C11, 48'(random.next())}, length, fault);
+    if (fault == FAULT_SHORT) begin
+      failing.short_beats = 3;
+      failing.short_user = 1'b0;
+      failing.build(random.next());
+    end
+    if (failing.beat_count() != 3) begin
+      fail($sformatf("%s: the failing frame has %0d beats, not 3", label, failing.beat_count()));
+      return;
+    end
+    foreach (following[k]) begin
+      following[k] = new_message(16'h0792, {16'h5C12, 16'(k), 32'(random.next())}, random.below(29));
+    end
+    read_space(listed_before, aborted_before);
+    send(failing);
+    send(following[0]);
+    send(following[1]);
+    wait_quiet();
+    expect_space($sformatf("%s, two behind the take-back", label), listed_before, aborted_before, 2, 0);
+    foreach (following[k]) begin
+      if (following[k].aborted) begin
+        fail($sformatf("%s: message %0d of %0d behind the take-back aborted with reason %0d", label,
+                       UNEXPECTED_ENTRIES - 1 + k, UNEXPECTED_ENTRIES, following[k].abort_reason));
+      end
+    end
+    if (total_errors() > errors_before) begin
+      return;
+    end
+
+    // list full
+    extra = new_message(16'h0792, {16'h5C13, 48'(random.next())}, random.below(3));
+    read_space(listed_before, aborted_before);
+    send(extra);
+    wait_quiet();
+    expect_space($sformatf("%s, a 257th message", label), listed_before, aborted_before, 0, 1);
+    if (!extra.aborted) begin
+      fail($sformatf("%s: a 257th message found room in the list", label));
+    end
+
+    foreach (following[k]) begin
+      bit [39:0] address;
+      address = allocate(64, 0);
+      claims[k] = append_command(1'b1, 1'b0, following[k].source, following[k].match_bits, 64'd0, address, 64);
+      issue(claims[k]);
+    end
+    wait_replies();
+    wait_quiet();
+    foreach (following[k]) begin
+      if (reply_status(claims[k]) != APPEND_CLAIMED || !following[k].completion_seen) begin
+        fail($sformatf("%s: append for message %0d answered %0d, completion %0d", label,
+                       UNEXPECTED_ENTRIES - 1 + k, reply_status(claims[k]), following[k].completion_seen));
+      end
+    end
+    if (total_errors() == errors_before) begin
+      sweep_listed(listed, label);
+    end
+  endtask
+
+  task automatic space_last_entries(ref int failures);
+    int faults[3] = '{FAULT_CRC, FAULT_MAC, FAULT_SHORT};
+    int lengths[3][2] = '{'{33, 60}, '{45, 59}, '{68, 90}};
+    string names[3] = '{"bad CRC", "mac_tuser", "early mac_tlast"};
+    int errors_before;
+    errors_before = total_errors();
+    record_events = 1'b1;
+    foreach (faults[f]) begin
+      foreach (lengths[f][j]) begin
+        space_behind_take_back(faults[f], lengths[f][j], $sformatf("256th entry, %s at %0d bytes", names[f],
+                                                                   lengths[f][j]));
+        if (total_errors() > errors_before) begin
+          break;
+        end
+      end
+      if (total_errors() > errors_before) begin
+        break;
+      end
+    end
+    record_events = 1'b0;
+    events_seen.delete();
+    event_cycles.delete();
+    close_round(errors_before, "256th entry behind a take-back", failures);
+  endtask
+
+  // The search of a managed-offset receive claims the first of two messages, whose drain stalls
+  // at the host, and holds at the second, the tail of a full list, until that drain is done. A new
+  // message arrives meanwhile and must take the entry that the first one gave back.
+  task automatic space_tail_claim(int delay, string label);
+    rxm_message listed[$];
+    rxm_message first;
+    rxm_message tail;
+    rxm_message newest;
+    rxm_tb_command command;
+    rxm_tb_command claim;
+    bit [63:0] bits;
+    bit [39:0] buffer;
+    bit [31:0] listed_before;
+    bit [31:0] aborted_before;
+    int errors_before;
+    errors_before = total_errors();
+    events_seen.delete();
+    event_cycles.delete();
+    host.written.delete();
+    list_nearly_full(16'h0793, 16'h5C14, 0, listed);
+    bits = {16'h5C15, 16'(delay), 32'(random.next())};
+    first = new_message(16'h0794, bits, 1280);
+    tail = new_message(16'h0794, bits, 8);
+    send(first);
+    send(tail);
+    wait_quiet();
+    read_space(listed_before, aborted_before);
+
+    // first drain held at the host
+    host.wready_low_from = cycle;
+    host.wready_low_until = cycle + 1000000;
+    buffer = allocate(4000, 0);
+    host.watched_base = 64'(buffer);
+    host.watched_size = 4000;
+    host.watched_bytes = 0;
+    command = append_command(1'b0, 1'b0, first.source, bits, 64'd0, buffer, 4000);
+    issue(command);
+    wait_accepted(command);
+    cycles(delay);
+
+    newest = new_message(16'h0795, {16'h5C16, 16'(delay), 32'(random.next())}, random.below(29));
+    send(newest);
+    wait_frames_sent();
+    cycles(40);
+    if (first.completion_seen) begin
+      fail($sformatf("%s: the first claim completed while host_wready was low", label));
+    end
+    host.wready_low_until = cycle;
+    wait_quiet();
+
+    $display("%s: reply %0d, completions %0d and %0d, %0d bytes written to the buffer", label,
+             reply_status(command), first.completion_seen, tail.completion_seen, host.watched_bytes);
+    if (host.watched_bytes != first.length + tail.length) begin
+      fail($sformatf("%s: %0d bytes written to the buffer at %h, expected %0d, each claimed byte once", label,
+                     host.watched_bytes, buffer, first.length + tail.length));
+    end
+    host.watched_size = 0;
+    if (reply_status(command) != APPEND_POSTED || !first.completion_seen || !tail.completion_seen) begin
+      fail($sformatf("%s: append answered %0d, completions %0d and %0d", label, reply_status(command),
+                     first.completion_seen, tail.completion_seen));
+    end
+    expect_space($sformatf("%s, a message during the drain", label), listed_before, aborted_before, 1, 0);
+    if (total_errors() > errors_before) begin
+      return;
+    end
+
+    claim = append_command(1'b1, 1'b0, newest.source, newest.match_bits, 64'd0, allocate(64, 0), 64);
+    issue(claim);
+    wait_replies(2000);
+    wait_quiet(4000);
+    if (reply_status(claim) != APPEND_CLAIMED || !newest.completion_seen) begin
+      fail($sformatf("%s: append for the message in the freed entry answered %0d, completion %0d", label,
+                     reply_status(claim), newest.completion_seen));
+    end
+    if (command.receive != null && command.receive.live) begin
+      unlink(command.receive.handle);
+      wait_quiet(4000);
+    end
+    if (total_errors() == errors_before) begin
+      sweep_listed(listed, label);
+    end
+  endtask
+
+  task automatic space_full_tail(ref int failures);
+    int errors_before;
+    errors_before = total_errors();
+    record_events = 1'b1;
+    host.single_writes = 1'b1;
+    for (int delay = 1500; delay <= 2500; delay += 500) begin
+      space_tail_claim(delay, $sformatf("tail of a full list, %0d cycles", delay));
+      if (total_errors() > errors_before) begin
+        break;
+      end
+    end
+    host.single_writes = 1'b0;
+    record_events = 1'b0;
+    events_seen.delete();
+    event_cycles.delete();
+    close_round(errors_before, "claim of the tail of a full list", failures);
+  endtask
+
   task automatic test_unexpected_space();
     int failures;
     int errors_before;
@@ -3892,8 +4115,12 @@ module rxm_tb;
     errors_before = total_errors();
     links_reset_in_drain();
     close_round(errors_before, "reset during a drain", failures);
+    begin_case("256th entry behind a take-back");
+    space_last_entries(failures);
+    begin_case("claim of the tail of a full list");
+    space_full_tail(failures);
     check_counters();
-    $display("unexpected space: %0d of 17 cases failed", failures);
+    $display("unexpected space: %0d of 19 cases failed", failures);
   endtask
 
   // An unlink of a use-once receive against the header of a two-beat message that consumes it.
