@@ -70,6 +70,7 @@
       "+test=errors",
       "+test=registers",
       "+test=unexpected_space",
+      "+test=full_list +seed=3",
       "+test=contention",
       "+test=register_race"
     ]

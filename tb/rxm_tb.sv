@@ -4734,6 +4734,620 @@ module rxm_tb;
   endtask
 
 
+  // full unexpected list under random traffic
+  localparam bit [15:0] FULL_LISTED_TAG = 16'hF1A5;
+  localparam bit [15:0] FULL_POSTED_TAG = 16'hF1A6;
+  localparam int FULL_GROUPS = 40;
+  localparam int FULL_PHASES = 10;
+  localparam int FULL_BURSTS = 260;
+  localparam int APPEND_WAIT_LIMIT = 10000;
+
+  rxm_message full_stretch[$];
+  rxm_message matched_sent[$];
+  rxm_message last_listed;
+  rxm_receive claimers[int];
+  rxm_receive unlink_target;
+  bit full_running = 1'b0;
+  bit traffic_done = 1'b0;
+  int full_mode;
+  int full_fault_percent;
+  int full_overrun_percent;
+  longint wready_low_total = 0;
+  longint append_wait_most = 0;
+  longint cycles_full = 0;
+  longint cycles_nearly_full = 0;
+  longint cycles_beats_full = 0;
+  int resource_checked = 0;
+  int full_claims = 0;
+  int full_unlinks = 0;
+  int full_stalls = 0;
+
+  // no live, queued or unanswered receive takes these bits
+  function automatic bit free_key(bit [15:0] source, bit [63:0] bits);
+    rxm_receive pending_receives[$];
+    if (matches_live(source, bits)) begin
+      return 1'b0;
+    end
+    queued_receives(pending_receives);
+    foreach (model.commands[i]) begin
+      if (model.commands[i].opcode == OP_APPEND) begin
+        pending_receives.push_back(model.commands[i].receive);
+      end
+    end
+    foreach (pending_receives[i]) begin
+      if (pending_receives[i].accepts(source, bits)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a frame queued or on its way that a receive would take, other than one already listed
+  function automatic bit unlisted_match(rxm_receive probe);
+    rxm_message coming[$];
+    coming = frames;
+    if (mac_message != null) begin
+      coming.push_back(mac_message);
+    end
+    foreach (taken_messages[i]) begin
+      if (!taken_messages[i].ended) begin
+        coming.push_back(taken_messages[i]);
+      end
+    end
+    foreach (coming[i]) begin
+      if (probe.accepts(coming[i].source, coming[i].match_bits) &&
+          !(coming[i].looked_up && coming[i].unexpected && coming[i].winner == null)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // one wildcard entry stays free for the sweep, and every unanswered append may take a place
+  function automatic bit append_room(bit [63:0] bits, bit [63:0] ignore);
+    int unanswered;
+    unanswered = unanswered_appends();
+    if (ignore != 0 || model.set_live(set_hash(bits, model.seed), null) + unanswered >= WAY_COUNT) begin
+      if (model.wildcard_live(null) + unanswered + 1 >= model.wildcard_depth) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit stall_near();
+    return cycle <= host.wready_low_until + 64;
+  endfunction
+
+  function automatic bit matched_in_flight();
+    while (matched_sent.size() > 0 && matched_sent[0].ended) begin
+      void'(matched_sent.pop_front());
+    end
+    return matched_sent.size() > 0;
+  endfunction
+
+  function automatic int unexpected_length();
+    int choice;
+    choice = random.below(100);
+    case (full_mode)
+      0: begin
+        if (choice < 50) begin
+          return 0;
+        end
+        return (choice < 90) ? random.between(1, 28) : random.between(29, 96);
+      end
+      1: begin
+        if (choice < 40) begin
+          return random.between(700, 2048);
+        end
+        return (choice < 70) ? random.below(29) : random.between(29, 400);
+      end
+      default: begin
+        if (choice < 10) begin
+          return random.between(500, 2048);
+        end
+        return (choice < 70) ? random.below(29) : random.between(29, 300);
+      end
+    endcase
+  endfunction
+
+  task automatic full_unexpected(int gap);
+    rxm_message message;
+    bit [15:0] source;
+    bit [63:0] bits;
+    bit twin;
+    twin = last_listed != null && random.chance(30);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (twin && attempt == 0) begin
+        source = last_listed.source;
+        bits = last_listed.match_bits;
+      end else begin
+        source = source_pool[random.below(4)];
+        bits = {FULL_LISTED_TAG, 16'(random.below(FULL_GROUPS)), 32'(random.next())};
+      end
+      if (free_key(source, bits) && model.message_allowed(source, bits) && !shares_receive(source, bits)) begin
+        message = new_message(source, bits, unexpected_length());
+        send(message, gap);
+        full_stretch.push_back(message);
+        last_listed = message;
+        return;
+      end
+    end
+  endtask
+
+  // Failed frames mostly have three beats or more, so that they are listed and taken back.
+  task automatic full_failing(int gap);
+    rxm_message message;
+    bit [15:0] source;
+    bit [63:0] bits;
+    int unsigned length;
+    source = source_pool[random.below(4)];
+    bits = {FULL_LISTED_TAG, 16'(random.below(FULL_GROUPS)), 32'(random.next())};
+    if (!free_key(source, bits) || !model.message_allowed(source, bits)) begin
+      return;
+    end
+    length = random.chance(70) ? random.between(33, 120) : random.below(2049);
+    if (random.chance(12)) begin
+      message = header_only(source, bits, length);
+    end else begin
+      message = new_message(source, bits, length, random.between(FAULT_MAC, FAULT_KEEP_LESS));
+    end
+    send(message, gap);
+    full_stretch.push_back(message);
+  endtask
+
+  // a fault-free message to a posted receive, never near a host_wready stall
+  task automatic full_matched(int gap);
+    rxm_receive found[$];
+    rxm_receive target;
+    rxm_message message;
+    if (stall_near()) begin
+      return;
+    end
+    foreach (model.receives[i]) begin
+      rxm_receive receive;
+      receive = model.receives[i];
+      if (receive.live && receive.handle >= 0 && receive.match_bits[63:48] == FULL_POSTED_TAG &&
+          !receive.unlink_outstanding && receive != unlink_target && receive.pending == 0 &&
+          receive.unresolved == 0) begin
+        found.push_back(receive);
+      end
+    end
+    if (found.size() == 0) begin
+      return;
+    end
+    target = found[random.below(found.size())];
+    message = message_for(target, random.below(601));
+    if (!model.message_allowed(message.source, message.match_bits) ||
+        shares_receive(message.source, message.match_bits)) begin
+      return;
+    end
+    send(message, gap);
+    full_stretch.push_back(message);
+    matched_sent.push_back(message);
+  endtask
+
+  // A frame of three or four beats that fails at its end is taken back after its lookup, and
+  // short messages follow it without an idle cycle.
+  task automatic full_take_back();
+    rxm_message message;
+    bit [15:0] source;
+    bit [63:0] bits;
+    int fault;
+    source = source_pool[random.below(4)];
+    bits = {FULL_LISTED_TAG, 16'(random.below(FULL_GROUPS)), 32'(random.next())};
+    if (!free_key(source, bits) || !model.message_allowed(source, bits)) begin
+      return;
+    end
+    case (random.below(3))
+      0: fault = FAULT_CRC;
+      1: fault = FAULT_MAC;
+      default: fault = FAULT_SHORT;
+    endcase
+    message = new_message(source, bits, (fault == FAULT_SHORT) ? random.between(61, 90) : random.between(33, 90), fault);
+    if (fault == FAULT_SHORT) begin
+      message.short_beats = 3;
+      message.short_user = random.chance(30);
+      message.build(random.next());
+    end
+    send(message);
+    full_stretch.push_back(message);
+    repeat (random.between(2, 4)) begin
+      source = source_pool[random.below(4)];
+      bits = {FULL_LISTED_TAG, 16'(random.below(FULL_GROUPS)), 32'(random.next())};
+      if (free_key(source, bits) && model.message_allowed(source, bits)) begin
+        message = new_message(source, bits, random.below(29));
+        send(message);
+        full_stretch.push_back(message);
+        last_listed = message;
+      end
+    end
+  endtask
+
+  // bursts of frames back to back, slower once the list or the buffer is nearly full
+  task automatic full_traffic(int bursts);
+    for (int burst = 0; burst < bursts; burst++) begin
+      bit near;
+      int count;
+      near = model.unexpected.size() >= UNEXPECTED_ENTRIES - 4 ||
+             model.unexpected_beats() >= OVERFLOW_BEATS - 24;
+      count = random.between(1, near ? 3 : 8);
+      if (model.unexpected.size() >= UNEXPECTED_ENTRIES - 6 && model.unexpected.size() < UNEXPECTED_ENTRIES &&
+          random.chance(40)) begin
+        full_take_back();
+        count = 0;
+      end
+      for (int k = 0; k < count; k++) begin
+        int gap;
+        int choice;
+        gap = random.chance(80) ? 0 : random.between(1, 4);
+        choice = random.below(100);
+        if ((k == 0 && random.chance(20)) || choice < full_fault_percent) begin
+          full_failing(gap);
+        end else if (choice < full_fault_percent + 10) begin
+          full_matched(gap);
+        end else begin
+          full_unexpected(gap);
+        end
+      end
+      while (frames.size() > 2) begin
+        cycles(1);
+      end
+      if (near && !random.chance(full_overrun_percent)) begin
+        cycles(random.between(10, 80));
+      end else begin
+        cycles(random.below(6));
+      end
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // an append that claims listed messages: at the head, at the tail or anywhere, use-once or
+  // managed-offset, exact or for a group of match bits
+  task automatic full_claim();
+    rxm_message target;
+    rxm_receive probe;
+    rxm_receive pending_receives[$];
+    int index;
+    int place;
+    int kind;
+    int unsigned length;
+    int count;
+    bit twin_claim;
+    count = model.unexpected.size();
+    if (count == 0) begin
+      return;
+    end
+    twin_claim = 1'b0;
+    place = random.below(4);
+    if (count >= 2) begin
+      if (model.unexpected[count - 2].match_bits == model.unexpected[count - 1].match_bits && random.chance(50)) begin
+        place = 1;
+      end
+    end
+    case (place)
+      0: index = 0;
+      1: index = count - 1;
+      default: index = random.below(count);
+    endcase
+    target = model.unexpected[index];
+    if (!target.will_commit() || target.open || target.match_bits[63:48] != FULL_LISTED_TAG) begin
+      return;
+    end
+    queued_receives(pending_receives);
+    foreach (model.commands[i]) begin
+      if (model.commands[i].opcode == OP_APPEND) begin
+        pending_receives.push_back(model.commands[i].receive);
+      end
+    end
+    foreach (pending_receives[i]) begin
+      if (pending_receives[i].accepts(target.source, target.match_bits)) begin
+        return;
+      end
+    end
+
+    // a tail listed right behind its twin is claimed with it
+    kind = random.below(4);
+    if (place == 1 && count >= 2 && random.chance(70)) begin
+      if (model.unexpected[count - 2].match_bits == target.match_bits &&
+          model.unexpected[count - 2].source == target.source) begin
+        kind = 2;
+        twin_claim = 1'b1;
+      end
+    end
+    probe = new;
+    probe.use_once = kind < 2;
+    probe.any_source = random.chance(15);
+    probe.source = target.source;
+    probe.match_bits = target.match_bits;
+    probe.ignore_bits = kind[0] ? 64'h0000_0000_FFFF_FFFF : 64'd0;
+    if (probe.ignore_bits != 0) begin
+      probe.match_bits[31:0] = 32'(random.next());
+    end
+
+    // the buffer takes every byte, since a drain that walks beats it does not read gives them
+    // back after its completion
+    length = 0;
+    foreach (model.unexpected[i]) begin
+      rxm_message listed;
+      listed = model.unexpected[i];
+      if (probe.accepts(listed.source, listed.match_bits) && listed.will_commit()) begin
+        if (probe.use_once) begin
+          length = (listed.length > length) ? listed.length : length;
+        end else begin
+          length += listed.length;
+        end
+      end
+    end
+    length += random.below(64);
+    if (!probe.use_once) begin
+      length += 32;
+    end
+    if (unlisted_match(probe) || !append_room(probe.match_bits, probe.ignore_bits) ||
+        !model.append_allowed(probe.any_source, probe.source, probe.match_bits, probe.ignore_bits)) begin
+      return;
+    end
+    issue(append_command(probe.use_once, probe.any_source, probe.source, probe.match_bits, probe.ignore_bits,
+                         allocate(length, random.below(64)), length));
+    full_claims++;
+
+    // Drain held at the host. The search reaches its message after up to two cycles for each
+    // entry ahead of it, so the stall starts at a random point of that walk.
+    if (random.chance(twin_claim ? 70 : 40) && !stall_near() && !matched_in_flight()) begin
+      host.wready_low_from = cycle + random.below(2 * index + 60);
+      host.wready_low_until = host.wready_low_from + random.between(20, 400);
+      full_stalls++;
+    end
+  endtask
+
+  // a receive for matched traffic, in the table or the wildcard list
+  task automatic full_post();
+    rxm_receive probe;
+    int unsigned length;
+    probe = new;
+    probe.use_once = random.chance(50);
+    probe.any_source = random.chance(20);
+    probe.source = source_pool[random.below(4)];
+    probe.match_bits = {FULL_POSTED_TAG, 16'(random.below(16)), 32'(random.next())};
+    probe.ignore_bits = random.chance(25) ? 64'h0000_0000_FFFF_FFFF : 64'd0;
+    length = probe.use_once ? random.between(64, 2048) : random.between(256, 8192);
+    if (unlisted_match(probe) || !append_room(probe.match_bits, probe.ignore_bits) ||
+        !model.append_allowed(probe.any_source, probe.source, probe.match_bits, probe.ignore_bits)) begin
+      return;
+    end
+    issue(append_command(probe.use_once, probe.any_source, probe.source, probe.match_bits, probe.ignore_bits,
+                         allocate(length, random.below(4096)), length));
+  endtask
+
+  // an unlink of a posted receive that no frame on its way can meet
+  task automatic full_unlink();
+    rxm_receive found[$];
+    rxm_receive target;
+    foreach (model.receives[i]) begin
+      rxm_receive receive;
+      receive = model.receives[i];
+      if (receive.live && receive.handle >= 0 && !receive.unlink_outstanding && receive.pending == 0 &&
+          receive.unresolved == 0 && !receive.may_be_claimed && !unlisted_match(receive)) begin
+        found.push_back(receive);
+        if (receive.in_wildcard()) begin
+          found.push_back(receive);
+          found.push_back(receive);
+        end
+      end
+    end
+    if (found.size() == 0) begin
+      return;
+    end
+    target = found[random.below(found.size())];
+    unlink_target = target;
+    issue(unlink_command(target.handle));
+    wait_replies();
+    unlink_target = null;
+    full_unlinks++;
+  endtask
+
+  task automatic full_commands();
+    while (!traffic_done) begin
+      int choice;
+      choice = random.below(100);
+      if (choice < 62) begin
+        full_claim();
+      end else if (choice < 74) begin
+        full_post();
+      end else begin
+        full_unlink();
+      end
+      while (command_queue.size() > 0) begin
+        cycles(1);
+      end
+      cycles(random.below(40));
+    end
+  endtask
+
+  // Replies of appends, claims for the end checks, and how long the list stays full. An append
+  // is carried out once the commands ahead of it are answered, and a drain held by host_wready
+  // may hold its search, so the wait is counted from there and without the stalled cycles.
+  task automatic full_monitor();
+    rxm_command served;
+    longint served_from;
+    longint low_from;
+    served = null;
+    served_from = 0;
+    low_from = 0;
+    while (full_running) begin
+      cycles(1);
+      if (!host_wready) begin
+        wready_low_total++;
+      end
+      if (model.unexpected.size() >= UNEXPECTED_ENTRIES) begin
+        cycles_full++;
+      end
+      if (model.unexpected.size() >= UNEXPECTED_ENTRIES - 8) begin
+        cycles_nearly_full++;
+      end
+      if (cycle % 16 == 0 && model.unexpected_beats() >= OVERFLOW_BEATS - 32) begin
+        cycles_beats_full += 16;
+      end
+      foreach (model.jobs[i]) begin
+        if (model.jobs[i].drain && !claimers.exists(model.jobs[i].message.serial)) begin
+          claimers[model.jobs[i].message.serial] = model.jobs[i].receive;
+        end
+      end
+      if (model.commands.size() == 0) begin
+        served = null;
+      end else if (model.commands[0] != served) begin
+        served = model.commands[0];
+        served_from = cycle;
+        low_from = wready_low_total;
+      end
+      if (served != null && served.opcode == OP_APPEND) begin
+        longint waited;
+        waited = cycle - served_from - (wready_low_total - low_from);
+        if (waited > append_wait_most) begin
+          append_wait_most = waited;
+        end
+        // every later command waits behind a search that does not end
+        if (waited > APPEND_WAIT_LIMIT) begin
+          fail($sformatf("append tag %0d not answered %0d cycles after the command ahead of it, %0d listed",
+                         served.tag, APPEND_WAIT_LIMIT, model.unexpected.size()));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  // A message that is not a failed frame holds its entry from its lookup until the reply of the
+  // append that claimed it, and its beats until its completion. A failed frame holds nothing for
+  // a later header, because its outcome comes before that header's allocation.
+  function automatic bit holds_space(rxm_message message);
+    if (!message.looked_up || !message.will_commit() || message.capacity_abort) begin
+      return 1'b0;
+    end
+    if (message.aborted && message.abort_reason == REASON_RESOURCE) begin
+      return 1'b0;
+    end
+    return message.racy || (message.unexpected && message.winner == null);
+  endfunction
+
+  function automatic longint beats_release(rxm_message message);
+    return message.released ? message.release_cycle : longint'(64'h3FFF_FFFF_FFFF_FFFF);
+  endfunction
+
+  function automatic longint entry_release(rxm_message message);
+    longint freed;
+    freed = beats_release(message);
+    if (claimers.exists(message.serial)) begin
+      if (claimers[message.serial].reply_cycle >= 0 && claimers[message.serial].reply_cycle < freed) begin
+        freed = claimers[message.serial].reply_cycle;
+      end
+    end
+    return freed;
+  endfunction
+
+  // no resource abort while an entry and the message's beats are free for RELEASE_CYCLES
+  function automatic void check_resource_aborts(rxm_message stretch[$]);
+    rxm_message holders[$];
+    foreach (stretch[i]) begin
+      if (holds_space(stretch[i])) begin
+        holders.push_back(stretch[i]);
+      end
+    end
+    foreach (stretch[x]) begin
+      rxm_message message;
+      int entries;
+      int beats;
+      message = stretch[x];
+      if (!message.aborted || message.abort_reason != REASON_RESOURCE || !message.unexpected || message.racy ||
+          !message.will_commit() || message.winner != null) begin
+        continue;
+      end
+      resource_checked++;
+      entries = 0;
+      beats = 0;
+      foreach (holders[m]) begin
+        if (holders[m].header_cycle >= message.header_cycle) begin
+          break;
+        end
+        if (entry_release(holders[m]) + RELEASE_CYCLES >= message.header_cycle) begin
+          entries++;
+        end
+        if (beats_release(holders[m]) + RELEASE_CYCLES >= message.header_cycle) begin
+          beats += payload_beats(holders[m]);
+        end
+      end
+      if (entries < UNEXPECTED_ENTRIES && beats + payload_beats(message) <= OVERFLOW_BEATS) begin
+        fail($sformatf("%s with header at %0d aborted for resource, but at most %0d entries and %0d beats were held",
+                       message.describe(), message.header_cycle, entries, beats));
+      end
+    end
+  endfunction
+
+  task automatic full_phase(int phase);
+    rxm_message stretch[$];
+    full_mode = random.below(3);
+    full_fault_percent = random.between(5, 20);
+    full_overrun_percent = random.between(10, 60);
+    $display("[%0d] full list phase %0d: mode %0d, faults %0d%%, overrun %0d%%, %0d listed, %0d beats", cycle,
+             phase, full_mode, full_fault_percent, full_overrun_percent, model.unexpected.size(),
+             model.unexpected_beats());
+    full_stretch.delete();
+    foreach (model.unexpected[i]) begin
+      full_stretch.push_back(model.unexpected[i]);
+    end
+    traffic_done = 1'b0;
+    fork
+      full_traffic(FULL_BURSTS);
+      full_commands();
+    join
+    wait_frames_sent();
+    wait_replies();
+    wait_quiet();
+    stretch = full_stretch;
+    check_resource_aborts(stretch);
+    host.written.delete();
+    if (phase % 3 == 2) begin
+      check_counters();
+    end
+  endtask
+
+  // every listed message claimed by one sweep, then the emptied list and buffer filled again
+  task automatic full_finish();
+    rxm_message listed[$];
+    unlink_all();
+    listed = model.unexpected;
+    $display("[%0d] full list: sweep of %0d listed messages, %0d beats", cycle, listed.size(),
+             model.unexpected_beats());
+    sweep_listed(listed, "full list");
+    if (model.unexpected.size() != 0) begin
+      fail($sformatf("full list: %0d messages still listed after the sweep", model.unexpected.size()));
+    end
+    fill_space("full list, after the sweep", 1'b1);
+    check_counters();
+  endtask
+
+  task automatic test_full_list();
+    cycle_limit = 400000;
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      source_pool[i] = 16'(random.next());
+    end
+    full_running = 1'b1;
+    fork
+      full_monitor();
+      begin
+        for (int phase = 0; phase < FULL_PHASES; phase++) begin
+          full_phase(phase);
+        end
+        full_finish();
+        full_running = 1'b0;
+      end
+    join
+    $display("full list: %0d cycles at 256 entries, %0d at 248 or more, about %0d with 480 beats or more",
+             cycles_full, cycles_nearly_full, cycles_beats_full);
+    $display("full list: %0d claims, %0d unlinks, %0d host_wready stalls, longest append %0d cycles, %0d resource aborts checked against the space held",
+             full_claims, full_unlinks, full_stalls, append_wait_most, resource_checked);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -4758,6 +5372,7 @@ module rxm_tb;
       "register_race": test_register_race();
       "unlink_race": test_unlink_race();
       "write_back_overflow": test_write_back_overflow();
+      "full_list": test_full_list();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
