@@ -70,7 +70,6 @@
       "+test=errors",
       "+test=registers",
       "+test=unexpected_space",
-      "+test=full_list +seed=3",
       "+test=contention",
       "+test=register_race"
     ]

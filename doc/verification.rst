@@ -182,8 +182,9 @@ message is sent while the event port stalls, and the unexpected list is kept
 below 150 entries and 300 beats between sweeps, which claim every entry with
 one receive matching all messages.
 
-The ``full_list`` run keeps the list full instead and follows the same
-rules, with two more. A message that a posted receive matches is sent only
+The random traffic at a full list, the last case of ``unexpected_space``
+(and ``+test=full_list`` alone, for sweeps of ``+seed``), keeps the list full
+instead and follows the same rules, with two more. A message that a posted receive matches is sent only
 while ``host_wready`` is high and will stay high, and an unlink is issued during
 traffic only when no frame on its way matches the receive.
 
@@ -309,33 +310,31 @@ Runs
        sent 1,500 to 2,500 cycles after the append must be listed in the entry
        that the first claim gave back, each byte of the receive's buffer must
        be written once, and the list must then be walked whole by later
-       appends. The list's assertions (outcome of the newest message, no
+       appends. Last come ten phases of random traffic that hold the
+       unexpected list at 248 entries or more for most of the case and the
+       overflow buffer often above 480 beats. Messages of 0 to 2,048 bytes
+       that match no receive are mostly short in some phases and long in
+       others, and some repeat the match bits of the one before. Failing
+       frames (CRC, ``mac_tuser``, ``mac_tlast`` early or late,
+       ``mac_tkeep``, a header alone) come back to back with good ones, and
+       near a full list a frame of three or four beats that fails at its end
+       is followed by two to four short messages. Appends claim the head, the
+       tail or any listed message, use-once or managed-offset, exact or for a
+       group of match bits, and the two newest messages together when they
+       share their bits. ``host_wready`` is held low for 20 to 400 cycles
+       during drains. Posted receives take matched messages away from those
+       stalls and are unlinked. Each resource abort of a fault-free
+       unexpected message is checked against the space that earlier messages
+       can hold: an entry until the reply of the append that claimed it,
+       beats until the completion, each for ``RELEASE_CYCLES`` more, and
+       nothing for a failed frame. Each append must be answered within 10,000
+       cycles of the reply ahead of it, not counting cycles with
+       ``host_wready`` low. At the end one sweep must claim every listed
+       message, and the emptied list must take 512 beats and 256 messages.
+       Counters are checked every third phase. The list's assertions (outcome of the newest message, no
        abort in an allocation cycle, reservation done at each allocation, a
        spare entry at each allocation, a beat queued for every overflow
        write) are checked in every run.
-   * - ``+test=full_list +seed=3``
-     - ten phases of random traffic that hold the unexpected list at 248
-       entries or more for most of the run and the overflow buffer often
-       above 480 beats. Messages of 0 to 2,048 bytes that match no receive
-       are mostly short in some phases and long in others, and some repeat
-       the match bits of the one before. Failing frames (CRC, ``mac_tuser``,
-       ``mac_tlast`` early or late, ``mac_tkeep``, a header alone) come back
-       to back with good ones, and near a full list a frame of three or four
-       beats that fails at its end is followed by two to four short
-       messages.
-       Appends claim the head, the tail or any listed message, use-once or
-       managed-offset, exact or for a group of match bits, and the two newest
-       messages together when they share their bits. ``host_wready`` is held
-       low for 20 to 400 cycles during drains. Posted receives take matched
-       messages away from those stalls and are unlinked. Each resource abort
-       of a fault-free unexpected message is checked against the space that
-       earlier messages can hold: an entry until the reply of the append that
-       claimed it, beats until the completion, each for ``RELEASE_CYCLES``
-       more, and nothing for a failed frame. Each append must be answered
-       within 10,000 cycles of the reply ahead of it, not counting cycles with
-       ``host_wready`` low. At the end one sweep must claim every listed
-       message, and the emptied list must take 512 beats and 256 messages.
-       Counters are checked every third phase.
    * - ``+test=contention``
      - an unlink of a use-once receive, in the table and in the wildcard
        list, taken from one cycle before to three cycles after the header of

@@ -4065,7 +4065,7 @@ module rxm_tb;
   task automatic test_unexpected_space();
     int failures;
     int errors_before;
-    cycle_limit = 200000;
+    cycle_limit = 400000;
     failures = 0;
     bring_up();
     begin_case("claims out of arrival order");
@@ -4120,7 +4120,11 @@ module rxm_tb;
     begin_case("claim of the tail of a full list");
     space_full_tail(failures);
     check_counters();
-    $display("unexpected space: %0d of 19 cases failed", failures);
+    begin_case("random traffic at a full list");
+    errors_before = total_errors();
+    full_list_traffic();
+    close_round(errors_before, "random traffic at a full list", failures);
+    $display("unexpected space: %0d of 20 cases failed", failures);
   endtask
 
   // An unlink of a use-once receive against the header of a two-beat message that consumes it.
@@ -5325,9 +5329,7 @@ module rxm_tb;
     check_counters();
   endtask
 
-  task automatic test_full_list();
-    cycle_limit = 400000;
-    bring_up();
+  task automatic full_list_traffic();
     for (int i = 0; i < 4; i++) begin
       source_pool[i] = 16'(random.next());
     end
@@ -5346,6 +5348,12 @@ module rxm_tb;
              cycles_full, cycles_nearly_full, cycles_beats_full);
     $display("full list: %0d claims, %0d unlinks, %0d host_wready stalls, longest append %0d cycles, %0d resource aborts checked against the space held",
              full_claims, full_unlinks, full_stalls, append_wait_most, resource_checked);
+  endtask
+
+  task automatic test_full_list();
+    cycle_limit = 400000;
+    bring_up();
+    full_list_traffic();
   endtask
 
   initial begin
