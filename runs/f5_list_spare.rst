@@ -60,25 +60,37 @@ Checks
 ------
 
 ``signoff run signoff/rxm.toml --only lock,design,bench,coverage,mutants`` at
-commit fc43bc1:
+commit c84753f, where ``unexpected_space`` also runs random traffic that
+holds the list at 248 entries or more for most of its last case (about 83,000
+of its 246,000 cycles, 29,000 of them at 256):
 
 ::
 
-  PASS  bench        16 of 16 items passed, 140 s
-  PASS  coverage     7 of 7 items passed, 151 s
-  PASS  mutants      2 of 2 items passed, 400 s
-  lines 99.678 % (at least 90), 1859 of 1865 covered
-  branches 99.363 % (at least 90), 780 of 785 covered
+  PASS  design       14 of 14 items passed, 14 s
+  PASS  bench        16 of 16 items passed, 160 s
+  PASS  coverage     7 of 7 items passed, 176 s
+  PASS  mutants      2 of 2 items passed, 434 s
+  lines 99.893 % (at least 90), 1863 of 1865 covered
+  branches 99.618 % (at least 90), 782 of 785 covered
   all 93.333 % (at least 85), 28 of 30 caught
   control 100 % (at least 70), 20 of 20 caught
 
-The survivors are the two of F3 and F4. The uncovered points are those of F4
-and one new branch, the held link's copy of a write. Because an entry unlinked
-from a full list refills the spare in the unlink's own cycle, the tail's relink
-is written in the next cycle, before the search can read again, and a refill
-from the offered entry follows an unlink too. So by this order no relink meets a
-search that reads or holds. The copy keeps the held link equal to its SRAM
-word should that order change, and no run reaches it.
+The survivors are the two of F3 and F4. The walker's resume at the spare
+after the list was full is now reached, by the full-list traffic, and the
+mutant on bit 2 of it still survives. Of the uncovered points, two are those of
+F4 (the rollback of a message without beats and the walker's wait in its
+unlink state), and the third is the held link's copy of a write. Because an
+entry unlinked from a full list refills the spare in the unlink's own cycle,
+the tail's relink is written in the next cycle, before the search can read
+again, and a refill from the offered entry follows an unlink too. So by this
+order no relink meets a search that reads or holds. The copy keeps the held
+link equal to its SRAM word should that order change, and no run reaches it.
+
+The random traffic alone (``+test=full_list``) passed seeds 1 to 30 in 2.7 to
+4.2 s each. With the list of commit 2e4ce81, seeds 1 to 24 failed in the
+runs of this bench on that RTL, most of them on messages behind a take-back that were
+aborted for resource while an entry was free, and seeds 16 and 17 on an
+append that was not answered within 6,000 cycles of the command ahead of it.
 
 Size
 ----

@@ -380,6 +380,29 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 25,997
      - 181,441
 
+   * - C4
+     - 82ad031 with register clusters of up to 20, tree stage on R17's
+       placed database
+     - clock tree; mean insertion 463.9 ps at SS, spread 47.5 ps at SS,
+       SRAM advance at FF at least 76.2 ps
+     - +7.3
+     - 0.0
+     - -10.7
+     - not run
+     - not run
+     - 25,675
+     - 180,300
+   * - R18
+     - 82ad031 (RTL) and 5784805 (flow), ``make gds``, the list's spare mend
+     - R18_STAGE
+     - R18_WNS
+     - R18_TNS
+     - R18_HOLD
+     - R18_OVF
+     - not run
+     - R18_AREA
+     - R18_CELLS
+
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
 :doc:`r2_frozen_rtl`, :doc:`r3_mended_synthesis`, :doc:`r4_gate_clusters`,
@@ -392,7 +415,8 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 :doc:`b4_b0_on_e1` (B4), :doc:`e2_a0_eco_mend` (E2), :doc:`b5_b0_on_e2` (B5),
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
 :doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16),
-:doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages), :doc:`r17_reworked_rtl` (R17).
+:doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages), :doc:`r17_reworked_rtl` (R17 and trial C4),
+:doc:`f5_list_spare` (the list's spare entry and held link), :doc:`r18_list_spare` (R18).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, as written by ``signoff run --record``: A0's rows from run R16,

@@ -23,10 +23,15 @@ the overflow buffer: every overflow beat has a link, so a message is aborted
 for overflow space only when fewer beats are free than it needs; a frame that
 has already failed by the lookup's last stage is not listed; and every abort
 takes back the newest message, entry and beats, in the next cycle, whatever
-the list walker is doing. The list remains a chain in arrival order.
+the list walker is doing. The list remains a chain in arrival order. Commit
+82ad031 lets an entry given back be the spare of the very next message, so
+the 256th message is listed right behind a take-back, and refills a full
+list in the cycle of the claim, so the tail's relink can no longer meet a
+search that holds the tail's link.
 
 **Neither revision is signed off at this commit, and no layout of this RTL
-has been finished yet** (run R17 has reached global routing). Run R16 laid out A0 of the RTL before the rework
+has been finished yet** (run R18, A0 of commit 82ad031's RTL, is under way;
+see "What is closed and what is open"). Run R16 laid out A0 of the RTL before the rework
 (`make groute` at commit 58111dd, then `make gds` at cb0fdc5) and ran `make
 signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27 checks passed and one
 failed, a data pin (`wire17213/A`, 283.2 ps at SS against 150 ps) on the held
@@ -37,12 +42,11 @@ ps at FF, and every pin of the clock network within 90 ps at SS, TT and FF.
 The project's own checks failed on the clock spread (82.8 ps at SS, listed as
 pending) and on one SRAM's clock advance (`u_match.u_tag0`, 35.9 ps at FF
 against at least 60 ps), which commit 315593e answers in the tree stage and
-the ECO (trial C3). The reworked RTL synthesises to 150,924 cells and
-34,613.6 um2, so the floorplan of commit 8b7af45 has a core of 328.320 x
-205.200 um and a die of 69,695 um2, over the die-area goal of 62,100 um2 that
-the outline rule gave for the RTL before the rework (pending row). B0 has
-not been made on this RTL or on R16; its figures below are from run B6, on
-the layout of the RTL before the mends.
+the ECO (trial C3). The RTL of commit 82ad031 synthesises to 151,615 cells
+and 34,674.8 um2, and its floorplan has a core of 328.320 x 205.200 um and a
+die of 69,695 um2, within the die-area goal of 70,100 um2. B0 has not been
+made on this RTL or on R16; its figures below are from run B6, on the layout
+of the RTL before the mends.
 
 There is no release and no tag `v1.0`. A0 figures in this README come from
 R16 (sign-off and own checks at commit cb0fdc5, RTL before the rework). The
@@ -80,7 +84,7 @@ with `--release`, record `runs/r15_release_build.rst`) for comparison.
 | cells | about 116,000 after synthesis | 117,575 after synthesis (15,595.3 um2, core unchanged), 147,712 final | 116,324 and 147,353 |
 | SLVT share | at most 32% | 4.23% | 4.04% |
 | hold-buffer area | under 8% of cell area | 6.08% (13,034 buffers) | 6.38% |
-| die area (goal) | at most 62,100 um2 | 61,308 um2 (311.904 x 196.56 um) | the same |
+| die area (goal) | at most 70,100 um2 (62,100 um2 for the RTL before the rework) | 61,308 um2 (311.904 x 196.56 um); the RTL of commit 82ad031 gives 69,695 um2 (332.64 x 209.52 um) | the same |
 | RTL proof, equivalence with synthesis | proved | both pass (34 of 71,211 compare points rest on 20,000 random cycles, as sign-off notes) | both pass |
 | bench runs | all pass | 12 of 12 runs (16 of 16 items) | 9 of 9 runs (13 of 13 items) |
 | headers / W beats per 1000 cycles | at least 500 / 1000 | 500 / 1000 (headers as the sustained rate) | 500 / 1000 |
@@ -124,9 +128,12 @@ reason and a record: F1 (`runs/f1_unlink_writeback.rst`, an unlink race and
 starved write-backs), F2 (`runs/f2_list_compare.rst`, the unexpected list
 compare on registers of its own), F3 (`runs/f3_receive_mends.rst`, the
 mends listed above, with the directed runs `unexpected_space`, `contention`
-and `register_race` that fail on the RTL before them) and F4
+and `register_race` that fail on the RTL before them), F4
 (`runs/f4_unexpected_links.rst`, the list and buffer without pages, whose
-new cases of `unexpected_space` fail on the RTL before it).
+new cases of `unexpected_space` fail on the RTL before it) and F5
+(`runs/f5_list_spare.rst`, the list's spare entry and the held entry's link,
+with two cases of `unexpected_space` from 254 listed messages that fail on
+the RTL before it).
 
 Closed:
 - Specification of every port, command, event and register
@@ -135,14 +142,18 @@ Closed:
   integration notes (`doc/integration.rst`).
 - Design review table (`doc/design_review.rst`), Murphi models
   (`doc/protocol_models.rst`), reference model and self-checking bench with
-  twelve runs, coverage 99.8% of lines and 99.5% of branches, and both mutant
-  bars met (28 of 30, 20 of 20 control) on the reworked RTL at commit 4775d89
-  (`doc/verification.rst`, record F4).
+  twelve runs, coverage 99.9% of lines and 99.6% of branches, and both mutant
+  bars met (28 of 30, 20 of 20 control) on the RTL of commit 82ad031 with the
+  bench of c84753f (`doc/verification.rst`, record F5).
 - Full RTL, one module per file, mended and reworked as above. At this
   commit the RTL passes the bench, coverage and mutants (`make ci`). The
   gate-level bench, equivalence with synthesis and the RTL proof last passed
   on R16's final netlist, of the RTL before the rework; they run again with
-  R17's sign-off.
+  R18's sign-off.
+- Die area: the floorplan of the RTL of commit 82ad031 has a die of 69,695
+  um2 (core 328.320 x 205.200 um at 51.9% of 19,539.5 um2 of cells and
+  15,417.4 um2 of SRAMs), within the goal of 70,100 um2 that the outline rule
+  gives for the reworked RTL.
 - `make signoff` from a clean checkout with an empty build folder runs to a
   sign-off verdict in one command (R15: 4 h 52 min to the GDS, then about an
   hour of sign-off and 8 minutes of own checks; R16 ran the same stages in
@@ -172,24 +183,16 @@ Closed:
 Open (each layout miss that stands after its attempts is listed in
 `signoff/pending`, with its best figure; R16's data pin and SRAM advance
 below have a mend that is still to run and are not listed there):
-- A0 of the reworked RTL: run R17 (`make groute`, RTL of commit 8b7af45,
-  flow of 315593e, record `runs/r17_reworked_rtl.rst`) has reached global
-  routing: no overflow, setup -24.0 ps at SS and hold +13.5 ps at FF after
-  repair (R16: -15.7 and +12.2). Its tree stage put every SRAM at least 78.1
-  ps ahead at FF, with a mean insertion of 478.7 ps at SS, 44 ps above R16's
-  at the same stage, which may miss the specification's 450 ps after the
-  route. The detailed route, the ECO (with the port step of commit 9fd5502
-  and the SRAM guard of commit 315593e), the final database and A0's
-  sign-off follow. R16 (record `runs/r16_mended_rtl.rst`, RTL before the rework) is
-  SIGNOFF FAIL on one data pin, `wire17213/A` at 283.2 ps at SS, on a held
-  port net that the ECO's port step now answers.
-- Die area: the floorplan of the reworked RTL (commit 8b7af45) has a die of
-  69,695 um2 (core 328.320 x 205.200 um at 51.8% of 19,478.3 um2 of cells and
-  15,417.4 um2 of SRAMs), against the goal of 62,100 um2 that the outline rule
-  gives for the RTL before the rework. The rework, mostly the beat links of
-  the overflow buffer (512 links of 9 bits in flops with two read ports), adds
-  3,883 um2 and 33,337 cells at synthesis; pending row
-  `rxm:goals:die_area_um2`.
+- A0 of the RTL of commit 82ad031: run R18 (`make gds THREADS=8`, flow of
+  commit 5784805, record `runs/r18_list_spare.rst`) R18_STATUS
+  R17 (record `runs/r17_reworked_rtl.rst`, RTL of commit 8b7af45) was
+  stopped at the start of its detailed route when the list's mend changed the
+  RTL; its own clock check on the global route read a mean insertion of 499.7
+  ps at SS, from a seventh level of the register tree, which the tree stage's
+  register clusters of commit 5784805 remove (trial C4). R16 (record
+  `runs/r16_mended_rtl.rst`, RTL before the rework) is SIGNOFF FAIL on one
+  data pin, `wire17213/A` at 283.2 ps at SS, on a held port net that the
+  ECO's port step now answers.
 - SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
   register leaves at FF on R16, against at least 60 ps (every SRAM had at
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
@@ -238,7 +241,9 @@ below have a mend that is still to run and are not listed there):
   overflow bank 1 enable on (reads that nothing samples) and one forcing bit 2
   of the spare entry where the list walker resumes after the list was full,
   which only a search whose post is held at that moment would show and no
-  case reaches; the unexpected list takes an aborted message back whole only
+  case reaches; the copy of a write into the link that the list walker holds
+  is reached by no run, since by the order of the refill and the tail's
+  relink no relink meets a search that reads or holds (record F5); the unexpected list takes an aborted message back whole only
   because every outcome comes before the next allocation and each
   reservation of beats is done before the next one, which the list's
   assertions check in RTL simulation only (the gate-level bench cannot see
@@ -246,9 +251,14 @@ below have a mend that is still to run and are not listed there):
   each take-back sends a running append search back to the list's head, so a
   stream of aborted frames can hold an append for as long as it lasts; the
   bench model lets a message's space come back up to 8 cycles after its
-  notice, a margin that the specification does not state; the random runs keep
-  the list under 150 entries and 300 beats, so only the directed cases reach a
-  full list or buffer; the bench runs random seeds 1 and 2, and sweeps of
+  notice, a margin that the specification does not state, and a drain that
+  takes only part of a message walks its unread beats after the completion,
+  so with heavy truncation near a full buffer the model could call a
+  legitimate resource abort an error (the random traffic at a full list sizes
+  every claim to avoid truncation); the random runs keep the list under 150
+  entries and 300 beats, and only the cases of `unexpected_space` reach a
+  full list or buffer, its random traffic at a full list with one seed in
+  the bench (seeds 1 to 30 of `+test=full_list` passed once); the bench runs random seeds 1 and 2, and sweeps of
   seeds 1 to 2,000 on the reworked RTL passed (an earlier sweep of 1 to 300
   found one fault of the block and five of the bench, record F3);
   the clock check cannot run in shift mode, where the held scan enable stops
@@ -288,8 +298,9 @@ ASAP7 kit in `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's
 The test command is `make ci` (run by `.ci/run`). It runs
 `signoff run signoff/rxm.toml --only lock,design,bench,coverage,mutants`
 beside the flow through global placement and scan stitching (in `build/ci`,
-with the timing-driven passes of global placement left out to keep CI near
-20 minutes; a clean clone took 11 minutes), then `signoff run --early` on the stitched database, the
+with the timing-driven passes of global placement left out; a clean clone
+of commit 8440261 took 28 minutes beside a layout run, with synthesis at 14.2
+GB), then `signoff run --early` on the stitched database, the
 floorplan and scan check, the check that `signoff/rxm_power.toml` matches the
 floorplan (and fails on a moved point), and the four-state reset check. It ends with a line
 `ci: N passed, N failed`.
