@@ -394,14 +394,16 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - 180,300
    * - R18
      - 82ad031 (RTL) and 5784805 (flow), ``make gds``, the list's spare mend
-     - R18_STAGE
-     - R18_WNS
-     - R18_TNS
-     - R18_HOLD
-     - R18_OVF
+     - global route, no overflow; at the tree stage mean insertion 463.0 ps
+       at SS and SRAM advance at FF at least 76.2 ps; the first detailed
+       route killed for memory
+     - -9.2
+     - -25.4
+     - +13.8
+     - 0
      - not run
-     - R18_AREA
-     - R18_CELLS
+     - 25,874
+     - 182,502
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,

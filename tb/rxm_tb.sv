@@ -568,6 +568,7 @@ module rxm_tb;
   int edges_since_rise = 0;
 
   // MAC driver
+  typedef rxm_message rxm_tb_message_queue[$];
   rxm_message frames[$];
   int frame_gaps[$];
   int mac_idle_percent = 0;
@@ -1359,19 +1360,26 @@ module rxm_tb;
     end
   endfunction
 
+  // frames queued, on the port, or past it without an outcome
+  function automatic rxm_tb_message_queue frames_in_flight();
+    rxm_message found[$];
+    found = frames;
+    if (mac_message != null) begin
+      found.push_back(mac_message);
+    end
+    foreach (taken_messages[i]) begin
+      if (!taken_messages[i].ended) begin
+        found.push_back(taken_messages[i]);
+      end
+    end
+    return found;
+  endfunction
+
   // under stress a message ends with an open outcome, so a later message to the same receive must wait
   function automatic bit shares_receive(bit [15:0] source, bit [63:0] match_bits);
     rxm_message earlier[$];
     rxm_receive candidates[$];
-    earlier = frames;
-    if (mac_message != null) begin
-      earlier.push_back(mac_message);
-    end
-    foreach (taken_messages[i]) begin
-      if (!taken_messages[i].ended) begin
-        earlier.push_back(taken_messages[i]);
-      end
-    end
+    earlier = frames_in_flight();
     candidates = model.receives;
     foreach (model.commands[i]) begin
       if (model.commands[i].searching) begin
@@ -4789,15 +4797,7 @@ module rxm_tb;
   // a frame queued or on its way that a receive would take, other than one already listed
   function automatic bit unlisted_match(rxm_receive probe);
     rxm_message coming[$];
-    coming = frames;
-    if (mac_message != null) begin
-      coming.push_back(mac_message);
-    end
-    foreach (taken_messages[i]) begin
-      if (!taken_messages[i].ended) begin
-        coming.push_back(taken_messages[i]);
-      end
-    end
+    coming = frames_in_flight();
     foreach (coming[i]) begin
       if (probe.accepts(coming[i].source, coming[i].match_bits) &&
           !(coming[i].looked_up && coming[i].unexpected && coming[i].winner == null)) begin

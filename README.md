@@ -11,7 +11,7 @@ with 12 SRAMs, about 151,000 cells and 27,300 flops after synthesis. Revision
 A0 is implemented first; revision B0 is a hold and transition ECO on the routed
 A0 database.
 
-![routed layout of run R16, A0 of the mended RTL: SRAMs by name, cell density shaded](runs/routed_r16_density_small.png)
+![global-routed layout of run R18, A0 of the RTL of commit 82ad031: SRAMs by name, cell density shaded](runs/groute_r18_density_small.png)
 
 The RTL was mended after the layouts of the last release candidate (commits
 809fa47, 5ec4105 and 258f9b7): an unlink that meets the header of a message
@@ -184,7 +184,19 @@ Open (each layout miss that stands after its attempts is listed in
 `signoff/pending`, with its best figure; R16's data pin and SRAM advance
 below have a mend that is still to run and are not listed there):
 - A0 of the RTL of commit 82ad031: run R18 (`make gds THREADS=8`, flow of
-  commit 5784805, record `runs/r18_list_spare.rst`) R18_STATUS
+  commit 5784805, record `runs/r18_list_spare.rst`) has reached global
+  routing: no overflow, setup -9.2 ps at SS and hold +13.8 ps at FF after
+  repair (R17: -24.0 and +13.5). Its tree stage built six levels of the
+  register tree where R17 built seven: mean insertion 463.0 ps at SS (R17:
+  478.7), spread 46.6 ps at SS, every SRAM at least 76.2 ps ahead at FF. On
+  the global route the own clock check read a mean insertion of 479.9 ps and
+  a spread of 94.7 ps at SS (R17: 499.7 and 62.4; R16: 452.7 and 84.9, then
+  406.2 and 82.8 on its final database). The first detailed route was killed
+  for memory at 47.8 GB in its first iteration; the second, with a swap file
+  of 24 GB on the machine, passed that iteration at a peak of 47.7 GB and was
+  still running when this commit was made, so it must run again. The
+  detailed route, the ECO (with the port step of commit 9fd5502 and the SRAM
+  guard of commit 315593e), the final database and A0's sign-off follow.
   R17 (record `runs/r17_reworked_rtl.rst`, RTL of commit 8b7af45) was
   stopped at the start of its detailed route when the list's mend changed the
   RTL; its own clock check on the global route read a mean insertion of 499.7
@@ -205,8 +217,9 @@ below have a mend that is still to run and are not listed there):
   A0's 5 ps uncertainty; B0's 10 ps rests on this advance. The tree stage now
   clocks each SRAM through BUFx12 stages at most 50 um apart, aimed at 74.3 ps
   at FF; run C3 took it to global route on R16's placement, with every SRAM at
-  least 78.2 ps ahead at FF and its clock wires at most 57.6 ps at SS. C3 was
-  not routed in detail.
+  least 78.2 ps ahead at FF and its clock wires at most 57.6 ps at SS, and
+  R18's tree stage put every SRAM 76.2 to 90.2 ps ahead at FF. No layout
+  with these chains has been routed in detail yet.
 - B0 of the reworked RTL has not been made; it follows A0's next final
   database (about four hours for two passes, then its sign-off). The
   hand-off views and the integration notes are R15's until A0 of the reworked
@@ -326,7 +339,9 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 
 `build/` may be a link to a cache folder. A stage is redone when the content of
 its inputs changes. Detailed routing peaks at 46 GB with 8 threads (runs R8,
-R10 and R11), so it needs the machine to itself, and nothing else may run
+R10, R11 and R16), so it needs the machine to itself; on R18's 182,502 cells
+it reached 47.8 GB and was killed for memory, so the machine needs a swap file
+beside its 47 GB for this RTL, and nothing else may run
 `make` in the same build folder meanwhile: a second `make` finds the routed
 database older than its inputs and routes again (R11). The ECO stage's route
 of the touched nets alone, with the other wires loaded, needs more than the
