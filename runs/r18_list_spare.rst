@@ -91,3 +91,12 @@ written and is left unfinished, so the detailed route, the ECO, the final
 database and the sign-off of R18 are still to run. R16's later iterations
 took 58 minutes without swap. The ECO's whole reroute routes the same nets
 and is likely to need the swap file as well.
+
+End of the run
+--------------
+
+R18 ends at its global route. Its build folder and the swap file were on a
+machine that the next session did not get back, so neither the second
+detailed route nor any checkpoint of R18 remains. Run R19 (record
+:doc:`r19_list_spare_repeat`) lays out the same RTL with the same flow from an
+empty build folder.

@@ -404,6 +404,17 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
      - not run
      - 25,874
      - 182,502
+   * - R19
+     - e8f23f9 (RTL of 82ad031, flow of 5784805), ``make gds`` from an empty
+       build folder, a repeat of R18
+     - global route with R18's figures at every stage; ROUTE_ROW
+     - -9.2
+     - -25.4
+     - +13.8
+     - 0
+     - not run
+     - 25,874
+     - 182,502
 
 Records: :doc:`p1_first_placement`, :doc:`s1_cell_count`, :doc:`p2_age_compare`,
 :doc:`p3_placement`, :doc:`r1_first_route`,
@@ -418,7 +429,7 @@ ECO), :doc:`r13_clean_build` (R13, T13's sign-off and G14), :doc:`r14_clean_buil
 :doc:`d1_b0_detours` (D1 and the probes on B5), :doc:`r15_release_build` (R15), :doc:`b6_b0_release_build` (B6),
 :doc:`f3_receive_mends` (the RTL mends after B6), :doc:`c2_clock_net_slew` (C2), :doc:`r16_mended_rtl` (R16),
 :doc:`c3_sram_clock_chains` (C3), :doc:`f4_unexpected_links` (the list and buffer without pages), :doc:`r17_reworked_rtl` (R17 and trial C4),
-:doc:`f5_list_spare` (the list's spare entry and held link), :doc:`r18_list_spare` (R18).
+:doc:`f5_list_spare` (the list's spare entry and held link), :doc:`r18_list_spare` (R18), :doc:`r19_list_spare_repeat` (R19).
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each revision, as written by ``signoff run --record``: A0's rows from run R16,

@@ -29,31 +29,37 @@ the 256th message is listed right behind a take-back, and refills a full
 list in the cycle of the claim, so the tail's relink can no longer meet a
 search that holds the tail's link.
 
-**Neither revision is signed off at this commit, and no layout of this RTL
-has been finished yet** (run R18, A0 of commit 82ad031's RTL, is under way;
-see "What is closed and what is open"). Run R16 laid out A0 of the RTL before the rework
-(`make groute` at commit 58111dd, then `make gds` at cb0fdc5) and ran `make
-signoff SIGNOFF_ARGS=--record`: SIGNOFF FAIL, 27 checks passed and one
-failed, a data pin (`wire17213/A`, 283.2 ps at SS against 150 ps) on the held
-net of the input port `cmd_data[2]`, whose port buffer global placement put
-97 um from the pin. Commit 9fd5502 gives the ECO a relay at the pin of such a
-port. Every other check passed on R16, with setup +2.7 ps at SS and hold +4.2
-ps at FF, and every pin of the clock network within 90 ps at SS, TT and FF.
-The project's own checks failed on the clock spread (82.8 ps at SS, listed as
-pending) and on one SRAM's clock advance (`u_match.u_tag0`, 35.9 ps at FF
-against at least 60 ps), which commit 315593e answers in the tree stage and
-the ECO (trial C3). The RTL of commit 82ad031 synthesises to 151,615 cells
-and 34,674.8 um2, and its floorplan has a core of 328.320 x 205.200 um and a
-die of 69,695 um2, within the die-area goal of 70,100 um2. B0 has not been
-made on this RTL or on R16; its figures below are from run B6, on the layout
-of the RTL before the mends.
+**Status at this commit: no layout of this RTL has been finished, and
+neither revision of it is signed off.** The RTL has not changed since commit
+82ad031.
+
+- Last signed-off layout: A0 run R15 (commit 1de2f52, RTL of commit
+  777715d, before every mend above), SIGNOFF PASS with `--release`. B0 on
+  it, run B6 (commit 1ec2fd0), is SIGNOFF OPEN on 3 data pins over 110 ps.
+- Last finished layout: A0 run R16 (flow of commit cb0fdc5, RTL of commit
+  258f9b7, with the first mends but before the rework of the list and the
+  overflow buffer), SIGNOFF FAIL on one data pin (`wire17213/A`, 283.2 ps at
+  SS against 150 ps) that the ECO's port step of commit 9fd5502 answers.
+- Layout of this RTL: run R19, `make gds THREADS=8` from an empty build
+  folder at commit e8f23f9 (record `runs/r19_list_spare_repeat.rst`),
+  STAGE_REACHED. The ECO, the final database, A0's sign-off, B0's two ECO
+  passes and B0's sign-off follow. Run R18, of the same RTL and flow,
+  reached global routing and was lost with its build folder.
+
+So every finished layout still has receive defects that the RTL now mends:
+R15 and B6 free list entries and overflow space only from the oldest end
+and have the defects that the first mends answer (an unlink reply, notices
+behind a waiting completion, a seed write or sequence load that meets an
+append), and R16 aborts messages for space that is free (overflow space freed by a
+claim on a page that still holds a listed beat, two short aborted frames in
+a row, the 256th message behind a take-back) and can write a stale link when
+an append claims the tail of a full list.
 
 There is no release and no tag `v1.0`. A0 figures in this README come from
-R16 (sign-off and own checks at commit cb0fdc5, RTL before the rework). The
-integration notes and hand-off views are still R15's. B0 figures come from B6
-(commit 1ec2fd0, RTL before the mends). Bench, coverage and mutant figures in
-the A0 table come from R16's sign-off run; those of the reworked RTL are given
-under "What is closed and what is open".
+R16 (sign-off and own checks at commit cb0fdc5), with R15 beside them; B0
+figures come from B6. The integration notes and hand-off views are R15's.
+Bench, coverage and mutant figures of the current RTL are given under "What
+is closed and what is open".
 
 ## Targets and results
 
@@ -62,7 +68,7 @@ with 5% OCV, after extraction with the kit's rules. The last column gives the
 signed-off release candidate of the RTL before the mends (R15, SIGNOFF PASS
 with `--release`, record `runs/r15_release_build.rst`) for comparison.
 
-| target | specification | R16 (mended RTL) | R15 (RTL before the mends) |
+| target | specification | R16 (RTL of 258f9b7) | R15 (RTL of 777715d) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | FAIL with `--record`: 27 passed, electrical failed (one data pin); the `rxm` rows of `runs/signoff.csv` are R16's | PASS with `--release`, 29 passed |
 | setup at SS, sign-off | 937.5 MHz, 32 ps uncertainty | +2.7 ps (`host_wready` to `host_wdata[165]`) | +16.3 ps |
@@ -149,7 +155,7 @@ Closed:
   commit the RTL passes the bench, coverage and mutants (`make ci`). The
   gate-level bench, equivalence with synthesis and the RTL proof last passed
   on R16's final netlist, of the RTL before the rework; they run again with
-  R18's sign-off.
+  A0's next sign-off.
 - Die area: the floorplan of the RTL of commit 82ad031 has a die of 69,695
   um2 (core 328.320 x 205.200 um at 51.9% of 19,539.5 um2 of cells and
   15,417.4 um2 of SRAMs), within the goal of 70,100 um2 that the outline rule
@@ -183,28 +189,22 @@ Closed:
 Open (each layout miss that stands after its attempts is listed in
 `signoff/pending`, with its best figure; R16's data pin and SRAM advance
 below have a mend that is still to run and are not listed there):
-- A0 of the RTL of commit 82ad031: run R18 (`make gds THREADS=8`, flow of
-  commit 5784805, record `runs/r18_list_spare.rst`) has reached global
-  routing: no overflow, setup -9.2 ps at SS and hold +13.8 ps at FF after
-  repair (R17: -24.0 and +13.5). Its tree stage built six levels of the
-  register tree where R17 built seven: mean insertion 463.0 ps at SS (R17:
-  478.7), spread 46.6 ps at SS, every SRAM at least 76.2 ps ahead at FF. On
-  the global route the own clock check read a mean insertion of 479.9 ps and
-  a spread of 94.7 ps at SS (R17: 499.7 and 62.4; R16: 452.7 and 84.9, then
-  406.2 and 82.8 on its final database). The first detailed route was killed
-  for memory at 47.8 GB in its first iteration; the second, with a swap file
-  of 24 GB on the machine, passed that iteration at a peak of 47.7 GB and was
-  still running when this commit was made, so it must run again. The
-  detailed route, the ECO (with the port step of commit 9fd5502 and the SRAM
-  guard of commit 315593e), the final database and A0's sign-off follow.
-  R17 (record `runs/r17_reworked_rtl.rst`, RTL of commit 8b7af45) was
-  stopped at the start of its detailed route when the list's mend changed the
-  RTL; its own clock check on the global route read a mean insertion of 499.7
-  ps at SS, from a seventh level of the register tree, which the tree stage's
-  register clusters of commit 5784805 remove (trial C4). R16 (record
-  `runs/r16_mended_rtl.rst`, RTL before the rework) is SIGNOFF FAIL on one
-  data pin, `wire17213/A` at 283.2 ps at SS, on a held port net that the
-  ECO's port step now answers.
+- A0 of the RTL of commit 82ad031: run R19 (`make gds THREADS=8` from an
+  empty build folder at commit e8f23f9, record
+  `runs/r19_list_spare_repeat.rst`) has reached global routing, with the
+  same figures as run R18 of the same RTL and flow at every stage: no
+  overflow, setup -9.2 ps at SS and hold +13.8 ps at FF after repair; at the
+  tree stage a mean insertion of 463.0 ps at SS, a spread of 46.6 ps at SS,
+  and every SRAM at least 76.2 ps ahead at FF. On the global route the own
+  clock check reads a mean insertion of 479.9 ps and a spread of 94.7 ps at
+  SS, with 7 clock pins over 90 ps (worst 139.2 ps); the insertion limit is
+  judged after routing (R16 read 452.7 ps on its global route and 406.2 ps
+  on its final database), and the ECO's clock step acts on every clock net
+  over 81 ps. ROUTE_STATUS The detailed route, the ECO (with the port step of
+  commit 9fd5502 and the SRAM guard of commit 315593e), the final database
+  and A0's sign-off are still to run: about six hours with the machine to
+  themselves, by R16's stage times scaled by the 1.3 to 1.5 by which this
+  machine ran R19's stages slower than R18's.
 - SRAM clock advance: `u_match.u_tag0` is clocked 35.9 ps ahead of the
   register leaves at FF on R16, against at least 60 ps (every SRAM had at
   least 62.4 ps at global route). Its tap path took one of the ECO's clock
@@ -218,10 +218,10 @@ below have a mend that is still to run and are not listed there):
   clocks each SRAM through BUFx12 stages at most 50 um apart, aimed at 74.3 ps
   at FF; run C3 took it to global route on R16's placement, with every SRAM at
   least 78.2 ps ahead at FF and its clock wires at most 57.6 ps at SS, and
-  R18's tree stage put every SRAM 76.2 to 90.2 ps ahead at FF. No layout
+  the tree stage of R18 and R19 put every SRAM 76.2 to 90.2 ps ahead at FF. No layout
   with these chains has been routed in detail yet.
 - B0 of the reworked RTL has not been made; it follows A0's next final
-  database (about four hours for two passes, then its sign-off). The
+  database (two passes, each with a whole reroute, then its sign-off). The
   hand-off views and the integration notes are R15's until A0 of the reworked
   RTL is signed off; `make views` on R16's database ran and is not yet
   carried into `doc/integration.rst`.
