@@ -85,3 +85,23 @@ global route's estimate thus moved the SRAM advances at FF by -5.0 to +8.8
 ps from the tree stage's straight-wire figures. The three limits are judged after routing, on the final database:
 the insertion and slew after the ECO's clock step, which acts on every clock
 net over 81 ps, and the spread, which is a pending row from earlier runs.
+
+Detailed route
+--------------
+
+The route stage (``flow/detail_route.tcl``, 8 threads) started at once after
+global routing, with the machine's 47 GB and the 32 GB swap file, and with
+nothing else running but the two clock checks above in its pin-access phase.
+Its first iteration::
+
+  [INFO DRT-0199]   Number of violations = 63879.
+  [INFO DRT-0267] cpu time = 07:09:08, elapsed time = 00:57:12, memory = 46123.14 (MB), peak = 47768.23 (MB)
+
+The count is R18's; R18's first iteration took 40.9 minutes. About 6 GB
+were in swap at the end of the iteration. The run was stopped in the second
+iteration with this record's commit, since the rest of the route and the
+ECO's whole second route need more time than was left, so the detailed route,
+the ECO, the final database and the sign-off of R19 are still to run. The
+router keeps no checkpoint within the stage: the next run of ``make gds``
+in the same build folder starts the detailed route again from the global
+route's database, which make finds current.

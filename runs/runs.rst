@@ -407,7 +407,8 @@ tree row has propagated clocks. Overflow and DRC counts need a routed design.
    * - R19
      - e8f23f9 (RTL of 82ad031, flow of 5784805), ``make gds`` from an empty
        build folder, a repeat of R18
-     - global route with R18's figures at every stage; ROUTE_ROW
+     - global route with R18's figures at every stage; detailed route stopped
+       in its second iteration (63,879 violations after the first, 47.8 GB)
      - -9.2
      - -25.4
      - +13.8

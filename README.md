@@ -42,7 +42,8 @@ neither revision of it is signed off.** The RTL has not changed since commit
   SS against 150 ps) that the ECO's port step of commit 9fd5502 answers.
 - Layout of this RTL: run R19, `make gds THREADS=8` from an empty build
   folder at commit e8f23f9 (record `runs/r19_list_spare_repeat.rst`),
-  STAGE_REACHED. The ECO, the final database, A0's sign-off, B0's two ECO
+  reached the second iteration of its detailed route and was stopped there
+  with this commit (the route does not resume, so it runs again). The ECO, the final database, A0's sign-off, B0's two ECO
   passes and B0's sign-off follow. Run R18, of the same RTL and flow,
   reached global routing and was lost with its build folder.
 
@@ -200,7 +201,10 @@ below have a mend that is still to run and are not listed there):
   SS, with 7 clock pins over 90 ps (worst 139.2 ps); the insertion limit is
   judged after routing (R16 read 452.7 ps on its global route and 406.2 ps
   on its final database), and the ECO's clock step acts on every clock net
-  over 81 ps. ROUTE_STATUS The detailed route, the ECO (with the port step of
+  over 81 ps. Its detailed route ended its first iteration with 63,879
+  violations, as R18's did, after 57 minutes at a peak of 47.8 GB with about
+  6 GB in the machine's swap file, and was stopped in its second iteration.
+  The detailed route, the ECO (with the port step of
   commit 9fd5502 and the SRAM guard of commit 315593e), the final database
   and A0's sign-off are still to run: about six hours with the machine to
   themselves, by R16's stage times scaled by the 1.3 to 1.5 by which this
@@ -341,7 +345,9 @@ floorplan (and fails on a moved point), and the four-state reset check. It ends 
 its inputs changes. Detailed routing peaks at 46 GB with 8 threads (runs R8,
 R10, R11 and R16), so it needs the machine to itself; on R18's 182,502 cells
 it reached 47.8 GB and was killed for memory, so the machine needs a swap file
-beside its 47 GB for this RTL, and nothing else may run
+beside its 47 GB for this RTL (R19's first iteration peaked at 47.8 GB with
+about 6 GB in a 32 GB swap file; `mkswap` and `swapon` on a file under
+`/var/cache`, turned on again after each reboot), and nothing else may run
 `make` in the same build folder meanwhile: a second `make` finds the routed
 database older than its inputs and routes again (R11). The ECO stage's route
 of the touched nets alone, with the other wires loaded, needs more than the
